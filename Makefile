@@ -1,0 +1,55 @@
+BLOCK   ?= full
+VARIANT ?= start
+PYTHON  ?= python3
+ECO_DIR  = build/eco/fft-$(BLOCK)
+PERIOD   = $(shell sed -n 's/^FFT_PERIOD_NS *?*= *//p' blocks/fft/flow/$(BLOCK).mk)
+
+.PHONY: start baseline result judge test bench unit faults manifest check-manifest eco-config
+
+# STOCK FLOW
+# The start database of a block: synthesis to the routed, filled layout.
+start:
+	scripts/flow.sh $(BLOCK) base
+
+# ECO RUNS
+eco-config:
+	$(PYTHON) scripts/eco_config.py --block $(BLOCK) --out $(ECO_DIR)/eco.toml
+
+baseline: eco-config
+	rm -rf $(ECO_DIR)/baseline
+	sambalpuri-eco make-changes $(ECO_DIR)/eco.toml --out $(ECO_DIR)/empty.jsonl
+	sambalpuri-eco apply $(ECO_DIR)/eco.toml --changes $(ECO_DIR)/empty.jsonl --out $(ECO_DIR)/baseline
+
+result: eco-config
+	rm -rf $(ECO_DIR)/result
+	sambalpuri-eco fix $(ECO_DIR)/eco.toml --out $(ECO_DIR)/result
+
+# JUDGE
+# signoff on one variant, then the OpenSTA counts on signoff's own netlist
+# and parasitics.
+judge:
+	signoff run signoff/fft-$(BLOCK).toml -D variant=$(VARIANT) -D period=$(PERIOD) \
+	  --only $(or $(CHECKS),timing,layout,logic) || true
+	$(PYTHON) judge/judge.py --signoff-dir build/signoff/fft-$(BLOCK)-$(VARIANT) \
+	  --config judge/fft.toml --period $(PERIOD) --out build/judge/fft-$(BLOCK)-$(VARIANT)
+
+# FROZEN START
+manifest:
+	sha256sum blocks/fft/rtl/*.v blocks/fft/sdc/*.sdc blocks/fft/flow/* > blocks/fft/frozen.sha256
+
+check-manifest:
+	sha256sum --check --quiet blocks/fft/frozen.sha256
+
+# TESTS
+unit:
+	$(PYTHON) -m pytest -q tests
+
+bench:
+	blocks/fft/tb/run_bench.sh ci
+
+test: check-manifest unit bench
+	$(MAKE) start BLOCK=ci
+	$(MAKE) baseline BLOCK=ci
+	$(MAKE) result BLOCK=ci
+	$(MAKE) judge BLOCK=ci VARIANT=start
+	$(MAKE) judge BLOCK=ci VARIANT=result

@@ -1,0 +1,185 @@
+FFT engine test block
+=====================
+
+The FFT engine (``fft_top``) is a streaming radix-2² single-path delay feedback (SDF) FFT. It takes one complex sample per step in natural order and delivers one per step in natural order, with a bit-reversal reorder at the end of the pipeline. It serves as the test block of the ECO tool, so it is built to be large, SRAM-heavy and close to its timing limit, not to be a product.
+
+Configurations
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - full
+     - reduced (CI, ``FFT_REDUCED``)
+   * - points ``2^LOG2N``
+     - 1024
+     - 16
+   * - sample width ``WIDTH`` (real and imaginary each)
+     - 16
+     - 8
+   * - twiddle width ``TWIDTH`` (Q1.7)
+     - 8
+     - 8
+   * - complex multipliers
+     - 4
+     - 1
+   * - delay lines in SRAM (``DL_SRAM_MIN``)
+     - spans 512 to 32 (5 two-port SRAMs)
+     - none
+   * - twiddle tables in SRAM (``TW_SRAM_MIN``)
+     - 1024, 256, 64, 16 entries (4 single-port SRAMs)
+     - 16 entries (1 single-port SRAM)
+   * - reorder buffer
+     - one two-port 1024x32 SRAM
+     - registers
+
+The twiddle width was chosen at 8 bits so that the full block lands in the cell range that the ECO tool is judged on (28,000 to 35,000 cells); 16-bit twiddles gave about 47,000 logic cells.
+
+Datapath
+--------
+
+Stage ``k`` (``k`` = 0 to ``LOG2N``-1) is a butterfly with a delay line of ``L = N >> (k+1)`` steps. For the first ``L`` samples of each block of ``2L`` it stores the input and outputs the line; for the second ``L`` it outputs ``(line + x) >>> 1`` and stores ``(line - x) >>> 1``, both formed at ``WIDTH+1`` bits. Odd stages first multiply the input by ``-j`` in the last quarter of each block of ``4L`` (the negation saturates). After each odd stage but the last, a twiddle multiplier takes the factor for its position from its table and forms the product with three real multiplications, then drops the fraction bits and saturates. Each stage scales by one half, so the output is the DFT divided by ``N``.
+
+An SRAM delay line is read two steps ahead of its use, because its read data is registered at once and then once more. A twiddle table is read two steps ahead and registered once. The reorder memory is read and rewritten in place, alternating between natural and bit-reversed addresses from frame to frame; the write trails the read of the same address by one step.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 
+     - datapath clock
+   * - ``hclk``
+     - in
+     - 
+     - host clock, asynchronous to ``clk``; drives the datapath in test mode
+   * - ``rst_n``
+     - in
+     - async
+     - datapath reset, active low
+   * - ``hrst_n``
+     - in
+     - async
+     - host and status reset, active low
+   * - ``test_mode``
+     - in
+     - static
+     - 1 selects ``hclk`` onto the datapath clock tree
+   * - ``in_valid``, ``in_ready``, ``in_re``, ``in_im``
+     - in/out
+     - ``clk``
+     - input stream, one sample per accepted handshake
+   * - ``out_valid``, ``out_ready``, ``out_re``, ``out_im``
+     - out/in
+     - ``clk``
+     - output stream
+   * - ``h_sel``, ``h_write``, ``h_addr[3:0]``, ``h_wdata[31:0]``
+     - in
+     - ``hclk``
+     - host access, one per cycle with ``h_sel`` high
+   * - ``h_rdata[31:0]``
+     - out
+     - ``hclk``
+     - read data, registered, valid the cycle after a read access
+   * - ``h_ready``
+     - out
+     - ``hclk``
+     - low while the host domain is in reset
+
+``in_ready`` comes from a register and never from ``out_ready`` in the same cycle, because the output side has a two-entry queue.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0
+     - CTRL
+     - rw
+     - bit 0 ``run``; a write also clears ``overrun``
+   * - 1
+     - STATUS
+     - ro
+     - bit 0 ``busy`` (a twiddle transfer is pending), bit 1 ``run``, bit 2 ``overrun``, bits 15:8 frames accepted (mod 256)
+   * - 2
+     - TW_ADDR
+     - rw
+     - bits ``LOG2N``-1:0 index, bits 17:16 table (stage pair)
+   * - 3
+     - TW_DATA
+     - wo
+     - ``{re, im}`` twiddle word; starts a transfer and increments the index; ignored with ``overrun`` set while ``busy``
+
+A twiddle transfer is performed in the datapath domain only while ``run`` is 0, since the tables are single-port SRAMs that are read at every step while running. The host loads the tables with ``run`` at 0, polls ``busy`` after each word, and then sets ``run``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - domain
+   * - ``clk``
+     - port
+     - datapath, SRAMs, stream ports (functional mode)
+   * - ``hclk``
+     - port, asynchronous to ``clk``
+     - host port, twiddle transfer request, status read
+   * - ``hclk_div2``
+     - divide by 2 of ``hclk``, defined on ``u_div_buf/X`` after the divider register
+     - status sampling of the frame count
+
+In test mode (``test_mode`` = 1) the mux ``u_clk_mux`` puts ``hclk`` on the datapath tree. The crossings below are then paths within one clock and are timed with setup and hold like any other.
+
+Crossings (functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - ``run`` (hclk)
+     - datapath
+     - two-flop synchronizer
+   * - transfer request toggle (hclk)
+     - datapath
+     - two-flop synchronizer
+   * - transfer table, index and data (hclk)
+     - twiddle tables
+     - held data, qualified by the synchronized request; stable for at least two datapath cycles before use
+   * - transfer acknowledge toggle (datapath)
+     - hclk
+     - two-flop synchronizer
+   * - frame count, Gray coded (datapath)
+     - hclk_div2
+     - two-flop synchronizer per bit
+   * - ``rst_n``, ``hrst_n``
+     - every domain
+     - asserted asynchronously, released through a two-flop reset synchronizer per domain
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released two edges after the raw reset rises.
+
+* ``rst_n`` alone resets the datapath domain: the stream position, fill count, output queue, ``in_ready`` and the transfer acknowledge. Frames in flight are dropped. The SRAM contents, twiddle tables included, are kept, so the host need not reload them. ``in_ready`` is low while the domain is in reset. A transfer that was pending is performed again once the domain leaves reset; it rewrites the same word.
+* ``hrst_n`` alone resets the host and divided domains: ``run`` falls, so the datapath stops taking samples once ``run`` has crossed, and the stream restarts from a new frame when ``run`` is set again. ``h_ready`` is low while the domain is in reset, so no host access is taken. The transfer holding register has no reset; if a transfer was pending, the datapath may repeat the last transfer, which rewrites the same word with the same data.
+* Clearing ``run`` restarts the stream in the same way as ``rst_n``, without touching the host registers.
+
+Output frames appear once the pipeline has filled, so the stream must keep running for a frame to leave; the last frame before a stop or reset is lost.

@@ -1,0 +1,333 @@
+sambalpuri-eco specification
+============================
+
+sambalpuri-eco takes a routed and extracted IHP SG13G2 block and returns an edited, rerouted block in which hold, slew and capacitance violations are cleared in every mode and corner and most of the slow-corner setup loss is recovered. Decisions are made in Python (package ``sambalpuri_eco``). OpenROAD is used as a database, timer, legalizer, router and extractor only, through Tcl scripts that the package starts as separate ``openroad`` processes and talks to through files and JSON lines.
+
+A run works in rounds. Each round times every scenario on the current extraction, plans a batch of edits, writes them to the change list, applies them, legalizes, reroutes and extracts again. A round's gains count only after that extraction, because an incremental reroute also moves nets that no edit touched.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - action
+   * - ``sambalpuri-eco check CONFIG``
+     - reads and checks every input; writes ``check.json`` to the output folder only when every check passes
+   * - ``sambalpuri-eco analyze CONFIG``
+     - checks, extracts, times every scenario and writes ``report.md`` and ``report.json`` with every violation
+   * - ``sambalpuri-eco fix CONFIG [--out DIR]``
+     - the whole job: rounds of planning, apply and extraction, then the outputs of the last accepted round
+   * - ``sambalpuri-eco apply CONFIG --changes FILE [--out DIR]``
+     - replays a change list on the configured database; an empty list (header only) gives the no-edit rerun used as the baseline
+   * - ``sambalpuri-eco make-changes CONFIG --out FILE``
+     - writes an empty change list (header only) for the configured database
+
+Exit status is 0 on success, 2 on bad or unsupported input, and 1 on an internal failure. On bad input the tool prints exactly one line to standard error, ``sambalpuri-eco: error: FILE: FAULT``, before anything is written, and the output folder is left empty (it is created empty if it did not exist).
+
+The Tcl entry point ``tcl/sambalpuri_eco.tcl`` defines ``sambalpuri_eco_fix CONFIG OUT`` for use from a flow's hook scripts, and ``mk/sambalpuri_eco.mk`` adds a make stage ``eco`` after the flow's final stage.
+
+Run configuration
+-----------------
+
+The configuration is a TOML file. Relative paths count from the file's folder, and ``$NAME`` or ``${NAME}`` expands an environment variable. An unknown key is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``design.odb``
+     - the routed database (the flow's final stage); it must be detail routed
+   * - ``design.netlist``
+     - Verilog written from that database; it must match the database
+   * - ``design.top``
+     - the top module name
+   * - ``[[corner]]`` ``name``, ``role``, ``rc``, ``liberty``, ``spef``
+     - one entry per corner: role is ``slow``, ``typical`` or ``fast``; rc is ``max``, ``nom`` or ``min``; liberty lists every cell and macro file for that corner; spef is optional and, when given, is compared with the tool's own extraction
+   * - ``[[mode]]`` ``name``, ``sdc``, ``env``
+     - one entry per mode: its SDC files, read unchanged, and environment variables that the SDC reads
+   * - ``extraction.rules``
+     - the extraction rules file (the kit's ``IHP_rcx_patterns.rules``)
+   * - ``extraction.cap_scale``
+     - capacitance scale per rc: ``{ max = 1.12, nom = 1.0, min = 0.88 }``; resistance is not scaled
+   * - ``extraction.spef_tolerance_pct``
+     - largest allowed difference in a net's total capacitance between a given SPEF and the tool's extraction (default 2)
+   * - ``dont_touch.nets``, ``dont_touch.cells``
+     - instance and net names (``*`` allowed) that are never edited, added to those marked in the database
+   * - ``cells.buffers``, ``cells.delays``
+     - masters that the tool may insert; default ``sg13g2_buf_1`` .. ``sg13g2_buf_16`` and ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``
+   * - ``cells.dont_use``
+     - masters that are never chosen
+   * - ``limits.area_growth_pct``
+     - largest standard-cell area growth over the start (default 3.0)
+   * - ``limits.hold_guard_ps``, ``limits.setup_guard_ps``
+     - guard bands added to each hold and setup target (defaults 10 and 5; calibration may raise them)
+   * - ``limits.search_radius_um``, ``limits.search_limit_um``
+     - site search radius and its hard limit (defaults 20 and 60), counted from the nearest row site
+   * - ``limits.max_rounds``, ``limits.time_limit_min``
+     - round limit (default 3) and run time limit (default 60)
+   * - ``limits.tns_noise_ps``
+     - the noise floor below which a TNS change counts as no change (default 5 ps per mode)
+   * - ``run.threads``
+     - cores given to the router and to the timers (default: all)
+   * - ``output.dir``
+     - output folder, overridden by ``--out``; never an input's folder
+
+Inputs and checks
+-----------------
+
+``check`` runs these before anything is written. Each fault gives one line naming the file and the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - detected by
+   * - missing file or unreadable configuration
+     - the loader
+   * - no corner of role ``slow`` or no corner of role ``fast``, or a corner without Liberty
+     - the loader
+   * - a database that is not detail routed (signal nets without wires)
+     - the design dump
+   * - a master used in the database without Liberty at some corner
+     - the design dump against every corner's Liberty
+   * - an SDC that fails to read, or names an object that does not exist
+     - one timer session per mode, reading the SDC with errors trapped
+   * - a netlist that does not match the database (instances or connections)
+     - comparing the netlist's instances and connections with the dump
+   * - a given SPEF whose nets do not match the layout, or whose capacitance differs from the tool's extraction by more than the tolerance on any net
+     - the extraction comparison
+   * - a change list whose header digest is not the database's
+     - ``apply`` before any edit
+
+Design dump
+-----------
+
+``tcl/dump.tcl`` writes one JSON file from the database. Distances are in database units (``dbu_per_micron`` is given). Python never reads DEF text.
+
+.. code-block:: text
+
+   {"top": ..., "dbu_per_micron": 1000, "die": [x0,y0,x1,y1], "core": [...],
+    "site": {"name": "CoreSite", "width": 480, "height": 3780},
+    "rows": [{"name", "origin": [x,y], "orient", "sites": N, "step": 480}],
+    "masters": {"NAME": {"width", "height", "area_um2", "class": "CORE|BLOCK|CORE_ANTENNACELL|CORE_SPACER|...",
+                "pins": {"A": {"direction": "INPUT|OUTPUT|INOUT", "use": "SIGNAL|CLOCK|POWER|GROUND"}}}},
+    "instances": {"NAME": {"master", "origin": [x,y], "orient", "status": "PLACED|FIRM|LOCKED|FIXED",
+                  "dont_touch": bool, "bbox": [x0,y0,x1,y1], "halo": [l,b,r,t] or null}},
+    "nets": {"NAME": {"type": "SIGNAL|CLOCK|POWER|GROUND", "dont_touch": bool, "special": bool,
+             "pins": [["inst", "pin"] | ["PIN", "port"]], "routed": bool, "wire_length": dbu}},
+    "blockages": [{"bbox": [...], "soft": bool}],
+    "gcells": {"x": [grid], "y": [grid], "usage": {"Metal2": [[used, capacity], ...]}},
+    "digest": "sha256:..."}
+
+The physical loads of a net are the instance input pins and top-level output ports listed under the net. Timing fanout (``timer.fanout``) comes from the timer and also holds arcs from one output of a cell to another, which are no load on the net. Every edit that splits or clones a net takes its loads from the database net, never from timing fanout.
+
+The digest is the SHA-256 of a canonical text: one line per instance (name, master, origin, orientation), one line per net (name and its sorted pins) and one line per net with wiring (name and the count and total length of its wire segments), all sorted by name.
+
+Scenarios and timers
+--------------------
+
+A scenario is a mode at a corner. Each has its own timer, an ``openroad`` process running ``tcl/timer.tcl`` that holds the database, its corner's Liberty and SPEF, and its mode's SDC, with ``clock_tree_built`` set, clocks propagated and on-chip variation on. Only one corner is loaded in a process, since a session with several corners mixes the latencies of generated clocks.
+
+The timer reads one JSON request a line on standard input and writes one JSON reply a line on standard output, prefixed ``@@ ``. Every reply has ``"ok": true`` or ``"ok": false, "error": TEXT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request ``cmd``
+     - reply
+   * - ``summary``
+     - ``wns``, ``tns`` (setup, ns), ``hold_wns``, ``hold_tns``, ``setup_count``, ``hold_count``, ``slew_count``, ``cap_count``, ``fanout_count``
+   * - ``endpoints`` ``{check: setup|hold, limit}``
+     - ``endpoints``: ``[[pin, slack], ...]`` for every endpoint with slack below limit (ns)
+   * - ``slacks`` ``{pins: [...]}``
+     - ``slacks``: ``{pin: [setup, hold]}`` worst slack through each pin (ns, ``null`` if untimed)
+   * - ``path`` ``{endpoint, check}``
+     - ``points``: the worst path as ``[{pin, net, arrival, slew, rise}]`` from the launch clock pin to the endpoint
+   * - ``electrical``
+     - ``violations``: ``[{pin, net, kind: slew|cap|fanout, value, limit}]``
+   * - ``net`` ``{net}``
+     - ``load_pf``, ``slew_ns`` (worst at the driver), ``driver``, ``fanout``: timing fanout pins
+   * - ``edit`` ``{op, ...}``
+     - applies one what-if edit (the change-list ops below), gives the new nets an estimated wire load from their pins' half-perimeter, and replies with ``summary``; edits stack
+   * - ``undo``
+     - undoes the last edit that was not kept
+   * - ``keep``
+     - makes every stacked edit permanent
+   * - ``quit``
+     - ends the process
+
+Python sends each candidate to every timer, reads their summaries, and then sends ``keep`` or ``undo`` to all of them alike. A new net keeps its estimated load until the next extraction.
+
+Extraction
+----------
+
+``tcl/extract.tcl`` repeats the judge's recipe, as the scripts that signoff writes into its run folder show: cut resistances are set from the technology LEF's via resistances, ``extract_parasitics`` runs with the kit's ``IHP_rcx_patterns.rules``, and each corner's SPEF is written with capacitance scaled by its ``cap_scale`` and resistance unscaled. A given SPEF is compared net by net with this extraction. A net missing on either side, or a total capacitance differing by more than ``spef_tolerance_pct`` (and 0.5 fF), stops the run with a bad-input error.
+
+Calibration
+-----------
+
+``sambalpuri-eco calibrate CONFIG --signoff DIR`` compares the tool's timers with signoff's own netlist and SPEF from a signoff run folder, per scenario: WNS, the hold slack of every endpoint with hold slack under 50 ps, and the slew and load of the 100 longest nets. It writes ``calibration.json`` with the largest difference of each kind. The hold guard band is the larger of 10 ps and the largest hold difference; the setup guard band is the larger of 5 ps and the largest WNS difference.
+
+Change list
+-----------
+
+The change list ``changes.jsonl`` holds one JSON object a line. The first line is the header:
+
+.. code-block:: text
+
+   {"format": "sambalpuri-eco-changes", "version": 1, "top": "fft_top", "digest": "sha256:..."}
+
+Every other line is one edit, in the order applied. Each edit has ``op``, ``round``, ``target`` (the violation it aims at, as ``KIND:MODE:CORNER:PIN``), ``reason``, ``gain_ps`` (the predicted gain) and ``pre`` (its preconditions). Sites are given as ``[x, y, orient]`` in database units, on a row site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - fields
+     - preconditions
+   * - ``resize``
+     - ``instance``, ``master``
+     - ``pre.master`` is the current master; any extra width is on free or fill sites beside the cell
+   * - ``insert_buffer``
+     - ``net``, ``loads`` (``inst/pin`` or port names), ``master``, ``instance``, ``new_net``, ``site``
+     - each load is on ``net``; ``instance`` and ``new_net`` do not exist; the site run is free or fill
+   * - ``remove_buffer``
+     - ``instance``
+     - ``pre.master``, ``pre.input_net``, ``pre.output_net`` are current; the instance is a buffer or delay cell and its output net is no port
+   * - ``clone``
+     - ``instance``, ``new_instance``, ``new_net``, ``loads``, ``site``
+     - ``pre.master`` and each load's net are current; the site run is free or fill
+   * - ``move``
+     - ``instance``, ``site``
+     - ``pre.site`` is the current place; the new site run is free or fill
+   * - ``swap_pins``
+     - ``instance``, ``pins`` (two input pins)
+     - ``pre.nets`` are the pins' current nets; the pins are equivalent in Liberty
+   * - ``diode``
+     - ``instance``, ``master``, ``net``, ``pin``, ``site``
+     - ``instance`` does not exist and the site is free or fill; written by the tool after each round's antenna repair, so that a replay recreates the same diodes
+
+Apply checks the header digest first and then every precondition of a round before it changes anything, so a list replayed on the wrong database fails cleanly with nothing written. Names and sites are fixed in the list, so a replay on the start gives the same netlist and placement.
+
+Objects that any mode's SDC names (in clocks, case analysis, disabled arcs or exceptions) are protected like dont-touch objects for ``swap_pins``, ``clone`` and ``remove_buffer``, since an edit could move a live path under an exception.
+
+Apply
+-----
+
+``tcl/apply.tcl`` runs in one ``openroad`` session on the start database:
+
+1. check the digest and every precondition;
+2. remove fill cells; make the edits through the database and the resizer, with explicit instance and net names;
+3. place new cells on their sites and run ``detailed_placement`` with every unchanged cell locked, then restore their status, and run ``check_placement``;
+4. destroy the wires of every net whose pins changed or moved, and of every net with a pin within 10 sites of a new or moved cell, then run an incremental global route;
+5. ``repair_antennas`` on the new wiring, ``detailed_route``, then ``check_antennas`` and up to two more repair and route passes;
+6. refill, ``global_connect``, and write the database, DEF and Verilog.
+
+The apply step reports the router's violation count, the antenna count and the placement check, and records the diodes that antenna repair added as ``diode`` edits.
+
+Planning
+--------
+
+Electrical fixes come first, since every delay follows the slews; setup comes next; hold comes last, because hold spends the setup margin that remains.
+
+Electrical. A net over a slew, capacitance or fanout limit at any corner gets a larger driver of the same footprint family first. Otherwise its physical loads are split into clusters by place, each behind a buffer near its centroid. Clock nets that are not dont-touch are repaired the same way (driver resize first), and the change in clock latency is checked in every scenario before the edit is kept.
+
+Setup. Candidates on the failing paths of the slow corner, cheapest first: removing buffers and delay cells whose removal does not cause hold, slew or capacitance faults; upsizing a driver within its family; and putting non-critical physical loads behind a buffer. A candidate is kept only if no mode's slow-corner TNS gets worse by more than the noise floor, no scenario's WNS gets worse, no hold or electrical violation appears, and the area budget holds. Targets are taken first from the mode that is furthest from its 80% mark.
+
+Hold. Each endpoint that fails hold in any scenario needs delay. The insertion points are the net branches along the failing hold path, from the launch register to the endpoint, including side inputs. A branch is split over its own physical loads only. The needed delay may be spread over several points of one path; a distribution qualifies when, at each point, the slow and typical setup slack in every mode covers the slow delay placed there plus the setup guard band. Chains are built from the buffers and delay cells, and the chain at each point must cover the need at every corner in every mode, because an SRAM's hold requirement grows faster from fast to slow than a delay cell does. The choice is confirmed by the timers. A violation is reported as unfixable only when no distribution qualifies; its proof gives the needed delay per corner, the best qualifying chain's slow delay, and the best setup slack over every insertion point per mode.
+
+Placement. The site map marks each row site as free, fill or taken. Macros with their halos and hard blockages are taken. A new cell searches outward from its target point for a free run of sites, scored by distance and by the routing use of its GCell on Metal2 and Metal3. The radius counts from the nearest row site, because a pin on an SRAM lies a halo away from any row. A chosen site is reserved at once. Past the search limit the edit is dropped and the violation reported with reason ``no_room``.
+
+Macros, clock-tree cells and dont-touch objects are never edited, apart from the electrical repair of clock nets above.
+
+Rounds and acceptance
+---------------------
+
+Each round ends with an extraction and a judgement of the whole block against the final bars, relative to the start:
+
+* remaining hold violations (every scenario), plus remaining slew and capacitance violations (every corner);
+* shortfall on the setup bars: for each mode, the slow-corner TNS still short of 80% recovery, and for each scenario, WNS worse than the start;
+* area growth over the limit;
+* router and antenna violations above the baseline's.
+
+Rounds are ranked by these figures in that order (fewer violations first, then less setup shortfall, then smaller area). A round is accepted when it ranks better than the best round so far; otherwise it is rejected, the change list is cut back to the best round's end, and its database is taken up again. A round is not rejected merely because WNS or area moved, while every bar is still met. The run stops when nothing is left to fix, two rounds in a row are rejected, the round limit is reached, or the next round would pass the time limit at the slowest round's pace. The outputs are those of the best round, timed from its own extraction. Each accepted round keeps its database, SPEF and change-list length under ``rounds/N/``.
+
+Outputs
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``design.odb``, ``design.v``, ``design.def``
+     - the edited database, netlist and DEF
+   * - ``spef/CORNER.spef``
+     - the last accepted round's extraction
+   * - ``changes.jsonl``
+     - the change list
+   * - ``report.md``, ``report.json``
+     - every violation left, with its reason code and figures, and the round log
+   * - ``rounds.json``
+     - per round and scenario: WNS, TNS, hold and electrical counts, area, edits, time, accepted or rejected
+
+Reason codes for a violation left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - meaning
+   * - ``unfixable_hold``
+     - no distribution of delay along the path meets setup; the proof figures are given
+   * - ``no_room``
+     - no free site within the search limit
+   * - ``dont_touch``
+     - every candidate touches a dont-touch, macro or SDC-named object
+   * - ``area_budget``
+     - the area budget is spent
+   * - ``setup_trade``
+     - every candidate worsens another mode's TNS or a scenario's WNS
+   * - ``round_limit``
+     - the run stopped (round or time limit) before the violation was planned
+   * - ``regressed``
+     - the edits for it were in a rejected round
+   * - ``no_candidate``
+     - no move of the tool's applies (for example a path inside a macro)
+
+Bars
+----
+
+Every bar is measured after extraction, in a fresh process, by other tools: signoff and a short OpenSTA script on signoff's own netlist and SPEF. Each block is judged three times: the start (the stock flow's final database), the baseline (``apply`` with an empty change list) and the result of ``fix``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bar
+     - figure
+   * - hold, every mode and corner
+     - 0 violations, apart from those reported ``unfixable_hold``
+   * - max transition and capacitance, every corner
+     - 0 violations
+   * - setup TNS at the slow corner, every mode
+     - at least 80% of the start's TNS recovered
+   * - setup WNS, every mode and corner
+     - no worse than the start
+   * - standard-cell area (no fill, no macros)
+     - at most 3% over the start
+   * - every other check
+     - no worse than the baseline
+   * - logic
+     - the final netlist equal to the synthesized one; only sizes, buffers, cloned gates and swaps of like pins differ from the start
+
+Budgets
+-------
+
+Area. At the FFT block's standard-cell area of about 0.40 mm2, 3% is about 12,000 um2, or some 800 delay cells of 14.5 um2. The planner keeps a running total and holds a quarter back for the last round.
+
+Guard bands. The judge and the tool extract with the same recipe, so the residual difference is the reroute of a round, which the next round sees. The hold guard band is 10 ps at least, since an endpoint left at +3 ps by the tool can fail at the judge after a neighbour's reroute. The setup guard band is 5 ps.
+
+Round time at full size: dump and timer loading 3 minutes, planning 5, apply with incremental detailed route 6 to 12, antenna passes up to 7 more, extraction and timing 5. Two rounds and the first extraction fit the hour; a third runs only while the time limit allows.

@@ -1,0 +1,52 @@
+import argparse
+import os
+import re
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CORNERS = [("slow", "slow", "max", "slow_1p08V_125C", "slow_1p08V_125C"),
+           ("typ", "typical", "nom", "typ_1p20V_25C", "typ_1p20V_25C"),
+           ("fast", "fast", "min", "fast_1p32V_m40C", "fast_1p32V_m55C")]
+
+
+def period(block):
+    text = (ROOT / "blocks/fft/flow" / f"{block}.mk").read_text()
+    return re.search(r"^FFT_PERIOD_NS\s*\??=\s*(\S+)", text, re.M).group(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--block", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--odb")
+    args = parser.parse_args()
+
+    results = ROOT / f"build/flow/{args.block}/results/ihp-sg13g2/fft_{args.block}/base"
+    odb = Path(args.odb) if args.odb else results / "6_final.odb"
+    netlist = odb.with_suffix(".v")
+    if not netlist.is_file():
+        raise SystemExit(f"eco_config: {netlist} does not exist")
+    macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", netlist.read_text(), re.M)))
+
+    # RUN CONFIGURATION
+    pdk = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2"
+    lines = ["[design]", f'odb = "{odb.resolve()}"', f'netlist = "{netlist.resolve()}"', 'top = "fft_top"', ""]
+    for name, role, rc, cell_corner, sram_corner in CORNERS:
+        liberty = [str(platform / f"lib/sg13g2_stdcell_{cell_corner}.lib")]
+        liberty += [str(pdk / f"sg13g2_sram/lib/{macro}_{sram_corner}.lib") for macro in macros]
+        lines += ["[[corner]]", f'name = "{name}"', f'role = "{role}"', f'rc = "{rc}"',
+                  "liberty = [" + ", ".join(f'"{item}"' for item in liberty) + "]", ""]
+    for mode in ("func", "test"):
+        sdc = ROOT / f"blocks/fft/sdc/fft_{mode}.sdc"
+        lines += ["[[mode]]", f'name = "{mode}"', f'sdc = ["{sdc}"]',
+                  f'env = {{ FFT_PERIOD_NS = "{period(args.block)}" }}', ""]
+    lines += ["[extraction]", f'rules = "{platform / "IHP_rcx_patterns.rules"}"', ""]
+
+    out = Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()

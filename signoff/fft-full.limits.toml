@@ -1,0 +1,24 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000
+
+[timing]
+max_delay_ns = 10.0
+
+[[timing.clock]]
+name = "hclk_div2"
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.15]
+
+[[timing.clock]]
+name = "*"
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.15]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
