@@ -17,10 +17,10 @@ module fft_delay #(
 
   generate
     if (USE_SRAM) begin : g_sram
-      // The SRAM output is registered twice, so each read is issued two
-      // steps ahead of its use: read address = write address + 2.
+      // A read passes the SRAM's own output stage, read_q and out_q, so it
+      // is issued three steps ahead of its use: read address = write address + 3.
       reg  [ABITS-1:0] write_ptr;
-      wire [ABITS-1:0] read_ptr = write_ptr + 2'd2;
+      wire [ABITS-1:0] read_ptr = write_ptr + 2'd3;
       wire [WIDTH-1:0] ram_data;
       reg  [WIDTH-1:0] read_q;
       reg  [WIDTH-1:0] out_q;

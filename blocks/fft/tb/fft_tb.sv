@@ -1,0 +1,829 @@
+// Self-checking smoke bench for fft_top against a bit-exact frame model.
+
+`timescale 1ns / 1ps
+
+module fft_tb #(
+  parameter LOG2N        = 4,
+  parameter WIDTH        = 8,
+  parameter TWIDTH       = 8,
+  parameter DL_SRAM_MIN  = 1024,
+  parameter TW_SRAM_MIN  = 16,
+  parameter REORDER_SRAM = 0
+);
+
+  localparam int N = 1 << LOG2N;
+
+  localparam logic [3:0] ADDR_CTRL    = 4'd0;
+  localparam logic [3:0] ADDR_STATUS  = 4'd1;
+  localparam logic [3:0] ADDR_TW_ADDR = 4'd2;
+  localparam logic [3:0] ADDR_TW_DATA = 4'd3;
+
+  // DESIGN
+  logic             clk       = 1'b0;
+  logic             hclk      = 1'b0;
+  logic             rst_n     = 1'b0;
+  logic             hrst_n    = 1'b0;
+  logic             test_mode = 1'b0;
+  logic             in_valid  = 1'b0;
+  logic [WIDTH-1:0] in_re     = '0;
+  logic [WIDTH-1:0] in_im     = '0;
+  logic             out_ready = 1'b0;
+  logic             h_sel     = 1'b0;
+  logic             h_write   = 1'b0;
+  logic [3:0]       h_addr    = '0;
+  logic [31:0]      h_wdata   = '0;
+  wire              in_ready;
+  wire              out_valid;
+  wire  [WIDTH-1:0] out_re;
+  wire  [WIDTH-1:0] out_im;
+  wire  [31:0]      h_rdata;
+  wire              h_ready;
+
+  fft_top #(
+    .LOG2N(LOG2N), .WIDTH(WIDTH), .TWIDTH(TWIDTH),
+    .DL_SRAM_MIN(DL_SRAM_MIN), .TW_SRAM_MIN(TW_SRAM_MIN), .REORDER_SRAM(REORDER_SRAM)
+  ) dut (
+    .clk(clk), .hclk(hclk), .rst_n(rst_n), .hrst_n(hrst_n), .test_mode(test_mode),
+    .in_valid(in_valid), .in_ready(in_ready), .in_re(in_re), .in_im(in_im),
+    .out_valid(out_valid), .out_ready(out_ready), .out_re(out_re), .out_im(out_im),
+    .h_sel(h_sel), .h_write(h_write), .h_addr(h_addr), .h_wdata(h_wdata),
+    .h_rdata(h_rdata), .h_ready(h_ready));
+
+  `include "fft_model.svh"
+
+  // OPTIONS
+  string test_name = "smoke";
+  int    seed      = 1;
+  int    frames_per_run;
+  int    timeout_cycles;
+  bit    verbose;
+  bit    corrupt_twiddle;
+
+  // CLOCKS
+  // clk and hclk have unrelated periods; in test mode clk is held still so
+  // that any use of it shows up as a stuck stream.
+  bit clk_enable = 1'b1;
+
+  initial forever begin
+    #5.0;
+    if (clk_enable)
+      clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #7.0 hclk = ~hclk;
+  end
+
+  wire stream_clock = test_mode ? hclk : clk;
+
+  // RANDOM NUMBERS
+  // A local generator keeps runs repeatable from +seed on any simulator.
+  int unsigned random_state = 32'h9e37_79b9;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic real random_fraction();
+    return real'(random_below(1 << 20)) / real'(1 << 20);
+  endfunction
+
+  // FAILURES
+  int fail_count;
+
+  function automatic void report_failure(string message);
+    fail_count++;
+    if (fail_count <= 40)
+      $display("BENCH FAIL %s", message);
+    else if (fail_count == 41)
+      $display("BENCH FAIL further failures not shown");
+  endfunction
+
+  // FRAME SOURCES
+  localparam int MIX_RANDOM = 0;
+  localparam int MIX_TONE   = 1;
+
+  int frame_mix = MIX_RANDOM;
+
+  function automatic int clamp_sample(int value);
+    if (value > MOST_POSITIVE)
+      return MOST_POSITIVE;
+    if (value < MOST_NEGATIVE)
+      return MOST_NEGATIVE;
+    return value;
+  endfunction
+
+  function automatic int random_sample();
+    return MOST_NEGATIVE + random_below(1 << WIDTH);
+  endfunction
+
+  function automatic int random_within(int limit);
+    return random_below(2 * limit + 1) - limit;
+  endfunction
+
+  function automatic void add_tone(inout int re [N], inout int im [N], input real amplitude);
+    int  bin   = random_below(N);
+    real phase = 2.0 * PI * random_fraction();
+    for (int index = 0; index < N; index++) begin
+      real angle = 2.0 * PI * real'((bin * index) % N) / real'(N) + phase;
+      re[index] = clamp_sample(re[index] + $rtoi($floor(amplitude * $cos(angle) + 0.5)));
+      im[index] = clamp_sample(im[index] + $rtoi($floor(amplitude * $sin(angle) + 0.5)));
+    end
+  endfunction
+
+  // Full-scale random frames can saturate the multipliers; the scaled ones
+  // cannot, and keep the float comparison meaningful. The corner frame
+  // drives the stage-1 rotation into its saturating case.
+  function automatic void make_frame(output int re [N], output int im [N]);
+    int  kind;
+    int  limit     = MOST_POSITIVE * 7 / 10;
+    real amplitude = (0.2 + 0.7 * random_fraction()) * real'(MOST_POSITIVE);
+    for (int index = 0; index < N; index++) begin
+      re[index] = 0;
+      im[index] = 0;
+    end
+    kind = (frame_mix == MIX_TONE) ? random_below(10) : 10 + random_below(5);
+    case (kind)
+      0, 1, 2, 3: add_tone(re, im, amplitude);
+      4: begin
+        add_tone(re, im, amplitude / 2.0);
+        add_tone(re, im, amplitude / 2.0);
+      end
+      5: begin
+        int position = random_below(N);
+        re[position] = random_sample();
+        im[position] = random_sample();
+      end
+      6: begin
+        int level_re = random_sample();
+        int level_im = random_sample();
+        for (int index = 0; index < N; index++) begin
+          re[index] = level_re;
+          im[index] = level_im;
+        end
+      end
+      7: begin
+        for (int index = 0; index < N; index++) begin
+          re[index] = (index < N / 2) ? MOST_NEGATIVE : MOST_POSITIVE;
+          im[index] = (index < N / 2) ? MOST_NEGATIVE : MOST_POSITIVE;
+        end
+      end
+      8: ;
+      10: begin
+        for (int index = 0; index < N; index++) begin
+          re[index] = (random_below(2) == 1) ? MOST_POSITIVE : MOST_NEGATIVE;
+          im[index] = (random_below(2) == 1) ? MOST_POSITIVE : MOST_NEGATIVE;
+        end
+      end
+      11, 12: begin
+        for (int index = 0; index < N; index++) begin
+          re[index] = random_within(limit);
+          im[index] = random_within(limit);
+        end
+      end
+      default: begin
+        for (int index = 0; index < N; index++) begin
+          re[index] = random_sample();
+          im[index] = random_sample();
+        end
+      end
+    endcase
+  endfunction
+
+  // STREAM STATE
+  localparam int EPOCH_NONE    = 0;
+  localparam int EPOCH_RESTART = 1;
+  localparam int EPOCH_RESET   = 2;
+
+  bit  feeding;
+  bit  hold_offer;
+  bit  loose_enable = 1'b1;
+  int  epoch_request;
+  int  stall_in_percent;
+  int  stall_out_percent;
+  int  stall_in_burst;
+  int  stall_out_burst;
+  int  sample_index;
+  int  dut_step;
+  int  frames_total;
+  int  frames_checked;
+  int  frame_errors;
+  int  output_index;
+  int  feed_re [N];
+  int  feed_im [N];
+  int  got_re [N];
+  int  got_im [N];
+  int  expected_re [$];
+  int  expected_im [$];
+  real reference_re [$];
+  real reference_im [$];
+  bit  saturated [$];
+  int  loose_skipped;
+  int  input_held_off;
+  int  output_held_off;
+  real loose_worst;
+
+  bit             seen_in_ready;
+  bit             seen_out_valid;
+  logic [WIDTH-1:0] seen_out_re;
+  logic [WIDTH-1:0] seen_out_im;
+
+  function automatic bit stall(int percent, inout int burst);
+    if (burst > 0) begin
+      burst--;
+      return 1'b1;
+    end
+    if (percent == 0)
+      return 1'b0;
+    if (random_below(100) == 0) begin
+      burst = 4 + random_below(20);
+      return 1'b1;
+    end
+    return random_below(100) < percent;
+  endfunction
+
+  // FRAME BOOKKEEPING
+  function automatic void finish_input_frame();
+    int  model_re [N];
+    int  model_im [N];
+    real float_re [N];
+    real float_im [N];
+    int  clipped_before = multiply_saturations;
+    model_frame(feed_re, feed_im, model_re, model_im);
+    saturated.push_back(multiply_saturations != clipped_before);
+    reference_dft(feed_re, feed_im, float_re, float_im);
+    for (int index = 0; index < N; index++) begin
+      expected_re.push_back(model_re[index]);
+      expected_im.push_back(model_im[index]);
+      reference_re.push_back(float_re[index]);
+      reference_im.push_back(float_im[index]);
+    end
+  endfunction
+
+  function automatic void take_input();
+    if (dut_step == N - 1)
+      frames_total++;
+    dut_step = (dut_step + 1) % N;
+    sample_index++;
+    if (sample_index == N) begin
+      finish_input_frame();
+      sample_index = 0;
+      make_frame(feed_re, feed_im);
+    end
+  endfunction
+
+  // Compares against float DFT/N too, loosely, to show the model itself is
+  // an FFT; twiddles of TWIDTH bits limit how close it can be. Frames that
+  // saturate in a multiplier are left to the exact check alone.
+  function automatic void check_loose();
+    bit  clipped = saturated.pop_front();
+    real error_power = 0.0;
+    real signal_power = 0.0;
+    real error_rms;
+    real signal_rms;
+    real allowed;
+    for (int index = 0; index < N; index++) begin
+      real ref_re = reference_re.pop_front();
+      real ref_im = reference_im.pop_front();
+      real diff_re = real'(got_re[index]) - ref_re;
+      real diff_im = real'(got_im[index]) - ref_im;
+      error_power  += diff_re * diff_re + diff_im * diff_im;
+      signal_power += ref_re * ref_re + ref_im * ref_im;
+    end
+    error_rms  = $sqrt(error_power / real'(N));
+    signal_rms = $sqrt(signal_power / real'(N));
+    allowed    = 1.0 + 0.5 * real'(LOG2N) + 0.05 * signal_rms;
+    if (verbose)
+      $display("%0t frame %0d: float rms %0.2f, error rms %0.3f, allowed %0.3f%0s",
+               $realtime, frames_checked, signal_rms, error_rms, allowed,
+               clipped ? ", saturated" : "");
+    if (clipped || !loose_enable) begin
+      loose_skipped++;
+      return;
+    end
+    if (error_rms / allowed > loose_worst)
+      loose_worst = error_rms / allowed;
+    if (error_rms > allowed)
+      report_failure($sformatf("frame %0d is %0.3f rms from the float DFT/N, above %0.3f",
+                               frames_checked, error_rms, allowed));
+  endfunction
+
+  function automatic void take_output(int hw_re, int hw_im);
+    int want_re;
+    int want_im;
+    if (expected_re.size() == 0) begin
+      report_failure($sformatf("output (%0d, %0d) with no complete input frame behind it",
+                               hw_re, hw_im));
+      return;
+    end
+    want_re = expected_re.pop_front();
+    want_im = expected_im.pop_front();
+    if (hw_re != want_re || hw_im != want_im) begin
+      frame_errors++;
+      if (frame_errors <= 8)
+        report_failure($sformatf("frame %0d bin %0d: got (%0d, %0d), model (%0d, %0d)",
+                                 frames_checked, output_index, hw_re, hw_im, want_re, want_im));
+    end
+    got_re[output_index] = hw_re;
+    got_im[output_index] = hw_im;
+    output_index++;
+    if (output_index == N) begin
+      check_loose();
+      if (frame_errors > 0)
+        report_failure($sformatf("frame %0d has %0d wrong bins", frames_checked, frame_errors));
+      frames_checked++;
+      frame_errors = 0;
+      output_index = 0;
+    end
+  endfunction
+
+  function automatic void start_epoch(int kind);
+    expected_re.delete();
+    expected_im.delete();
+    reference_re.delete();
+    reference_im.delete();
+    saturated.delete();
+    output_index = 0;
+    frame_errors = 0;
+    sample_index = 0;
+    dut_step     = 0;
+    if (kind == EPOCH_RESET)
+      frames_total = 0;
+    make_frame(feed_re, feed_im);
+    hold_offer = 1'b1;
+  endfunction
+
+  // STREAM DRIVER AND MONITOR
+  // Drive and sample on the falling edge, so that no bench access races the
+  // rising-edge logic behind the derived test-mode clock. A handshake seen at
+  // one falling edge took effect at the rising edge after it. Resets change
+  // just after a rising edge for the same reason.
+  always @(negedge stream_clock) begin
+    bit accepted;
+    bit refill;
+    accepted = in_valid && seen_in_ready;
+    refill   = !in_valid || accepted;
+
+    if (seen_out_valid && out_ready)
+      take_output(int'($signed(seen_out_re)), int'($signed(seen_out_im)));
+    if (feeding && in_valid && !seen_in_ready)
+      input_held_off++;
+    if (feeding && seen_out_valid && !out_ready)
+      output_held_off++;
+
+    if (accepted) begin
+      hold_offer = 1'b0;
+      take_input();
+    end
+
+    if (epoch_request != EPOCH_NONE) begin
+      start_epoch(epoch_request);
+      epoch_request = EPOCH_NONE;
+      refill        = 1'b1;
+    end
+
+    seen_in_ready  = in_ready;
+    seen_out_valid = out_valid;
+    seen_out_re    = out_re;
+    seen_out_im    = out_im;
+
+    // Offers held until taken
+    if (refill) begin
+      in_valid = hold_offer || (feeding && !stall(stall_in_percent, stall_in_burst));
+      in_re    = feed_re[sample_index][WIDTH-1:0];
+      in_im    = feed_im[sample_index][WIDTH-1:0];
+    end
+
+    out_ready = !stall(stall_out_percent, stall_out_burst);
+  end
+
+  // PORTS IN RESET
+  function automatic void check_reset_ports();
+    if (!rst_n && in_ready)
+      report_failure("in_ready is high while rst_n is low");
+    if (!rst_n && out_valid)
+      report_failure("out_valid is high while rst_n is low");
+    if (!hrst_n && h_ready)
+      report_failure("h_ready is high while hrst_n is low");
+  endfunction
+
+  always @(negedge clk)
+    check_reset_ports();
+
+  always @(negedge hclk)
+    check_reset_ports();
+
+  always @(negedge rst_n) begin
+    #0.1;
+    check_reset_ports();
+  end
+
+  always @(negedge hrst_n) begin
+    #0.1;
+    check_reset_ports();
+  end
+
+  // HOST PORT
+  // Accesses are driven on the falling edge and complete on the first rising
+  // edge that finds h_ready high; read data is taken one falling edge later.
+  bit host_waited;
+
+  task automatic host_access(input bit write, input logic [3:0] addr, input logic [31:0] data,
+                             output logic [31:0] read_data);
+    bit ready;
+    @(negedge hclk);
+    h_sel       = 1'b1;
+    h_write     = write;
+    h_addr      = addr;
+    h_wdata     = data;
+    host_waited = 1'b0;
+    ready       = h_ready;
+    while (!ready) begin
+      host_waited = 1'b1;
+      @(negedge hclk);
+      ready = h_ready;
+    end
+    @(negedge hclk);
+    h_sel     = 1'b0;
+    h_write   = 1'b0;
+    read_data = h_rdata;
+  endtask
+
+  task automatic host_write(input logic [3:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    host_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic host_read(input logic [3:0] addr, output logic [31:0] data);
+    host_access(1'b0, addr, 32'd0, data);
+  endtask
+
+  task automatic expect_read(input logic [3:0] addr, input logic [31:0] mask,
+                             input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    host_read(addr, data);
+    if ((data & mask) != (expected & mask))
+      report_failure($sformatf("%s: read 0x%08x, expected 0x%08x under mask 0x%08x",
+                               what, data, expected, mask));
+  endtask
+
+  task automatic wait_not_busy();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      host_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 1000);
+    if (status[0])
+      report_failure("STATUS busy never cleared");
+  endtask
+
+  // TWIDDLE LOADING
+  // With +corrupt_twiddle one word reaches the design flipped while the model
+  // keeps the true value; the run must then fail.
+  task automatic load_pair(int pair);
+    int size = N >> (2 * pair);
+    host_write(ADDR_TW_ADDR, 32'(pair) << 16);
+    for (int index = 0; index < size; index++) begin
+      logic [31:0] word = twiddle_word(pair, index);
+      if (corrupt_twiddle && pair == 0 && index == size / 8 + 1)
+        word = word ^ 32'h0000_4040;
+      host_write(ADDR_TW_DATA, word);
+      wait_not_busy();
+    end
+  endtask
+
+  task automatic load_twiddles();
+    for (int pair = 0; pair < MULTIPLIERS; pair++)
+      load_pair(pair);
+  endtask
+
+  // STREAM CONTROL
+  task automatic wait_stream(int cycles);
+    repeat (cycles) @(negedge stream_clock);
+  endtask
+
+  task automatic restart_epoch(int kind);
+    epoch_request = kind;
+    wait (epoch_request == EPOCH_NONE);
+  endtask
+
+  task automatic set_stalls(int stall_in, int stall_out);
+    stall_in_percent  = stall_in;
+    stall_out_percent = stall_out;
+  endtask
+
+  task automatic stream_frames(int count);
+    int target = frames_checked + count;
+    feeding = 1'b1;
+    wait (frames_checked >= target);
+  endtask
+
+  task automatic stop_stream();
+    feeding = 1'b0;
+    wait_stream(4);
+  endtask
+
+  // The count crosses in Gray code into the divided host clock, so it needs
+  // a few of its cycles to settle.
+  task automatic check_frame_counter(string what);
+    repeat (24) @(negedge hclk);
+    expect_read(ADDR_STATUS, 32'h0000_ff00, 32'(frames_total % 256) << 8, what);
+  endtask
+
+  task automatic wait_mid_frame();
+    wait_stream(1 + random_below(N));
+  endtask
+
+  // TESTS
+  task automatic test_smoke();
+    set_stalls(0, 0);
+    stream_frames(frames_per_run < 2 ? frames_per_run : 2);
+    stop_stream();
+    check_frame_counter("frame count after smoke frames");
+  endtask
+
+  task automatic test_random();
+    set_stalls(25, 25);
+    stream_frames(frames_per_run);
+    set_stalls(5, 60);
+    stream_frames(1 + frames_per_run / 4);
+    set_stalls(60, 5);
+    stream_frames(1 + frames_per_run / 4);
+    stop_stream();
+    check_frame_counter("frame count after random frames");
+  endtask
+
+  task automatic test_tone();
+    set_stalls(20, 20);
+    stream_frames(frames_per_run);
+    stop_stream();
+  endtask
+
+  task automatic test_twiddle();
+    logic [31:0] word;
+    int last_pair = MULTIPLIERS - 1;
+    int last_size = N >> (2 * last_pair);
+    int probe     = 5 % last_size;
+    int held      = 7;
+
+    // Address readback and auto-increment
+    expect_read(ADDR_TW_ADDR, 32'h0003_ffff, (32'(last_pair) << 16) | 32'(last_size % N),
+                "TW_ADDR after the load");
+    host_write(ADDR_CTRL, 32'd0);
+    wait_stream(8);
+    host_write(ADDR_TW_ADDR, (32'(last_pair) << 16) | 32'(probe));
+    expect_read(ADDR_TW_ADDR, 32'h0003_ffff, (32'(last_pair) << 16) | 32'(probe),
+                "TW_ADDR written");
+
+    // Overrun while busy
+    word = twiddle_word(last_pair, probe);
+    host_write(ADDR_TW_DATA, word);
+    host_write(ADDR_TW_DATA, ~word);
+    expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS overrun after a write while busy");
+    expect_read(ADDR_TW_ADDR, 32'h0003_ffff, (32'(last_pair) << 16) | 32'((probe + 1) % N),
+                "TW_ADDR after an ignored write");
+    wait_not_busy();
+    host_write(ADDR_CTRL, 32'd0);
+    expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0000_0000, "STATUS overrun after a CTRL write");
+    restart_epoch(EPOCH_RESTART);
+    host_write(ADDR_CTRL, 32'd1);
+    expect_read(ADDR_CTRL, 32'h0000_0001, 32'h0000_0001, "CTRL run");
+    set_stalls(20, 20);
+    stream_frames(2);
+
+    // Held while running
+    host_write(ADDR_TW_ADDR, 32'(held));
+    word = twiddle_word(0, held) ^ 32'h0000_2121;
+    host_write(ADDR_TW_DATA, word);
+    stream_frames(2);
+    expect_read(ADDR_STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS busy and run while running");
+    host_write(ADDR_CTRL, 32'd0);
+    wait_not_busy();
+    stop_stream();
+
+    // Model follows the landed word
+    twiddle_re[0][held] = int'($signed(word[2*TWIDTH-1:TWIDTH]));
+    twiddle_im[0][held] = int'($signed(word[TWIDTH-1:0]));
+    loose_enable = 1'b0;
+    restart_epoch(EPOCH_RESTART);
+    host_write(ADDR_CTRL, 32'd1);
+    stream_frames(2);
+    host_write(ADDR_CTRL, 32'd0);
+    stop_stream();
+
+    // Restored
+    build_twiddles();
+    host_write(ADDR_TW_ADDR, 32'(held));
+    host_write(ADDR_TW_DATA, twiddle_word(0, held));
+    wait_not_busy();
+    wait_stream(4);
+    loose_enable = 1'b1;
+    restart_epoch(EPOCH_RESTART);
+    host_write(ADDR_CTRL, 32'd1);
+    stream_frames(2);
+    stop_stream();
+  endtask
+
+  task automatic test_reset_core();
+    set_stalls(20, 20);
+    for (int round = 0; round < 2; round++) begin
+      stream_frames(1);
+      wait_mid_frame();
+
+      // Reset mid-frame
+      @(posedge stream_clock);
+      #1;
+      rst_n = 1'b0;
+      restart_epoch(EPOCH_RESET);
+      expect_read(ADDR_CTRL, 32'h1, 32'h1, "CTRL run during a datapath reset");
+      wait_stream(6);
+
+      // Release with a sample held
+      @(posedge stream_clock);
+      #1;
+      rst_n = 1'b1;
+      stream_frames(2);
+    end
+    stop_stream();
+    check_frame_counter("frame count since the datapath reset");
+  endtask
+
+  // The first host access after each host reset is presented while still in
+  // reset, so it completes on the first cycle h_ready is high.
+  task automatic host_reset_pulse(input logic [3:0] addr, input logic [31:0] data);
+    // Reset mid-frame
+    @(posedge hclk);
+    #1;
+    hrst_n = 1'b0;
+    wait_stream(8);
+    restart_epoch(EPOCH_RESTART);
+
+    // Access across the release
+    fork
+      host_write(addr, data);
+      begin
+        repeat (6) @(posedge hclk);
+        #1;
+        hrst_n = 1'b1;
+      end
+    join
+    if (!host_waited)
+      report_failure("the first host access did not wait for h_ready");
+  endtask
+
+  task automatic test_reset_host();
+    set_stalls(20, 20);
+    stream_frames(1);
+    wait_mid_frame();
+    host_reset_pulse(ADDR_TW_ADDR, 32'h0001_0003);
+    expect_read(ADDR_TW_ADDR, 32'h0003_ffff, 32'h0001_0003, "TW_ADDR written in the first host cycle");
+    expect_read(ADDR_CTRL, 32'h1, 32'h0, "CTRL run after a host reset");
+    host_write(ADDR_CTRL, 32'd1);
+    stream_frames(2);
+
+    wait_mid_frame();
+    host_reset_pulse(ADDR_CTRL, 32'd1);
+    stream_frames(2);
+    stop_stream();
+    check_frame_counter("frame count after host resets");
+  endtask
+
+  task automatic test_restart();
+    set_stalls(20, 20);
+    for (int round = 0; round < 2; round++) begin
+      stream_frames(1);
+      wait_mid_frame();
+      host_write(ADDR_CTRL, 32'd0);
+      wait_stream(8);
+      restart_epoch(EPOCH_RESTART);
+      expect_read(ADDR_STATUS, 32'h2, 32'h0, "STATUS run after clearing run");
+      host_write(ADDR_CTRL, 32'd1);
+      stream_frames(2);
+    end
+    stop_stream();
+    check_frame_counter("frame count across restarts");
+  endtask
+
+  task automatic test_test_mode();
+    set_stalls(20, 20);
+    stream_frames(frames_per_run < 2 ? 2 : frames_per_run);
+    stop_stream();
+    check_frame_counter("frame count in test mode");
+  endtask
+
+  // Reads while streaming must never run ahead of the frames fed, nor go
+  // backwards; with small frames the count wraps past 255.
+  task automatic test_frames();
+    logic [31:0] status;
+    int previous = 0;
+    int target = (N <= 64) ? 260 : frames_per_run;
+    set_stalls(10, 10);
+    feeding = 1'b1;
+    while (frames_checked < target) begin
+      int lag;
+      int step;
+      host_read(ADDR_STATUS, status);
+      lag  = (frames_total - int'(status[15:8]) + 256) % 256;
+      step = (int'(status[15:8]) - previous + 256) % 256;
+      if (lag > 2)
+        report_failure($sformatf("STATUS frames %0d while %0d frames were fed",
+                                 status[15:8], frames_total));
+      if (step > 128)
+        report_failure($sformatf("STATUS frames went back from %0d to %0d", previous, status[15:8]));
+      previous = int'(status[15:8]);
+      repeat (random_below(40)) @(negedge hclk);
+    end
+    stop_stream();
+    check_frame_counter("frame count after many frames");
+    if (frames_total < target)
+      report_failure($sformatf("only %0d frames were fed", frames_total));
+  endtask
+
+  // FINISH
+  task automatic finish_bench();
+    $display("%0s: %0d frames checked exactly, %0d also against float, worst at %0.2f of its bound",
+             test_name, frames_checked, frames_checked - loose_skipped, loose_worst);
+    $display("%0s: model saturations rotate %0d multiply %0d; cycles held off: input %0d, output %0d",
+             test_name, rotate_saturations, multiply_saturations, input_held_off, output_held_off);
+    if (frames_checked == 0)
+      report_failure("no frame was checked");
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %0d failures in %0s", fail_count, test_name);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  initial begin
+    int cycles;
+    cycles = 0;
+    wait (timeout_cycles > 0);
+    while (cycles < timeout_cycles) begin
+      @(posedge hclk);
+      cycles++;
+    end
+    report_failure($sformatf("watchdog after %0d hclk cycles", timeout_cycles));
+    finish_bench();
+  end
+
+  // MAIN
+  initial begin
+    // Plusargs
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    frames_per_run = (N <= 64) ? 24 : 4;
+    void'($value$plusargs("frames=%d", frames_per_run));
+    verbose         = $test$plusargs("verbose");
+    corrupt_twiddle = $test$plusargs("corrupt_twiddle");
+    random_state    = random_state ^ (32'(seed) * 32'd2654435761);
+    if (random_state == 0)
+      random_state = 32'h1;
+
+    // Test set-up
+    build_twiddles();
+
+    frame_mix  = (test_name == "tone") ? MIX_TONE : MIX_RANDOM;
+    test_mode  = (test_name == "test_mode");
+    clk_enable = !test_mode;
+
+    // Watchdog budget
+    timeout_cycles = 20 * N + 40 * N * (frames_per_run + 8) + (N <= 64 ? 400000 : 0);
+    void'($value$plusargs("timeout=%d", timeout_cycles));
+
+    // Start-up
+    repeat (4) @(posedge hclk);
+    #1;
+    rst_n  = 1'b1;
+    hrst_n = 1'b1;
+    restart_epoch(EPOCH_RESET);
+    load_twiddles();
+    host_write(ADDR_CTRL, 32'd1);
+
+    // Test body
+    case (test_name)
+      "smoke":      test_smoke();
+      "random":     test_random();
+      "tone":       test_tone();
+      "twiddle":    test_twiddle();
+      "reset_core": test_reset_core();
+      "reset_host": test_reset_host();
+      "restart":    test_restart();
+      "test_mode":  test_test_mode();
+      "frames":     test_frames();
+      default:      report_failure($sformatf("unknown test %0s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule

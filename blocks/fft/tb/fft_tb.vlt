@@ -1,0 +1,9 @@
+`verilator_config
+
+// Kit models are taken as shipped.
+lint_off -file "*/libs.ref/*"
+lint_off -rule SPECIFYIGN -file "*/libs.ref/*"
+
+// The RTL sizes offsets and addresses by truncation and zero extension.
+lint_off -rule WIDTHTRUNC -file "*/fft/rtl/*"
+lint_off -rule WIDTHEXPAND -file "*/fft/rtl/*"

@@ -1,0 +1,116 @@
+#!/usr/bin/env bash
+set -u
+
+config=${1:-ci}
+shift $(( $# > 0 ? 1 : 0 ))
+
+tb_dir=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
+block_dir=$(dirname "$tb_dir")
+repo_root=$(cd "$block_dir/../.." && pwd)
+flow_file=$block_dir/flow/$config.mk
+build_dir=$repo_root/build/bench/$config
+seed=${BENCH_SEED:-1}
+
+if [[ $config != ci && $config != full ]] || [[ ! -f $flow_file ]]; then
+  echo "usage: [BENCH_SEED=n] $0 [ci|full] [test ...]" >&2
+  exit 2
+fi
+if [[ -z ${PDK_ROOT:-} ]]; then
+  echo "PDK_ROOT is not set" >&2
+  exit 2
+fi
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+sram_dir=$kit/sg13g2_sram/verilog
+cell_dir=$kit/sg13g2_stdcell/verilog
+
+# PARAMETERS
+# The bench sets the design parameters itself; the flow's defines are passed
+# on as well so that the design's own defaults agree with them.
+case $config in
+  ci)   params=(LOG2N=4 WIDTH=8 TWIDTH=8 DL_SRAM_MIN=1024 TW_SRAM_MIN=16 REORDER_SRAM=0) ;;
+  full) params=(LOG2N=10 WIDTH=16 TWIDTH=8 DL_SRAM_MIN=32 TW_SRAM_MIN=16 REORDER_SRAM=1) ;;
+esac
+param_flags=("${params[@]/#/-G}")
+
+define_flags=()
+for word in $(sed -n 's/^FFT_DEFINES *= *//p' "$flow_file"); do
+  [[ $word == -D* ]] && define_flags+=("+define+${word#-D}")
+done
+
+# BUILD
+# -O1 compiles the full configuration in well under the time of the default
+# -Os, and the runs are no slower.
+mkdir -p "$build_dir"
+build_start=$SECONDS
+if ! verilator --binary --timing --timescale 1ns/1ps -j 0 -MAKEFLAGS "OPT_FAST=-O1" \
+    --Mdir "$build_dir/obj" --top-module fft_tb -o fft_tb \
+    +define+FUNCTIONAL "${define_flags[@]}" "-I$tb_dir" "${param_flags[@]}" \
+    "$tb_dir/fft_tb.vlt" "$tb_dir/fft_tb.sv" "$block_dir"/rtl/*.v \
+    -y "$sram_dir" +libext+.v \
+    "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$sram_dir/RM_IHPSG13_2P_core_behavioral_ideal.v" \
+    "$cell_dir/sg13g2_stdcell.v" "$cell_dir/sg13g2_udp.v" \
+    > "$build_dir/build.log" 2>&1; then
+  tail -n 30 "$build_dir/build.log"
+  echo "build failed, see $build_dir/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "built $config (${params[*]}) in $(( SECONDS - build_start )) s"
+
+# TESTS
+if (( $# > 0 )); then
+  tests=("$@")
+else
+  tests=(smoke random tone twiddle reset_core reset_host restart test_mode frames corrupt_twiddle)
+fi
+
+passed=0
+failed=0
+run_start=$SECONDS
+
+for test in "${tests[@]}"; do
+  log=$build_dir/$test.log
+  args=("+seed=$seed")
+  expect_fail=0
+
+  # The corrupted-table run checks the checker: it must report a failure.
+  if [[ $test == corrupt_twiddle ]]; then
+    args+=("+test=smoke" "+corrupt_twiddle")
+    expect_fail=1
+  else
+    args+=("+test=$test")
+  fi
+
+  test_start=${EPOCHREALTIME/./}
+  timeout 600 "$build_dir/obj/fft_tb" "${args[@]}" > "$log" 2>&1
+  status=$?
+  elapsed_ms=$(( (${EPOCHREALTIME/./} - test_start) / 1000 ))
+  elapsed=$(printf '%d.%03d' $(( elapsed_ms / 1000 )) $(( elapsed_ms % 1000 )))
+
+  bench_pass=0
+  bench_fail=0
+  grep -qx "BENCH PASS" "$log" && bench_pass=1
+  grep -q "^BENCH FAIL" "$log" && bench_fail=1
+
+  if (( expect_fail )); then
+    ok=$(( status != 0 && bench_fail && !bench_pass ))
+  else
+    ok=$(( status == 0 && bench_pass && !bench_fail ))
+  fi
+
+  if (( ok )); then
+    passed=$(( passed + 1 ))
+    printf 'PASS %-16s %7s s\n' "$test" "$elapsed"
+  else
+    failed=$(( failed + 1 ))
+    printf 'FAIL %-16s %7s s  (exit %d, log %s)\n' "$test" "$elapsed" "$status" "$log"
+    grep "^BENCH FAIL" "$log" | head -n 5 | sed 's/^/     /'
+  fi
+done
+
+echo "ran ${#tests[@]} tests on $config with seed $seed in $(( SECONDS - run_start )) s"
+echo "$passed passed, $failed failed"
+(( failed == 0 ))
