@@ -17,8 +17,8 @@ uncertainty_ns = [0.05, 0.15]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.1, 2.5]
-output_ns = [0.0, 2.5]
+input_pct = [2.0, 25.0]
+output_pct = [0.0, 25.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 against = "mean"

@@ -28,3 +28,31 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["frames_gray_q", "request_seen", "u_host.request", "u_host.run"]
+reason = "run and the transfer toggles cross to the datapath, the acknowledge back to hclk, the Gray frame count to hclk_div2"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hrst_n"]
+reason = "outside pins, each released through a reset synchronizer per domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.transfer_data", "u_host.transfer_table", "u_host.transfer_index"]
+gated_by = ["request_seen"]
+reason = "held in hclk until the synchronized transfer request writes them into a twiddle table"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["h_rdata"]
+reason = "the upper read-data bits of the host port are unused and read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["h_wdata"]
+reason = "the upper write-data bits of the host port are unused"
