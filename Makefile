@@ -28,10 +28,7 @@ result: eco-config
 # signoff on one variant, then the OpenSTA counts on signoff's own netlist
 # and parasitics.
 judge:
-	signoff run signoff/fft-$(BLOCK).toml -D variant=$(VARIANT) -D period=$(PERIOD) \
-	  --only $(or $(CHECKS),timing,layout,logic) || true
-	$(PYTHON) judge/judge.py --signoff-dir build/signoff/fft-$(BLOCK)-$(VARIANT) \
-	  --config judge/fft.toml --period $(PERIOD) --out build/judge/fft-$(BLOCK)-$(VARIANT)
+	scripts/judge.sh $(BLOCK) $(VARIANT) $(PERIOD) $(CHECKS)
 
 # FROZEN START
 manifest:
