@@ -231,7 +231,7 @@ The apply step reports the router's violation count, the antenna count and the p
 Planning
 --------
 
-Electrical fixes come first, since every delay follows the slews; setup comes next; hold comes last, because hold spends the setup margin that remains.
+Electrical fixes come first, since every delay follows the slews; setup comes next; hold comes last, because hold spends the setup margin that remains. Wherever the planner compares WNS it counts it clamped at zero: a scenario whose setup slack is positive may lose margin down to zero plus the setup guard band, and a scenario that fails setup may not get worse.
 
 Electrical. A net over a slew, capacitance or fanout limit at any corner gets a larger driver of the same footprint family first. Otherwise its physical loads are split into clusters by place, each behind a buffer near its centroid. Clock nets that are not dont-touch are repaired the same way (driver resize first), and the change in clock latency is checked in every scenario before the edit is kept.
 

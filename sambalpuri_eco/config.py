@@ -50,6 +50,7 @@ class Config:
     rules: Path
     cap_scale: dict
     spef_tolerance_pct: float = 2.0
+    tech_lef: Path | None = None
     dont_touch_nets: list = field(default_factory=list)
     dont_touch_cells: list = field(default_factory=list)
     buffers: list = field(default_factory=lambda: list(DEFAULT_BUFFERS))
@@ -83,7 +84,7 @@ class Config:
 # KEY TABLE
 SECTIONS = {
     "design": {"odb", "netlist", "top"},
-    "extraction": {"rules", "cap_scale", "spef_tolerance_pct"},
+    "extraction": {"rules", "cap_scale", "spef_tolerance_pct", "tech_lef"},
     "dont_touch": {"nets", "cells"},
     "cells": {"buffers", "delays", "dont_use"},
     "limits": {"area_growth_pct", "hold_guard_ps", "setup_guard_ps", "search_radius_um",
@@ -212,6 +213,8 @@ def load_config(path, out_override=None):
     )
     if "spef_tolerance_pct" in extraction:
         config.spef_tolerance_pct = float(extraction["spef_tolerance_pct"])
+    if "tech_lef" in extraction:
+        config.tech_lef = existing(expand(extraction["tech_lef"], base, path), path, "technology LEF")
 
     touch = section("dont_touch")
     config.dont_touch_nets = [str(item) for item in touch.get("nets", [])]

@@ -1,6 +1,7 @@
 import argparse
 import os
 import re
+import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -23,9 +24,18 @@ def main():
 
     results = ROOT / f"build/flow/{args.block}/results/ihp-sg13g2/fft_{args.block}/base"
     odb = Path(args.odb) if args.odb else results / "6_final.odb"
-    netlist = odb.with_suffix(".v")
-    if not netlist.is_file():
-        raise SystemExit(f"eco_config: {netlist} does not exist")
+    if not odb.is_file():
+        raise SystemExit(f"eco_config: {odb} does not exist")
+    out = Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+
+    # NETLIST
+    # Written from the database itself: the flow's own Verilog leaves out
+    # the antenna diodes that the database and its parasitics hold.
+    netlist = out.parent / "start.v"
+    script = f"read_db {{{odb.resolve()}}}\nwrite_verilog {{{netlist.resolve()}}}\n"
+    subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "/dev/stdin"], input=script,
+                   text=True, check=True, stdout=subprocess.DEVNULL)
     macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", netlist.read_text(), re.M)))
 
     # RUN CONFIGURATION
@@ -43,8 +53,6 @@ def main():
                   f'env = {{ FFT_PERIOD_NS = "{period(args.block)}" }}', ""]
     lines += ["[extraction]", f'rules = "{platform / "IHP_rcx_patterns.rules"}"', ""]
 
-    out = Path(args.out)
-    out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines))
 
 

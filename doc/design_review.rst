@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and later by a second reading of the plan against the requirements. Each row gives the failing case, its severity, the fix and the test or run that covers it. A row whose test or run does not exist yet is marked open. Test names are pytest node names under ``tests/``; runs are records under ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A delay cell placed 20 to 45 um from its load, or a long rerouted net into an SRAM input, breaks the antenna ratio; the baseline reroutes nothing new and stays clean.
+     - high
+     - Apply runs ``repair_antennas`` on the new wiring before detailed routing, then ``check_antennas`` with up to two more passes; antenna counts take part in round ranking.
+     - signoff ``antenna`` on the full-size result (``runs/fft-full-eco``); open for a handwritten long-net apply test
+   * - R2
+     - A third round detours a critical net and moves a clock trunk; it is written out although round 2 met the WNS bar.
+     - high
+     - Each accepted round keeps its database, SPEF and list length; a round that ranks worse is rejected, the list cut back and the best round written.
+     - ``test_rounds.py::test_regressing_round_is_rejected_and_the_list_cut_back``; rejected rounds in ``runs/fft-full-eco``
+   * - R3
+     - A func-critical ``xor2_1`` with eight loads can only be cloned, and the clone could neither be replayed nor pass the logic bar.
+     - high
+     - ``clone`` and ``move`` ops with preconditions; the logic bar is signoff's frozen list.
+     - ``test_changes.py::test_every_op_survives_write_and_load``; signoff ``equiv`` and ``frozen`` on the result
+   * - R4
+     - Downsizing off a func-critical net gains func TNS and costs test endpoints; a few hundred such trades spend the test mode's allowance.
+     - high
+     - A setup candidate is kept only if no mode's slow-corner TNS gets worse beyond the noise floor; targets come first from the mode furthest from its 80% mark.
+     - ``test_planner.py::test_setup_candidate_that_worsens_the_other_mode_is_refused``; per-mode TNS in every round log
+   * - R5
+     - The extraction and the calibration did not repeat the judge's recipe, and hold had no guard band, so an endpoint left at +3 ps fails at the judge.
+     - high
+     - The tool repeats signoff's recipe (cut resistances from the technology LEF, nominal rules, capacitance scaled 1.12 and 0.88); calibration compares WNS, every hold endpoint under 50 ps and the 100 longest nets; hold keeps at least 10 ps.
+     - calibration record ``runs/fft-full-calibration``
+   * - R6
+     - A register whose mux bypass input fails hold while the sum input is setup-critical: only the endpoint qualified, so the miss was called unfixable.
+     - high
+     - Insertion points are the net branches along the whole failing path, side inputs included, each split over its own physical loads.
+     - ``test_planner.py::test_hold_delay_goes_on_the_bypass_branch``
+   * - R7
+     - The flow's one-corner SPEF given for both corners, or a list replayed on a copy with one SRAM moved, was accepted.
+     - high
+     - The tool extracts and compares a given SPEF net by net; the list header carries the start database's digest and every new site must be free or fill.
+     - ``test_inputs.py::test_list_replayed_on_a_moved_macro_fails_before_any_change``, ``test_spef.py``
+   * - R8
+     - Most cells on the failing adder and multiplier paths come in one size, so sizing alone cannot recover 80% of the TNS.
+     - high
+     - Setup moves include removing and rebuilding the stock repair's buffer chains and inserting buffers on side loads; recovery per class of move is measured on the frozen start.
+     - ``runs/fft-full-eco`` (TNS recovered per mode)
+   * - R9
+     - A hold chain sized at the fast corner falls short at the slow corner on an SRAM input, whose hold requirement grows faster than the chain's delay.
+     - high
+     - The chain must cover the need at every corner in every mode.
+     - ``test_planner.py::test_ram_hold_chain_covers_the_slow_corner_too``, ``test_fix.py::test_fix_covers_the_ram_hold_need_at_every_corner``
+   * - R10
+     - Three rounds at 16 to 22 minutes each do not fit the hour.
+     - medium
+     - Two rounds and the confirming extraction; wires of nets near new cells are destroyed before routing; a third round only within the time limit.
+     - round times in ``runs/fft-full-eco``
+   * - R11
+     - A 64-point configuration keeps two multipliers and about 14,000 cells, too many for twenty minutes of CI.
+     - medium
+     - The CI configuration has 16 points, one multiplier, one SRAM and both modes (about 6,000 cells); faulted copies run in parallel.
+     - CI time in ``runs/ci``
+   * - R12
+     - With a 40 um halo and a 20 um radius counted from the pin, no site near an SRAM pin qualified.
+     - medium
+     - The radius counts from the nearest row site to the target.
+     - ``test_sites.py``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A pin swap moves a live path under ``set_false_path -through g/A``, so a real violation signs off clean.
+     - high
+     - Every pin, cell and net that a mode's SDC names is protected from ``swap_pins``, ``clone`` and ``remove_buffer``.
+     - ``test_changes.py::test_swap_under_a_false_path_is_refused``, ``test_planner.py::test_buffer_named_in_an_sdc_exception_is_not_removed``
+   * - N2
+     - A hold path that needs two buffers has no single insertion point with the setup slack for both, so a fixable miss is reported unfixable.
+     - high
+     - Delay may be spread over several points of one path; a miss is unfixable only when no distribution qualifies.
+     - ``test_planner.py::test_hold_delay_spread_over_two_branches``
+   * - N3
+     - A round that clears the last hold violations moves WNS by 3 ps and is rejected for being worse than the last round, although every bar is met.
+     - high
+     - Rounds are judged against the final bars relative to the start, and ranked by violations left, then setup shortfall, then area.
+     - ``test_rounds.py``
+   * - N4
+     - A clock leaf net over its capacitance limit after extraction has no permitted fix, yet the bar is zero.
+     - high
+     - Clock nets that are not dont-touch get electrical repair (driver resize or split), checked in every scenario.
+     - open: no directed test yet
+   * - N5
+     - Antenna diodes added in round 1 are not in the change list, so a replay of a two-round list cannot recreate round 2's preconditions.
+     - high
+     - A ``diode`` op records each diode that antenna repair adds, with its site, and apply recreates them before the next round's preconditions.
+     - ``test_changes.py::test_every_op_survives_write_and_load`` (the op); open for a two-round replay test

@@ -1,0 +1,391 @@
+import fnmatch
+import time
+from dataclasses import dataclass, field
+
+from ..errors import InputError
+from ..timer import EditRefused
+from .cells import CellView
+from .netlist import PORT, Netlist
+from .protect import Protection
+
+# Timer figures are in ns. A change smaller than this is rounding in the
+# timer's reply, not a change of the design.
+EPSILON_NS = 0.0001
+ELECTRICAL_KINDS = ("slew_count", "cap_count", "fanout_count")
+
+
+@dataclass
+class Candidate:
+    target: str
+    reason: str
+    edits: list = field(default_factory=list)
+    area_um2: float = 0.0
+    reservations: list = field(default_factory=list)
+    beside: list = field(default_factory=list)
+    vacate: list = field(default_factory=list)
+    objects: set = field(default_factory=set)
+    sent: int = 0
+    after: dict | None = None
+
+
+@dataclass
+class Trial:
+    accepted: bool
+    reason: str | None = None
+    before: dict | None = None
+    after: dict | None = None
+
+
+class RoundContext:
+    def __init__(self, design, library, timers, config, sites, budget, round_index, protected, deadline):
+        self.design = design
+        self.library = library
+        self.timers = timers
+        self.config = config
+        self.sites = sites
+        self.budget = budget
+        self.round_index = round_index
+        self.deadline = deadline
+        self.cells = CellView(library, design)
+        self.netlist = Netlist(design, self.cells)
+        self.protection = Protection(protected, config)
+        self.roles = {corner.name: corner.role for corner in config.corners}
+        self.scenarios = list(timers.scenarios)
+        self.modes = sorted({scenario.mode for scenario in self.scenarios})
+        self.edits = []
+        self.unresolved = {}
+        self.timed_out = []
+        self.pending = 0
+        self.counter = 0
+        self.taken_names = set(design.instances) | set(design.nets)
+        self.dont_use = set(config.dont_use)
+        self.clock_cells = self._clock_cells()
+        self.state = timers.summaries()
+        self.round_start = dict(self.state)
+        self.phase_start = dict(self.state)
+
+    # TIME
+    def seconds_left(self, phase_deadline=None):
+        end = self.deadline if phase_deadline is None else min(self.deadline, phase_deadline)
+        return end - time.monotonic()
+
+    # SCENARIOS
+    def role(self, scenario):
+        return self.roles.get(scenario.corner, "typical")
+
+    def scenarios_of_role(self, *roles):
+        return [scenario for scenario in self.scenarios if self.role(scenario) in roles]
+
+    def target(self, kind, scenario, pin):
+        return f"{kind}:{scenario.mode}:{scenario.corner}:{pin}"
+
+    # OBJECTS
+    def _clock_cells(self):
+        cells = set()
+        for name, net in self.design.nets.items():
+            if net.type != "CLOCK" and not self.design.is_clock_net(name):
+                continue
+            driver = self.design.driver(name)
+            if driver and "/" in driver:
+                instance = driver.rsplit("/", 1)[0]
+                if instance in self.design.instances:
+                    cells.add(instance)
+        return cells
+
+    def master_pins(self, master):
+        return self.cells.pins(master)
+
+    def cell_blocker(self, instance, allow_clock=False, protect_named=False):
+        if not self.netlist.has_instance(instance):
+            return "no_candidate"
+        if instance in self.netlist.added:
+            return "no_candidate"
+        record = self.design.instances[instance]
+        if record.is_macro or record.is_fill:
+            return "dont_touch"
+        if record.dont_touch or self.protection.cell_dont_touch(instance):
+            return "dont_touch"
+        if instance in self.clock_cells and not allow_clock:
+            return "dont_touch"
+        if protect_named and self.protection.instance_named(instance, self.master_pins(record.master)):
+            return "dont_touch"
+        if self.netlist.master_of(instance) not in self.library.cells:
+            return "no_candidate"
+        return None
+
+    def net_blocker(self, net, allow_clock=False):
+        if not self.netlist.has_net(net):
+            return "no_candidate"
+        record = self.netlist.net_record(net)
+        if record is not None:
+            if record.dont_touch or getattr(record, "special", False):
+                return "dont_touch"
+            if record.type not in ("SIGNAL", "CLOCK"):
+                return "dont_touch"
+        if self.protection.net_dont_touch(net):
+            return "dont_touch"
+        if self.netlist.is_clock(net) and not allow_clock:
+            return "dont_touch"
+        return None
+
+    def load_blocker(self, load):
+        instance, _ = self.netlist.split(load)
+        if instance == PORT or instance in self.netlist.added:
+            return None
+        record = self.design.instances.get(instance)
+        if record is not None and (record.dont_touch or self.protection.cell_dont_touch(instance)):
+            return "dont_touch"
+        return None
+
+    # MASTERS
+    def usable(self, master):
+        if master not in self.library.cells:
+            return False
+        return not any(fnmatch.fnmatchcase(master, pattern) for pattern in self.dont_use)
+
+    def family(self, master):
+        return [member for member in self.cells.family(master, tuple(self.dont_use))
+                if member == master or self.usable(member)]
+
+    def area(self, master):
+        cell = self.library.cells.get(master)
+        if cell is not None and cell.area:
+            return float(cell.area)
+        return float(self.design.masters.get(master, {}).get("area_um2", 0.0))
+
+    def size(self, master):
+        entry = self.design.masters.get(master)
+        height = self.sites.site_height
+        if entry and entry.get("width"):
+            return int(entry["width"]), int(entry.get("height") or height)
+        # Masters not yet in use are missing from the dump; Liberty area over
+        # the row height gives their width, rounded as apply rounds it.
+        width_um = self.area(master) / (height / self.design.dbu)
+        width = round(width_um * self.design.dbu / self.sites.site_width) * self.sites.site_width
+        return max(width, self.sites.site_width), height
+
+    def width_sites(self, master):
+        return self.sites.width_in_sites(self.size(master)[0])
+
+    def buffer_pins(self, master):
+        pins = self.master_pins(master)
+        inputs = [name for name, pin in pins.items() if pin["direction"] == "input"]
+        outputs = [name for name, pin in pins.items() if pin["direction"] == "output"]
+        if len(inputs) != 1 or len(outputs) != 1:
+            raise InputError(self.config.path, f"{master} is listed as a buffer or delay cell but is not a "
+                                               "one-input, one-output cell")
+        return inputs[0], outputs[0]
+
+    def pin_pf(self, load):
+        instance, pin = self.netlist.split(load)
+        if instance == PORT:
+            return 0.01
+        entry = self.master_pins(self.netlist.master_of(instance)).get(pin)
+        return float((entry and entry["capacitance"]) or 0.002)
+
+    def max_cap_pf(self, master):
+        for pin in self.master_pins(master).values():
+            if pin["direction"] == "output" and pin["max_capacitance"]:
+                return float(pin["max_capacitance"])
+        return None
+
+    # GEOMETRY
+    def points(self, pins, fallback_net=None):
+        found = [self.netlist.location(pin) for pin in pins]
+        known = [point for point in found if point is not None]
+        if len(known) == len(found):
+            return found
+        if not known and fallback_net is not None:
+            driver = self.netlist.driver(fallback_net)
+            location = self.netlist.location(driver) if driver else None
+            known = [location] if location else []
+        if not known:
+            middle = self.die_center()
+            return [middle for _ in found]
+        center = centroid(known)
+        return [point if point is not None else center for point in found]
+
+    def die_center(self):
+        rows = self.sites.rows
+        if not rows:
+            return (0.0, 0.0)
+        x0 = min(row.x for row in rows)
+        x1 = max(row.x_end for row in rows)
+        y0 = min(row.y for row in rows)
+        y1 = max(row.y for row in rows) + self.sites.site_height
+        return ((x0 + x1) / 2, (y0 + y1) / 2)
+
+    def wire_um(self, points):
+        if len(points) < 2:
+            return 0.0
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        return (max(xs) - min(xs) + max(ys) - min(ys)) / self.design.dbu
+
+    # EDITS
+    def new_names(self):
+        while True:
+            self.counter += 1
+            instance = f"eco_r{self.round_index}_{self.counter}"
+            net = f"{instance}_net"
+            if instance not in self.taken_names and net not in self.taken_names:
+                self.taken_names.update((instance, net))
+                return instance, net
+
+    def _edit(self, op, candidate, gain_ps, pre, **fields):
+        edit = {"op": op, "round": self.round_index, "target": candidate.target, "reason": candidate.reason,
+                "gain_ps": round(float(gain_ps), 1), "pre": pre}
+        edit.update(fields)
+        candidate.edits.append(edit)
+        return edit
+
+    def add_resize(self, candidate, instance, master, gain_ps):
+        current = self.netlist.master_of(instance)
+        extra = self.width_sites(master) - self.width_sites(current)
+        if extra > 0:
+            box = self.netlist.box(instance)
+            if not self.sites.reserve_beside(box, extra):
+                return False
+            candidate.beside.append((box, extra))
+        candidate.area_um2 += self.area(master) - self.area(current)
+        candidate.objects.add(instance)
+        self._edit("resize", candidate, gain_ps, {"master": current}, instance=instance, master=master)
+        return True
+
+    def add_buffer(self, candidate, net, loads, master, near, gain_ps):
+        site = self.sites.find(near, self.width_sites(master))
+        if site is None:
+            return None
+        candidate.reservations.append((site[0], site[1], self.width_sites(master)))
+        instance, new_net = self.new_names()
+        candidate.area_um2 += self.area(master)
+        candidate.objects.update([net, instance, new_net] + list(loads))
+        self._edit("insert_buffer", candidate, gain_ps, {"net": net}, net=net, loads=list(loads), master=master,
+                   instance=instance, new_net=new_net, site=[int(site[0]), int(site[1]), site[2]])
+        return new_net
+
+    def add_removal(self, candidate, instance, input_net, output_net, gain_ps):
+        master = self.netlist.master_of(instance)
+        candidate.area_um2 -= self.area(master)
+        candidate.vacate.append(self.netlist.box(instance))
+        candidate.objects.update([instance, input_net, output_net])
+        self._edit("remove_buffer", candidate, gain_ps,
+                   {"master": master, "input_net": input_net, "output_net": output_net}, instance=instance)
+
+    def abandon(self, candidate):
+        for x, y, width in candidate.reservations:
+            self.sites.release(x, y, width)
+        for box, extra in candidate.beside:
+            self.sites.release_beside(box, extra)
+        candidate.reservations.clear()
+        candidate.beside.clear()
+
+    # TRIALS
+    def stage(self, candidate):
+        # Sends only the edits the timers have not seen, so a candidate can
+        # grow while its first edits are already stacked.
+        if not self.budget.can_spend(candidate.area_um2):
+            self.withdraw(candidate)
+            return "area_budget"
+        try:
+            for edit in candidate.edits[candidate.sent:]:
+                candidate.after = self.timers.try_edit(edit)
+                candidate.sent += 1
+        except EditRefused:
+            self.withdraw(candidate)
+            return "no_candidate"
+        return None
+
+    def withdraw(self, candidate):
+        for _ in range(candidate.sent):
+            self.timers.undo()
+        candidate.sent = 0
+        candidate.after = None
+        self.abandon(candidate)
+
+    def trial(self, candidate, judge):
+        if not candidate.edits:
+            self.abandon(candidate)
+            return Trial(False, "no_candidate")
+        refused = self.stage(candidate)
+        if refused:
+            return Trial(False, refused)
+        before, after = self.state, candidate.after
+        reason = judge(before, after)
+        if reason is not None:
+            self.withdraw(candidate)
+            return Trial(False, reason, before, after)
+        self._commit(candidate)
+        self.state = after
+        return Trial(True, None, before, after)
+
+    def _commit(self, candidate):
+        for edit in candidate.edits:
+            if edit["op"] == "insert_buffer":
+                width, height = self.size(edit["master"])
+                input_pin, output_pin = self.buffer_pins(edit["master"])
+                self.netlist.apply(edit, input_pin, output_pin, width, height)
+            else:
+                self.netlist.apply(edit)
+            self.edits.append(edit)
+        for box in candidate.vacate:
+            self.sites.vacate(box)
+        self.budget.spend(candidate.area_um2)
+        self.pending += len(candidate.edits)
+
+    def flush(self):
+        if self.pending:
+            self.timers.keep()
+            self.pending = 0
+
+    # JUDGEMENT
+    def wns_loss(self, before, after, scenario):
+        # WNS counts clamped at zero: positive margin may be spent down to the
+        # setup guard band, a failing scenario may not get worse.
+        guard = self.config.setup_guard_ps / 1000.0
+        floor = min(max(before[scenario]["wns"], self.phase_start[scenario]["wns"]), guard)
+        return max(0.0, floor - after[scenario]["wns"])
+
+    def setup_loss(self, before, after):
+        noise = self.config.tns_noise_ps / 1000.0
+        for scenario in self.scenarios:
+            if self.wns_loss(before, after, scenario) > EPSILON_NS:
+                return "setup_trade"
+        for mode in self.modes:
+            slow = [scenario for scenario in self.scenarios if scenario.mode == mode and self.role(scenario) == "slow"]
+            now = sum(after[scenario]["tns"] for scenario in slow)
+            if now < sum(before[scenario]["tns"] for scenario in slow) - noise:
+                return "setup_trade"
+            if now < sum(self.phase_start[scenario]["tns"] for scenario in slow) - noise:
+                return "setup_trade"
+        return None
+
+    def new_faults(self, before, after, hold=True, electrical=True):
+        for scenario in self.scenarios:
+            if hold and after[scenario]["hold_count"] > before[scenario]["hold_count"]:
+                return "setup_trade"
+            if electrical and any(after[scenario][kind] > before[scenario][kind] for kind in ELECTRICAL_KINDS):
+                return "setup_trade"
+        return None
+
+    def slow_tns(self, summaries, mode=None):
+        return sum(summaries[scenario]["tns"] for scenario in self.scenarios
+                   if self.role(scenario) == "slow" and (mode is None or scenario.mode == mode))
+
+    def electrical_total(self, summaries):
+        return sum(summaries[scenario][kind] for scenario in self.scenarios for kind in ELECTRICAL_KINDS)
+
+    # LEFTOVERS
+    def leave(self, kind, scenario, pin, reason, slack_ns=None, figures=None):
+        target = self.target(kind, scenario, pin)
+        entry = {"target": target, "kind": kind, "mode": scenario.mode, "corner": scenario.corner, "pin": pin,
+                 "reason": reason}
+        if slack_ns is not None:
+            entry["slack_ns"] = round(float(slack_ns), 4)
+        if figures:
+            entry["figures"] = figures
+        self.unresolved[target] = entry
+
+
+def centroid(points):
+    return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))

@@ -1,0 +1,309 @@
+from .context import EPSILON_NS, Candidate, centroid
+from .delays import WIRE_PF_PER_UM
+from .electrical import buffer_for, pick_reason
+from .netlist import PORT
+
+WAVE_ENDPOINTS = 16
+TRIES_PER_ENDPOINT = 3
+RESIZE_STAGES = 4
+RESIZE_STEPS = 2
+SIDE_PINS_PER_NET = 32
+SIDE_PINS_PER_WAVE = 4000
+MAX_WAVES = 400
+MIN_GAIN_NS = 0.0005
+# A side load goes behind a buffer only when its slack also covers the
+# buffer's own slow delay with room to spare.
+ISOLATE_SLACK_NS = 0.2
+RECOVERY_SHARE = 0.8
+# Hold is a bar with no allowance and comes last, so setup may take only
+# this share of the area left when it starts.
+AREA_SHARE = 0.4
+
+
+def mode_order(context, start):
+    distance = {}
+    for mode in context.modes:
+        now = context.slow_tns(context.state, mode)
+        first = context.slow_tns(start, mode) if start else now
+        distance[mode] = (1.0 - RECOVERY_SHARE) * first - now
+    return {mode: rank for rank, mode in enumerate(sorted(context.modes, key=lambda mode: (-distance[mode], mode)))}
+
+
+def plan_setup(context, phase_deadline, start=None):
+    slow = context.scenarios_of_role("slow")
+    if not slow:
+        return
+    verdicts = {}
+    exhausted = set()
+    reasons = {}
+    context.phase_start = dict(context.state)
+    allowance = {"left": max(0.0, context.budget.remaining()) * AREA_SHARE}
+
+    for _ in range(MAX_WAVES):
+        if context.seconds_left(phase_deadline) <= 0:
+            context.timed_out.append("setup")
+            break
+        # next wave of endpoints
+        rank = mode_order(context, start)
+        report = context.timers.endpoints("setup", 0.0)
+        failing = sorted((rank[scenario.mode], slack, pin, scenario)
+                         for scenario in slow for pin, slack in report.get(scenario, []) if slack < 0)
+        wave, seen = [], set()
+        for _, slack, pin, scenario in failing:
+            if pin in seen or pin in exhausted:
+                continue
+            seen.add(pin)
+            wave.append((pin, scenario, slack))
+            if len(wave) == WAVE_ENDPOINTS:
+                break
+        if not wave:
+            break
+
+        # candidates along each path
+        paths = {pin: context.timers.path(scenario, pin, "setup") for pin, scenario, _ in wave}
+        options = {pin: path_options(context, paths[pin]) for pin, _, _ in wave}
+        side = side_slacks(context, options)
+        claimed = set()
+        for pin, scenario, slack in wave:
+            if context.seconds_left(phase_deadline) <= 0:
+                break
+            attempt_endpoint(context, pin, scenario, options[pin], side, verdicts, claimed, exhausted,
+                             reasons.setdefault(pin, []), allowance)
+        context.flush()
+
+    # LEFTOVERS
+    report = context.timers.endpoints("setup", 0.0)
+    for scenario in slow:
+        for pin, slack in report.get(scenario, []):
+            if slack < 0 and pin in exhausted:
+                context.leave("setup", scenario, pin, pick_reason(reasons.get(pin, [])), slack_ns=slack)
+
+
+def attempt_endpoint(context, pin, scenario, choices, side, verdicts, claimed, exhausted, reasons, allowance):
+    target = context.target("setup", scenario, pin)
+    trials = 0
+    untried = 0
+    for option in choices:
+        key = option["key"]
+
+        # Endpoints on one path share candidates; a candidate refused for
+        # one of them is refused for the others for the same reason.
+        if key in verdicts:
+            if verdicts[key]:
+                reasons.append(verdicts[key])
+            continue
+        if option["objects"] & claimed:
+            untried += 1
+            continue
+        if trials == TRIES_PER_ENDPOINT and "blocked" not in option:
+            untried += 1
+            continue
+        candidate = build(context, option, target, side)
+        if isinstance(candidate, str):
+            verdicts[key] = candidate
+            reasons.append(candidate)
+            continue
+        if candidate.area_um2 > allowance["left"]:
+            context.abandon(candidate)
+            verdicts[key] = "area_budget"
+            reasons.append("area_budget")
+            continue
+        trials += 1
+        trial = context.trial(candidate, lambda before, after: judge(context, before, after, scenario))
+        verdicts[key] = trial.reason
+        if trial.accepted:
+            allowance["left"] -= candidate.area_um2
+            mode = scenario.mode
+            gain_ps = (context.slow_tns(trial.after, mode) - context.slow_tns(trial.before, mode)) * 1000
+            for edit in candidate.edits:
+                edit["gain_ps"] = round(gain_ps / len(candidate.edits), 1)
+            claimed.update(candidate.objects)
+            return
+        reasons.append(trial.reason)
+    if not untried:
+        exhausted.add(pin)
+
+
+def judge(context, before, after, scenario):
+    reason = context.setup_loss(before, after) or context.new_faults(before, after)
+    if reason:
+        return reason
+    gained = context.slow_tns(after) - context.slow_tns(before)
+    better = min(after[scenario]["wns"], 0.0) > min(before[scenario]["wns"], 0.0) + EPSILON_NS
+    if gained < MIN_GAIN_NS and not better:
+        return "no_candidate"
+    return None
+
+
+# CANDIDATES
+def stages(context, path):
+    found = []
+    for previous, point in zip(path, path[1:]):
+        first, _ = context.netlist.split(previous["pin"])
+        second, _ = context.netlist.split(point["pin"])
+        delay = float(point["arrival"]) - float(previous["arrival"])
+        if first == second and first != PORT:
+            found.append(("cell", first, previous, point, delay))
+        else:
+            net = point.get("net") or context.netlist.net_of(point["pin"])
+            found.append(("net", net, previous, point, delay))
+    return found
+
+
+def path_options(context, path):
+    removals, resizes, isolations = [], [], []
+    steps = stages(context, path)
+    for kind, name, _, exit_point, delay in steps:
+        if kind == "cell":
+            if not context.netlist.has_instance(name):
+                continue
+            master = context.netlist.master_of(name)
+            if master not in context.library.cells:
+                continue
+            if context.cells.is_buffer(master) or context.cells.is_delay(master):
+                option = removal_option(context, name, delay)
+                if option:
+                    removals.append(option)
+            resizes.append((delay, name))
+        else:
+            option = isolation_option(context, name, exit_point["pin"], delay)
+            if option:
+                isolations.append(option)
+
+    # slowest stages first
+    for delay, name in sorted(resizes, reverse=True)[:RESIZE_STAGES]:
+        blocker = context.cell_blocker(name)
+        if blocker:
+            removals.append(blocked_option(("resize", name), blocker))
+            continue
+        current = context.netlist.master_of(name)
+        family = context.family(current)
+        if current not in family:
+            continue
+        for master in family[family.index(current) + 1:][:RESIZE_STEPS]:
+            removals.append({"key": ("resize", name, master), "kind": "resize", "instance": name, "master": master,
+                             "delay": delay, "objects": {name}})
+    removals.sort(key=lambda option: (option["kind"] != "remove", -option["delay"]))
+    isolations.sort(key=lambda option: -option["delay"])
+    return removals + isolations
+
+
+def blocked_option(key, reason):
+    return {"key": key, "kind": "blocked", "blocked": reason, "delay": 0.0, "objects": set()}
+
+
+def removal_option(context, instance, delay):
+    key = ("remove", instance)
+    blocker = context.cell_blocker(instance, protect_named=True)
+    if blocker:
+        return blocked_option(key, blocker)
+    master = context.netlist.master_of(instance)
+    pins = context.master_pins(master)
+    inputs = [pin for pin, entry in pins.items() if entry["direction"] == "input"]
+    outputs = [pin for pin, entry in pins.items() if entry["direction"] == "output"]
+    if len(inputs) != 1 or len(outputs) != 1:
+        return None
+    input_net = context.netlist.net_of(f"{instance}/{inputs[0]}")
+    output_net = context.netlist.net_of(f"{instance}/{outputs[0]}")
+    if not input_net or not output_net or input_net == output_net:
+        return None
+    for net in (input_net, output_net):
+        blocker = context.net_blocker(net) or ("dont_touch" if context.protection.named(net) else None)
+        if blocker:
+            return blocked_option(key, blocker)
+    if context.netlist.has_port(output_net):
+        return None
+    loads = context.netlist.loads(output_net)
+    return {"key": key, "kind": "remove", "instance": instance, "input_net": input_net,
+            "output_net": output_net, "delay": delay, "loads": loads, "objects": {instance, input_net, output_net}}
+
+
+def isolation_option(context, net, critical, delay):
+    if not net:
+        return None
+    key = ("isolate", net)
+    blocker = context.net_blocker(net)
+    if blocker:
+        return blocked_option(key, blocker)
+    loads = [load for load in context.netlist.loads(net) if load != critical]
+    movable = [load for load in loads if context.load_blocker(load) is None]
+    if len(movable) < 2 <= len(loads):
+        return blocked_option(key, "dont_touch")
+    if len(movable) < 2 or len(movable) > SIDE_PINS_PER_NET:
+        return None
+    return {"key": key, "kind": "isolate", "net": net, "loads": movable, "delay": delay,
+            "objects": {net}}
+
+
+def side_slacks(context, options):
+    pins = []
+    for choices in options.values():
+        for option in choices:
+            if option["kind"] in ("remove", "isolate"):
+                pins.extend(option["loads"])
+    pins = list(dict.fromkeys(pins))[:SIDE_PINS_PER_WAVE]
+    if not pins:
+        return {}
+    return context.timers.slacks(pins)
+
+
+def worst(context, side, pin, check, roles):
+    values = []
+    for scenario, slacks in side.items():
+        if context.role(scenario) not in roles:
+            continue
+        pair = slacks.get(pin)
+        if pair is not None and pair[check] is not None:
+            values.append(pair[check])
+    return min(values) if values else None
+
+
+def build(context, option, target, side):
+    guard_hold = context.config.hold_guard_ps / 1000.0
+    guard_setup = context.config.setup_guard_ps / 1000.0
+    if option["kind"] == "blocked":
+        return option["blocked"]
+
+    # remove, unless hold would fail
+    if option["kind"] == "remove":
+        for load in option["loads"]:
+            if not any(load in slacks for slacks in side.values()):
+                return "no_candidate"
+            hold = worst(context, side, load, 1, ("slow", "typical", "fast"))
+            if hold is not None and hold < option["delay"] + guard_hold:
+                return "setup_trade"
+        candidate = Candidate(target, "remove_buffer")
+        context.add_removal(candidate, option["instance"], option["input_net"], option["output_net"],
+                            option["delay"] * 1000)
+        return candidate
+
+    # upsize
+    if option["kind"] == "resize":
+        candidate = Candidate(target, "upsize")
+        if not context.add_resize(candidate, option["instance"], option["master"], 0.0):
+            return "no_room"
+        return candidate
+
+    # isolate side loads with slack to spare
+    spare = []
+    short = []
+    for load in option["loads"]:
+        if not any(load in slacks for slacks in side.values()):
+            continue
+        setup = worst(context, side, load, 0, ("slow", "typical"))
+        if setup is None or setup >= ISOLATE_SLACK_NS + guard_setup:
+            spare.append(load)
+        else:
+            short.append(load)
+    if len(spare) < 2:
+        return "setup_trade" if short else "no_candidate"
+    points = context.points(spare, option["net"])
+    load_pf = sum(context.pin_pf(load) for load in spare) + WIRE_PF_PER_UM * context.wire_um(points)
+    master = buffer_for(context, load_pf)
+    if master is None:
+        return "no_candidate"
+    candidate = Candidate(target, "isolate_loads")
+    if context.add_buffer(candidate, option["net"], spare, master, centroid(points), 0.0) is None:
+        context.abandon(candidate)
+        return "no_room"
+    return candidate
