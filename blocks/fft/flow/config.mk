@@ -30,6 +30,11 @@ export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
 # SYNTHESIS
 export ABC_AREA           = 1
 
+# Synthesis gives one tie cell per constant. The SRAMs' BIST and unused
+# port pins need about 1,400 ties, which the tie repair would copy one per
+# pin; the placement repair buffers the shared tie nets instead.
+export SKIP_REPAIR_TIE_FANOUT = 1
+
 
 # FLOORPLAN
 export DIE_AREA          = $(FFT_DIE_AREA)
