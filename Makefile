@@ -4,7 +4,7 @@ PYTHON  ?= python3
 ECO_DIR  = build/eco/fft-$(BLOCK)
 PERIOD   = $(shell sed -n 's/^FFT_PERIOD_NS *?*= *//p' blocks/fft/flow/$(BLOCK).mk)
 
-.PHONY: start baseline result judge test bench unit faults manifest check-manifest eco-config
+.PHONY: start baseline result judge test bench unit faults manifest check-manifest eco-config crossings
 
 # STOCK FLOW
 # The start database of a block: synthesis to the routed, filled layout.
@@ -13,14 +13,14 @@ start:
 
 # ECO RUNS
 eco-config:
-	$(PYTHON) scripts/eco_config.py --block $(BLOCK) --out $(ECO_DIR)/eco.toml
+	$(PYTHON) scripts/eco_config.py --block $(BLOCK) --out $(ECO_DIR)/eco.toml $(if $(ECO_ROUNDS),--max-rounds $(ECO_ROUNDS))
 
-baseline: eco-config
-	rm -rf $(ECO_DIR)/baseline
+baseline:
+	rm -rf $(ECO_DIR)/baseline $(ECO_DIR)/empty.jsonl
 	sambalpuri-eco make-changes $(ECO_DIR)/eco.toml --out $(ECO_DIR)/empty.jsonl
 	sambalpuri-eco apply $(ECO_DIR)/eco.toml --changes $(ECO_DIR)/empty.jsonl --out $(ECO_DIR)/baseline
 
-result: eco-config
+result:
 	rm -rf $(ECO_DIR)/result
 	sambalpuri-eco fix $(ECO_DIR)/eco.toml --out $(ECO_DIR)/result
 
@@ -44,9 +44,14 @@ unit:
 bench:
 	blocks/fft/tb/run_bench.sh ci
 
-test: check-manifest unit bench
-	$(MAKE) start BLOCK=ci
-	$(MAKE) baseline BLOCK=ci
-	$(MAKE) result BLOCK=ci
-	$(MAKE) judge BLOCK=ci VARIANT=start
-	$(MAKE) judge BLOCK=ci VARIANT=result
+faults:
+	$(PYTHON) scripts/faults.py run --jobs 4
+
+crossings:
+	scripts/check_crossings.sh $(BLOCK) $(PERIOD)
+
+# The command that CI runs: unit tests, the smoke bench, the reduced start
+# through the stock flow, the tool end to end on it, the judge and the
+# planted faults.
+test:
+	scripts/ci_test.sh

@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--block", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--odb")
+    parser.add_argument("--max-rounds", type=int)
     args = parser.parse_args()
 
     results = ROOT / f"build/flow/{args.block}/results/ihp-sg13g2/fft_{args.block}/base"
@@ -52,6 +53,8 @@ def main():
         lines += ["[[mode]]", f'name = "{mode}"', f'sdc = ["{sdc}"]',
                   f'env = {{ FFT_PERIOD_NS = "{period(args.block)}" }}', ""]
     lines += ["[extraction]", f'rules = "{platform / "IHP_rcx_patterns.rules"}"', ""]
+    if args.max_rounds:
+        lines += ["[limits]", f"max_rounds = {args.max_rounds}", ""]
 
     out.write_text("\n".join(lines))
 
