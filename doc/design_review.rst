@@ -19,7 +19,7 @@ First review
      - A delay cell placed 20 to 45 um from its load, or a long rerouted net into an SRAM input, breaks the antenna ratio; the baseline reroutes nothing new and stays clean.
      - high
      - Apply runs ``repair_antennas`` on the new wiring before detailed routing, then ``check_antennas`` with up to two more passes; antenna counts take part in round ranking.
-     - signoff ``antenna`` on the full-size result (``runs/fft-full-eco``); open for a handwritten long-net apply test
+     - signoff ``antenna`` on the reduced and full-size results (``runs/ci``, ``runs/fft-full-eco``); open: no handwritten apply test with a long new net that breaks the rule before repair
    * - R2
      - A third round detours a critical net and moves a clock trunk; it is written out although round 2 met the WNS bar.
      - high
@@ -107,9 +107,9 @@ Second review
      - A clock leaf net over its capacitance limit after extraction has no permitted fix, yet the bar is zero.
      - high
      - Clock nets that are not dont-touch get electrical repair (driver resize or split), checked in every scenario.
-     - open: no directed test yet
+     - ``test_clock_repair.py::test_overloaded_clock_leaf_is_repaired``, ``test_clock_repair.py::test_clock_resize_that_breaks_fast_hold_is_not_kept``, ``test_clock_repair.py::test_dont_touch_clock_leaf_is_reported``
    * - N5
      - Antenna diodes added in round 1 are not in the change list, so a replay of a two-round list cannot recreate round 2's preconditions.
      - high
      - A ``diode`` op records each diode that antenna repair adds, with its site, and apply recreates them before the next round's preconditions.
-     - ``test_changes.py::test_every_op_survives_write_and_load`` (the op); open for a two-round replay test
+     - ``test_diode_replay.py`` (a two-round list whose second round splits a net holding the first round's diode, and the refusal of a list that names a diode no op creates)

@@ -223,7 +223,7 @@ Apply
 2. remove fill cells; make the edits through the database and the resizer, with explicit instance and net names;
 3. place new cells on their sites and run ``detailed_placement`` with every unchanged cell locked, then restore their status, and run ``check_placement``;
 4. destroy the wires of every net whose pins changed or moved, and of every net with a pin within 10 sites of a new or moved cell, then run an incremental global route;
-5. ``repair_antennas`` on the new wiring, ``detailed_route``, then ``check_antennas`` and up to two more repair and route passes;
+5. ``detailed_route``, then ``check_antennas`` and up to three passes of ``repair_antennas`` and detailed routing. Antenna repair runs after the first detailed route, not after the incremental global route, because a repair at that point rebuilt a new net's guides without its pins and the router then left the net unrouted while reporting no violation. A net left without wires counts as a router violation;
 6. refill, ``global_connect``, and write the database, DEF and Verilog.
 
 The apply step reports the router's violation count, the antenna count and the placement check, and records the diodes that antenna repair added as ``diode`` edits.
@@ -231,17 +231,17 @@ The apply step reports the router's violation count, the antenna count and the p
 Planning
 --------
 
-Electrical fixes come first, since every delay follows the slews; setup comes next; hold comes last, because hold spends the setup margin that remains. Wherever the planner compares WNS it counts it clamped at zero: a scenario whose setup slack is positive may lose margin down to zero plus the setup guard band, and a scenario that fails setup may not get worse.
+Electrical fixes come first, since every delay follows the slews; setup comes next; hold comes last, because hold spends the setup margin that remains. Wherever the planner compares WNS it counts it clamped at zero: a scenario whose setup slack is positive may lose margin down to zero plus the setup guard band, and a scenario that fails setup may not get worse. A net that an edit creates must stay within 80% of its Liberty slew and capacitance limits at every corner, since its wire is only estimated until the next extraction; a net that an edit changes must stay within 90% or get no worse.
 
-Electrical. A net over a slew, capacitance or fanout limit at any corner gets a larger driver of the same footprint family first. Otherwise its physical loads are split into clusters by place, each behind a buffer near its centroid. Clock nets that are not dont-touch are repaired the same way (driver resize first), and the change in clock latency is checked in every scenario before the edit is kept.
+Electrical. A net over a slew, capacitance or fanout limit at any corner gets a larger driver of the same footprint family first. Otherwise its physical loads are split into clusters by place, each behind a buffer near its centroid. Clock nets that are not dont-touch are repaired the same way (driver resize first), and the change in clock latency is checked in every scenario before the edit is kept. A slew violation at a macro input pin that a larger driver does not clear gets a small buffer beside the pin.
 
-Setup. Candidates on the failing paths of the slow corner, cheapest first: removing buffers and delay cells whose removal does not cause hold, slew or capacitance faults; upsizing a driver within its family; and putting non-critical physical loads behind a buffer. A candidate is kept only if no mode's slow-corner TNS gets worse by more than the noise floor, no scenario's WNS gets worse, no hold or electrical violation appears, and the area budget holds. Targets are taken first from the mode that is furthest from its 80% mark.
+Setup. Candidates on the failing paths of the slow corner, cheapest first: removing buffers and delay cells whose removal does not cause hold, slew or capacitance faults; upsizing a driver within its family; and putting non-critical physical loads behind a buffer. A candidate is kept only if no mode's slow-corner TNS gets worse by more than the noise floor, no scenario's WNS gets worse, no hold or electrical violation appears, and the area budget holds. Targets are taken first from the mode that is furthest from its 80% mark. Last comes useful skew: the clock pins of failing flip-flops that share a clock leaf net and fail by similar amounts are moved behind one buffer or delay cell near them, the smallest that covers their need tried first and shorter ones after it (never for macros, dont-touch or SDC-named objects, or flip-flops fed from an input port). Besides the rules above, the move is kept only if every path those flip-flops launch keeps the setup guard band at the slow and typical corners in every mode, and if hold is lost only at their own inputs and at the fast corner by no more than two of the shortest delay cells, which the hold phase then repairs in the same round.
 
-Hold. Each endpoint that fails hold in any scenario needs delay. The insertion points are the net branches along the failing hold path, from the launch register to the endpoint, including side inputs. A branch is split over its own physical loads only. The needed delay may be spread over several points of one path; a distribution qualifies when, at each point, the slow and typical setup slack in every mode covers the slow delay placed there plus the setup guard band. Chains are built from the buffers and delay cells, and the chain at each point must cover the need at every corner in every mode, because an SRAM's hold requirement grows faster from fast to slow than a delay cell does. The choice is confirmed by the timers. A violation is reported as unfixable only when no distribution qualifies; its proof gives the needed delay per corner, the best qualifying chain's slow delay, and the best setup slack over every insertion point per mode.
+Hold. Each endpoint that fails hold in any scenario needs delay. The insertion points are the net branches along the failing hold path, from the launch register to the endpoint, including side inputs. A branch is split over its own physical loads only. The needed delay may be spread over several points of one path; a distribution qualifies when, at each point, the slow and typical setup slack in every mode covers the slow delay placed there plus the setup guard band. Chains are built from the buffers and delay cells, and the chain at each point must cover the need at every corner in every mode, because an SRAM's hold requirement grows faster from fast to slow than a delay cell does. A chain that drives a macro pin, or a pin whose slew limit is tighter than a delay cell's input, ends in the smallest buffer that meets 80% of that limit, placed beside the pin; a sharper slew would raise an SRAM's hold requirement. The choice is confirmed by the timers. A violation is reported as unfixable only when no distribution qualifies; its proof gives the needed delay per corner, the best qualifying chain's slow delay, and the best setup slack over every insertion point per mode.
 
-Placement. The site map marks each row site as free, fill or taken. Macros with their halos and hard blockages are taken. A new cell searches outward from its target point for a free run of sites, scored by distance and by the routing use of its GCell on Metal2 and Metal3. The radius counts from the nearest row site, because a pin on an SRAM lies a halo away from any row. A chosen site is reserved at once. Past the search limit the edit is dropped and the violation reported with reason ``no_room``.
+Placement. The site map marks each row site as free, fill or taken. Macros with their halos and hard blockages are taken. A new cell searches outward from its target point for a free run of sites, scored by distance and by the routing use of its GCell on Metal2 and Metal3. The radius counts from the nearest row site, because a pin on an SRAM lies a halo away from any row. A macro pin's target point is the pin itself, read from the start database, not the macro's centre. A chosen site is reserved at once. Past the search limit the edit is dropped and the violation reported with reason ``no_room``.
 
-Macros, clock-tree cells and dont-touch objects are never edited, apart from the electrical repair of clock nets above.
+Macros, clock-tree cells and dont-touch objects are never edited, apart from the electrical repair of clock nets and the useful-skew split of a clock leaf net above.
 
 Rounds and acceptance
 ---------------------

@@ -65,6 +65,7 @@ class Design:
     clock_pins: set = field(default_factory=set)
     clock_nets: set | None = None
     library: object = None
+    macro_pins: dict = field(default_factory=dict)
 
     @classmethod
     def from_dump(cls, dump, library=None):

@@ -8,6 +8,7 @@ from pathlib import Path
 from .errors import InputError
 
 SEQUENTIAL_GROUPS = {"ff", "latch", "ff_bank", "latch_bank", "statetable", "memory"}
+FLIP_FLOP_GROUPS = {"ff", "ff_bank"}
 TIME_SCALE_NS = {"1ps": 1e-3, "10ps": 1e-2, "100ps": 1e-1, "1ns": 1.0, "10ns": 10.0, "100ns": 100.0}
 CAP_SCALE_PF = {"ff": 1e-3, "pf": 1.0, "nf": 1e3}
 
@@ -325,6 +326,7 @@ class Cell:
     clock_gate: bool
     pins: dict
     source: Path
+    flip_flop: bool = False
 
     @property
     def inputs(self):
@@ -390,6 +392,14 @@ class Library:
     def is_sequential(self, master):
         cell = self.cells.get(master)
         return bool(cell and (cell.sequential or cell.clock_gate))
+
+    def is_flip_flop(self, master):
+        cell = self.cells.get(master)
+        return bool(cell and cell.flip_flop and not cell.clock_gate)
+
+    def clock_pins(self, master):
+        cell = self.cells.get(master)
+        return [pin.name for pin in cell.pins.values() if pin.clock] if cell else []
 
     # SIZING FAMILIES
 
@@ -615,5 +625,6 @@ def read_liberty(path):
                 clock_gate="clock_gating_integrated_cell" in attributes,
                 pins=cell_pins(library, group, path, units),
                 source=path,
+                flip_flop=bool(kinds & FLIP_FLOP_GROUPS),
             ))
     return cells

@@ -26,6 +26,8 @@ class EditRefused(ToolError):
 # WIRE ESTIMATE
 def wire_units(config):
     """(pF per um, ohm per um) of a routed wire, the mean of Metal2 and Metal3."""
+    # The platform's figures are fitted to extraction; the LEF's per-square
+    # values, taken only without them, give about half the capacitance.
     flow = os.environ.get("FLOW_HOME")
     set_rc = Path(flow) / SET_RC if flow else None
     if set_rc is not None and set_rc.is_file():

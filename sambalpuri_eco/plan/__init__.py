@@ -25,13 +25,14 @@ class PlanResult:
 
 
 def plan_round(design, library, timers, config, sites, budget, round_index, protected,
-               time_budget_s=None, start=None):
+               time_budget_s=None, start=None, libraries=None):
     if time_budget_s is None:
         time_budget_s = config.time_limit_min * 60.0 * PLANNING_SHARE
     begin = time.monotonic()
     deadline = begin + time_budget_s
     budget.open_round(round_index, config.max_rounds)
-    context = RoundContext(design, library, timers, config, sites, budget, round_index, protected, deadline)
+    context = RoundContext(design, library, timers, config, sites, budget, round_index, protected, deadline,
+                           libraries)
 
     shares_left = sum(share for _, share in PHASE_SHARES)
     for phase, share in PHASE_SHARES:

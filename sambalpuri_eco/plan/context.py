@@ -1,4 +1,5 @@
 import fnmatch
+import math
 import time
 from dataclasses import dataclass, field
 
@@ -12,6 +13,11 @@ from .protect import Protection
 # timer's reply, not a change of the design.
 EPSILON_NS = 0.0001
 ELECTRICAL_KINDS = ("slew_count", "cap_count", "fanout_count")
+# Shares of a net's Liberty slew and capacitance limits that an edited net
+# may use. A new net's wire is only estimated until the next extraction; a
+# changed net keeps its extracted wire.
+NEW_NET_SHARE = 0.8
+CHANGED_NET_SHARE = 0.9
 
 
 @dataclass
@@ -26,6 +32,7 @@ class Candidate:
     objects: set = field(default_factory=set)
     sent: int = 0
     after: dict | None = None
+    usage_before: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -37,9 +44,11 @@ class Trial:
 
 
 class RoundContext:
-    def __init__(self, design, library, timers, config, sites, budget, round_index, protected, deadline):
+    def __init__(self, design, library, timers, config, sites, budget, round_index, protected, deadline,
+                 libraries=None):
         self.design = design
         self.library = library
+        self.libraries = dict(libraries or {})
         self.timers = timers
         self.config = config
         self.sites = sites
@@ -189,6 +198,68 @@ class RoundContext:
                 return float(pin["max_capacitance"])
         return None
 
+    # NET LIMITS
+    def corner_library(self, corner):
+        return self.libraries.get(corner, self.library)
+
+    def master_limits(self, corner, master, pin):
+        cell = self.corner_library(corner).cells.get(master)
+        entry = cell.pins.get(pin) if cell else None
+        if entry is None:
+            return None, None
+        capacitance = entry.max_capacitance if entry.direction in ("output", "inout") else None
+        return entry.max_transition, capacitance
+
+    def pin_limits(self, corner, name, masters=None):
+        instance, _, pin = name.rpartition("/")
+        master = (masters or {}).get(instance)
+        if master is None and instance and self.netlist.has_instance(instance):
+            master = self.netlist.master_of(instance)
+        if master is None:
+            return None, None
+        return self.master_limits(corner, master, pin)
+
+    def slow_corner(self):
+        return next((corner.name for corner in self.config.corners if corner.role == "slow"),
+                    self.config.corners[0].name)
+
+    def tight_transition(self, loads):
+        # A macro pin, or a pin that takes less slew than a delay cell's own
+        # input, is driven by a buffer beside it.
+        corner = self.slow_corner()
+        ordinary = [self.master_limits(corner, master, pin)[0] for master in self.config.delays
+                    if master in self.library.cells for pin in self.library.cells[master].inputs]
+        ordinary = min([value for value in ordinary if value], default=None)
+        tight = []
+        for load in loads:
+            limit, _ = self.pin_limits(corner, load)
+            if self.netlist.is_macro_pin(load) or (limit and ordinary and limit < ordinary):
+                tight.append(limit or ordinary or math.inf)
+        return min(tight) if tight else None
+
+    def net_usage(self, net, masters):
+        # The largest share of a slew or capacitance limit, over one scenario
+        # per corner; a net's slews hardly depend on the mode.
+        usage = 0.0
+        corners = {}
+        for scenario in self.scenarios:
+            corners.setdefault(scenario.corner, scenario)
+        for corner, scenario in corners.items():
+            reply = self.timers.net(scenario, net)
+            pins = ([reply["driver"]] if reply.get("driver") else []) + list(reply.get("fanout") or [])
+            transitions, capacitances = [], []
+            for pin in pins:
+                transition, capacitance = self.pin_limits(corner, pin, masters)
+                if transition:
+                    transitions.append(transition)
+                if capacitance:
+                    capacitances.append(capacitance)
+            if transitions and reply.get("slew_ns") is not None:
+                usage = max(usage, float(reply["slew_ns"]) / min(transitions))
+            if capacitances and reply.get("load_pf") is not None:
+                usage = max(usage, float(reply["load_pf"]) / min(capacitances))
+        return usage
+
     # GEOMETRY
     def points(self, pins, fallback_net=None):
         found = [self.netlist.location(pin) for pin in pins]
@@ -252,11 +323,21 @@ class RoundContext:
         self._edit("resize", candidate, gain_ps, {"master": current}, instance=instance, master=master)
         return True
 
-    def add_buffer(self, candidate, net, loads, master, near, gain_ps):
+    def reserve_site(self, candidate, master, near):
         site = self.sites.find(near, self.width_sites(master))
+        if site is not None:
+            candidate.reservations.append((site[0], site[1], self.width_sites(master)))
+        return site
+
+    def site_center(self, site, master):
+        width, height = self.size(master)
+        return (site[0] + width / 2, site[1] + height / 2)
+
+    def add_buffer(self, candidate, net, loads, master, near, gain_ps, site=None):
+        if site is None:
+            site = self.reserve_site(candidate, master, near)
         if site is None:
             return None
-        candidate.reservations.append((site[0], site[1], self.width_sites(master)))
         instance, new_net = self.new_names()
         candidate.area_um2 += self.area(master)
         candidate.objects.update([net, instance, new_net] + list(loads))
@@ -280,6 +361,38 @@ class RoundContext:
         candidate.reservations.clear()
         candidate.beside.clear()
 
+    # EDITED NETS
+    def edited_nets(self, edits):
+        created, changed, removed = set(), set(), set()
+        for edit in edits:
+            if edit["op"] == "insert_buffer":
+                created.add(edit["new_net"])
+                changed.add(edit["net"])
+            elif edit["op"] == "remove_buffer":
+                changed.add(edit["pre"]["input_net"])
+                removed.add(edit["pre"]["output_net"])
+            elif edit["op"] == "resize":
+                for pin in self.master_pins(edit["master"]):
+                    net = self.netlist.net_of(f"{edit['instance']}/{pin}")
+                    if net:
+                        changed.add(net)
+        return created - removed, changed - created - removed
+
+    @staticmethod
+    def edited_masters(edits):
+        return {edit["instance"]: edit["master"] for edit in edits if edit["op"] in ("insert_buffer", "resize")}
+
+    def net_margin(self, candidate):
+        created, changed = self.edited_nets(candidate.edits)
+        masters = self.edited_masters(candidate.edits)
+        for net in sorted(created):
+            if self.net_usage(net, masters) > NEW_NET_SHARE:
+                return "setup_trade"
+        for net in sorted(changed):
+            if self.net_usage(net, masters) > max(CHANGED_NET_SHARE, candidate.usage_before.get(net, 0.0)):
+                return "setup_trade"
+        return None
+
     # TRIALS
     def stage(self, candidate):
         # Sends only the edits the timers have not seen, so a candidate can
@@ -287,6 +400,11 @@ class RoundContext:
         if not self.budget.can_spend(candidate.area_um2):
             self.withdraw(candidate)
             return "area_budget"
+        _, changed = self.edited_nets(candidate.edits[candidate.sent:])
+        masters = self.edited_masters(candidate.edits[:candidate.sent])
+        for net in sorted(changed - set(candidate.usage_before)):
+            if self.netlist.has_net(net):
+                candidate.usage_before[net] = self.net_usage(net, masters)
         try:
             for edit in candidate.edits[candidate.sent:]:
                 candidate.after = self.timers.try_edit(edit)
@@ -311,7 +429,7 @@ class RoundContext:
         if refused:
             return Trial(False, refused)
         before, after = self.state, candidate.after
-        reason = judge(before, after)
+        reason = judge(before, after) or self.net_margin(candidate)
         if reason is not None:
             self.withdraw(candidate)
             return Trial(False, reason, before, after)

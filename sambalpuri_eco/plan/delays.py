@@ -121,12 +121,12 @@ def read_cell_delays(paths, masters):
             timing = re.search(r"\btiming\s*\(\s*\)", body)
             if timing is None:
                 continue
-            # first arc, rise and fall
+            # first arc: delays, then output transitions
             arc = _group_body(body, timing.end())
-            rise = _read_table(arc, "cell_rise", time_scale, cap_scale, templates)
-            fall = _read_table(arc, "cell_fall", time_scale, cap_scale, templates)
-            if rise and fall:
-                found[master] = (rise, fall)
+            tables = [_read_table(arc, name, time_scale, cap_scale, templates)
+                      for name in ("cell_rise", "cell_fall", "rise_transition", "fall_transition")]
+            if tables[0] and tables[1]:
+                found[master] = tables
     return found
 
 
@@ -159,9 +159,15 @@ class DelayModel:
         if tables is None:
             base = role_default(self.roles.get(corner, "typical"), master)
         else:
-            rise, fall = tables
+            rise, fall = tables[:2]
             base = (rise.lookup(slew_ns, load_pf) + fall.lookup(slew_ns, load_pf)) / 2
         return base * self.scale.get(corner, 1.0)
+
+    def output_slew(self, corner, master, load_pf, slew_ns=INPUT_SLEW_NS):
+        tables = self.tables.get(corner, {}).get(master)
+        if tables is None or not (tables[2] and tables[3]):
+            return None
+        return max(tables[2].lookup(slew_ns, load_pf), tables[3].lookup(slew_ns, load_pf))
 
     def learn(self, corner, predicted_ns, observed_ns):
         if predicted_ns <= 0.005 or observed_ns <= 0.0:

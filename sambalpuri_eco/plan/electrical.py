@@ -11,6 +11,7 @@ FANOUT_SHARE = 0.75
 DEFAULT_FANOUT = 8
 BUFFER_HEADROOM = 1.3
 RESIZE_TRIES = 2
+MACRO_PIN_SIZES = 2
 PASSES = 3
 REASON_ORDER = ("setup_trade", "area_budget", "no_room", "dont_touch", "no_candidate")
 
@@ -83,6 +84,7 @@ def repair_net(context, net, entry, tried, reasons):
     builders = []
     if "slew" in need or "cap" in need:
         builders += resize_builders(context, net, target, need, clock, tried)
+    builders += macro_pin_builders(context, net, target, entry)
     builders.append((("split", net), lambda: split_candidate(context, net, target, entry)))
     relaxed = []
     for position, (key, build) in enumerate(builders):
@@ -215,6 +217,30 @@ def resize_builders(context, net, target, need, clock, tried):
         return build
 
     return [(("resize", instance, master), builder(master)) for master in chosen]
+
+
+# MACRO PINS
+def macro_pin_builders(context, net, target, entry):
+    # A slow slew at a macro pin mostly comes from the wire along the macro's
+    # edge, so a small buffer beside the pin takes that wire off the driver.
+    loads = context.netlist.loads(net)
+    pins = sorted({item["pin"] for _, item in entry["items"]
+                   if item["kind"] == "slew" and item["pin"] in loads and context.netlist.is_macro_pin(item["pin"])})
+    if not pins or any(context.load_blocker(pin) for pin in pins):
+        return []
+    near = centroid(context.points(pins, net))
+    masters = sorted((master for master in context.config.buffers if context.usable(master)), key=context.area)
+
+    def builder(master):
+        def build():
+            candidate = Candidate(target, "macro_pin_buffer")
+            if context.add_buffer(candidate, net, pins, master, near, 0.0) is None:
+                context.abandon(candidate)
+                return "no_room"
+            return candidate
+        return build
+
+    return [(("macro_pin", net, master), builder(master)) for master in masters[:MACRO_PIN_SIZES]]
 
 
 # SPLIT

@@ -2,7 +2,7 @@ import itertools
 import math
 from dataclasses import dataclass, field
 
-from .context import Candidate, centroid
+from .context import NEW_NET_SHARE, Candidate, centroid
 from .delays import WIRE_PF_PER_UM, DelayModel
 from .electrical import pick_reason
 from .netlist import PORT
@@ -63,6 +63,7 @@ class ChainBook:
         self.slow = [corner.name for corner in context.config.corners if corner.role == "slow"]
         delays = sorted({master for master in context.config.delays if context.usable(master)}, key=context.area)
         buffers = sorted({master for master in context.config.buffers if context.usable(master)}, key=context.area)
+        self.buffer_order = buffers
         self.shapes = []
         for size in range(0, MAX_CHAIN + 1):
             for cells in itertools.combinations_with_replacement(delays, size):
@@ -84,16 +85,28 @@ class ChainBook:
             total += self.model.cell_delay(corner, master, load)
         return total
 
-    def options(self, load_pf):
-        key = round(load_pf, 3)
+    def tight_buffer(self, load_pf, tight):
+        # The smallest buffer that meets the pin's slew limit: a sharper
+        # slew than needed raises an SRAM's hold requirement.
+        for master in self.buffer_order:
+            slews = [self.model.output_slew(corner, master, load_pf) for corner in self.slow]
+            if all(slew is None or slew <= tight * NEW_NET_SHARE for slew in slews):
+                return master
+        return None
+
+    def options(self, load_pf, tight=None):
+        key = (round(load_pf, 3), tight)
         if key in self.cache:
             return self.cache[key]
         found = []
         last_delay = {}
+        buffer = self.tight_buffer(load_pf, tight) if tight is not None else None
         for shape in self.shapes:
             last = shape[-1]
             limit = self.context.max_cap_pf(last)
             if limit is not None and limit < load_pf * LAST_CELL_HEADROOM:
+                continue
+            if tight is not None and last != buffer:
                 continue
             if last not in last_delay:
                 last_delay[last] = {corner: self.model.cell_delay(corner, last, load_pf) for corner in self.corners}
@@ -107,9 +120,9 @@ class ChainBook:
     def slow_delay(self, delays):
         return max(delays[corner] for corner in self.slow)
 
-    def choose(self, need, capacity, load_pf):
+    def choose(self, need, capacity, load_pf, tight=None):
         best = None
-        for _, slow_delay, shape, delays in self.options(load_pf):
+        for _, slow_delay, shape, delays in self.options(load_pf, tight):
             if slow_delay > capacity:
                 continue
             shortfall = [need[corner] - delays[corner] for corner in need if need[corner] > 0]
@@ -255,7 +268,8 @@ def branch_plan(context, book, net, members, slack, setup, guard):
     need = corner_need(context, merged, guard)
     room, _ = capacity(context, setup, members)
     points = context.points(members, net)
-    shape, delays, covers = book.choose(need, room, load_pf(context, members, points))
+    shape, delays, covers = book.choose(need, room, load_pf(context, members, points),
+                                        context.tight_transition(members))
     if not covers:
         return None
     insertion = Insertion(net, list(members), shape, delays, centroid(points))
@@ -348,7 +362,8 @@ def distribute(context, book, endpoint, found, slack_by_scenario, figures, guard
     for room, point in rooms:
         if covered(remaining):
             break
-        shape, delays, _ = book.choose(remaining, room, point_load(context, point))
+        shape, delays, _ = book.choose(remaining, room, point_load(context, point),
+                                       context.tight_transition([point.pin] + point.side))
         if shape is None:
             continue
         used.append(point.pin)
@@ -387,7 +402,8 @@ def spread(context, book, plan, guard):
         room = {point.pin: capacity(context, figures, [point.pin])[0] for point in points}
         point = max(points, key=lambda point: room[point.pin])
         points.remove(point)
-        shape, delays, _ = book.choose(remaining, room[point.pin], point_load(context, point))
+        shape, delays, _ = book.choose(remaining, room[point.pin], point_load(context, point),
+                                       context.tight_transition([point.pin] + point.side))
         if shape is None:
             continue
 
@@ -475,15 +491,22 @@ def build(context, plan):
 
 
 def add_chain(context, candidate, insertion, corner):
+    # The last cell drives the loads, so it takes the site nearest them and
+    # the cells before it line up behind it.
+    sites = []
+    near = insertion.near
+    for master in reversed(insertion.chain):
+        site = context.reserve_site(candidate, master, near)
+        if site is None:
+            return False
+        sites.append(site)
+        near = context.site_center(site, master)
+    sites.reverse()
+
     net = insertion.net
     gain = insertion.delays[corner] * 1000 / len(insertion.chain)
-    near = insertion.near
-    for master in insertion.chain:
-        net = context.add_buffer(candidate, net, insertion.loads, master, near, gain)
-        if net is None:
-            return False
-        x, y, width = candidate.reservations[-1]
-        near = (x + width * context.sites.site_width / 2, y + context.sites.site_height / 2)
+    for master, site in zip(insertion.chain, sites):
+        net = context.add_buffer(candidate, net, insertion.loads, master, None, gain, site=site)
     return True
 
 

@@ -63,10 +63,17 @@ class Netlist:
         return ((x0 + x1) / 2, (y0 + y1) / 2)
 
     def location(self, pin_name):
-        instance, _ = self.split(pin_name)
+        instance, pin = self.split(pin_name)
         if instance == PORT:
             return None
+        if (instance, pin) in self.design.macro_pins:
+            return self.design.macro_pins[(instance, pin)]
         return self.center(instance)
+
+    def is_macro_pin(self, pin_name):
+        instance, _ = self.split(pin_name)
+        record = self.design.instances.get(instance)
+        return record is not None and record.is_macro
 
     def direction(self, instance, pin):
         if instance == PORT:

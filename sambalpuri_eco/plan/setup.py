@@ -1,5 +1,5 @@
 from .context import EPSILON_NS, Candidate, centroid
-from .delays import WIRE_PF_PER_UM
+from .delays import WIRE_PF_PER_UM, DelayModel
 from .electrical import buffer_for, pick_reason
 from .netlist import PORT
 
@@ -18,6 +18,12 @@ RECOVERY_SHARE = 0.8
 # Hold is a bar with no allowance and comes last, so setup may take only
 # this share of the area left when it starts.
 AREA_SHARE = 0.4
+# Registers on one clock leaf whose needs lie this close share one delay.
+SKEW_SPREAD_NS = 0.1
+SKEW_TRIES = 4
+# A delayed register may lose fast-corner hold down to minus this many of
+# the shortest delay cells, which the hold phase can put back.
+SKEW_HOLD_CELLS = 2
 
 
 def mode_order(context, start):
@@ -70,6 +76,8 @@ def plan_setup(context, phase_deadline, start=None):
             attempt_endpoint(context, pin, scenario, options[pin], side, verdicts, claimed, exhausted,
                              reasons.setdefault(pin, []), allowance)
         context.flush()
+    if context.seconds_left(phase_deadline) > 0:
+        plan_skew(context, phase_deadline, allowance, reasons)
 
     # LEFTOVERS
     report = context.timers.endpoints("setup", 0.0)
@@ -307,3 +315,190 @@ def build(context, option, target, side):
         context.abandon(candidate)
         return "no_room"
     return candidate
+
+
+# USEFUL SKEW
+def plan_skew(context, phase_deadline, allowance, reasons):
+    slow = context.scenarios_of_role("slow")
+    report = context.timers.endpoints("setup", 0.0)
+    worst = {}
+    for scenario in slow:
+        for pin, slack in report.get(scenario, []):
+            if slack < 0 and (pin not in worst or slack < worst[pin][0]):
+                worst[pin] = (slack, scenario)
+    if not worst:
+        return
+    masters = sorted({master for master in context.config.buffers + context.config.delays
+                      if context.usable(master)})
+    if not masters:
+        return
+    model = DelayModel(context.config, context.cells, masters)
+
+    for group in skew_groups(context, worst, reasons):
+        if context.seconds_left(phase_deadline) <= 0:
+            context.timed_out.append("setup")
+            break
+        reason = try_skew(context, model, masters, group, worst, allowance)
+        if reason:
+            for pin in group["pins"]:
+                reasons.setdefault(pin, []).append(reason)
+    context.flush()
+
+
+def skew_register(context, pin, scenario):
+    instance, data_pin = context.netlist.split(pin)
+    if instance == PORT:
+        return "no_candidate"
+    master = context.netlist.master_of(instance)
+    if context.design.instances.get(instance) is None or not context.library.is_flip_flop(master):
+        return "no_candidate"
+    blocker = context.cell_blocker(instance, protect_named=True)
+    if blocker:
+        return blocker
+    clocks = context.library.clock_pins(master)
+    if len(clocks) != 1 or data_pin in clocks:
+        return "no_candidate"
+    clock_pin = f"{instance}/{clocks[0]}"
+    net = context.netlist.net_of(clock_pin)
+    blocker = context.net_blocker(net, allow_clock=True) if net else "no_candidate"
+    if blocker:
+        return blocker
+    if not context.netlist.is_clock(net):
+        return "no_candidate"
+    if context.protection.named(net) or context.protection.named(clock_pin):
+        return "dont_touch"
+
+    # An input port's delay is set against the clock at the port, not at
+    # the register, so a register it feeds keeps its clock.
+    fast = context.scenarios_of_role("fast")
+    paths = [context.timers.path(scenario, pin, "setup")]
+    if fast:
+        paths.append(context.timers.path(fast[0], pin, "hold"))
+    for path in paths:
+        if any(context.netlist.split(point["pin"])[0] == PORT for point in path):
+            return "no_candidate"
+    return instance, clock_pin, net
+
+
+def skew_groups(context, worst, reasons):
+    guard = context.config.setup_guard_ps / 1000.0
+    registers = {}
+    for pin, (slack, scenario) in worst.items():
+        found = skew_register(context, pin, scenario)
+        if isinstance(found, str):
+            reasons.setdefault(pin, []).append(found)
+            continue
+        instance, clock_pin, net = found
+        entry = registers.setdefault(instance, {"clock_pin": clock_pin, "net": net, "pins": [], "need": 0.0})
+        entry["pins"].append(pin)
+        entry["need"] = max(entry["need"], guard - slack)
+
+    # similar needs on one leaf, largest need first
+    leaves = {}
+    for instance, entry in registers.items():
+        leaves.setdefault(entry["net"], []).append((entry["need"], instance))
+    groups = []
+    for net, members in sorted(leaves.items()):
+        members.sort(reverse=True)
+        while members:
+            top = members[0][0]
+            chosen = [member for member in members if member[0] >= top - SKEW_SPREAD_NS]
+            members = [member for member in members if member[0] < top - SKEW_SPREAD_NS]
+            instances = [instance for _, instance in chosen]
+            groups.append({
+                "net": net, "need": top, "registers": instances,
+                "clock_pins": [registers[instance]["clock_pin"] for instance in instances],
+                "pins": [pin for instance in instances for pin in registers[instance]["pins"]],
+            })
+    groups.sort(key=lambda group: sum(worst[pin][0] for pin in group["pins"]))
+    return groups
+
+
+def register_pins(context, instances, direction):
+    found = []
+    for instance in instances:
+        master = context.netlist.master_of(instance)
+        clocks = set(context.library.clock_pins(master))
+        for pin, entry in context.master_pins(master).items():
+            if entry["direction"] == direction and pin not in clocks:
+                found.append(f"{instance}/{pin}")
+    return found
+
+
+def try_skew(context, model, masters, group, worst, allowance):
+    net = group["net"]
+    if any(context.netlist.net_of(pin) != net for pin in group["clock_pins"]):
+        return "no_candidate"
+    slow = context.slow_corner()
+    points = context.points(group["clock_pins"], net)
+    load_pf = sum(context.pin_pf(pin) for pin in group["clock_pins"]) + WIRE_PF_PER_UM * context.wire_um(points)
+
+    # the smallest delay that covers the need, then shorter ones
+    delay = {master: model.cell_delay(slow, master, load_pf) for master in masters}
+    covering = sorted((master for master in masters if delay[master] >= group["need"]), key=delay.get)
+    shorter = sorted((master for master in masters if delay[master] < group["need"]), key=delay.get, reverse=True)
+    choices = (covering[:1] + shorter)[:SKEW_TRIES]
+
+    # fast-corner hold that the hold phase can put back
+    fast = [corner.name for corner in context.config.corners if corner.role == "fast"]
+    shortest = min((model.cell_delay(corner, master, 0.005) for master in context.config.delays
+                    if context.usable(master) for corner in fast), default=0.0)
+    floor = -SKEW_HOLD_CELLS * shortest
+    inputs = register_pins(context, group["registers"], "input")
+    outputs = register_pins(context, group["registers"], "output")
+    start = context.timers.slacks(inputs)
+
+    pin, scenario = min(((pin, worst[pin][1]) for pin in group["pins"]), key=lambda item: worst[item[0]][0])
+    target = context.target("setup", scenario, pin)
+    reasons = []
+    for master in choices:
+        candidate = Candidate(target, "useful skew")
+        if context.add_buffer(candidate, net, group["clock_pins"], master, centroid(points),
+                              delay[master] * 1000) is None:
+            return "no_room"
+        if candidate.area_um2 > allowance["left"]:
+            context.abandon(candidate)
+            return "area_budget"
+        trial = context.trial(candidate, lambda before, after: skew_judge(context, before, after, inputs, outputs,
+                                                                          start, floor))
+        if trial.accepted:
+            allowance["left"] -= candidate.area_um2
+            gain_ps = (context.slow_tns(trial.after, scenario.mode) - context.slow_tns(trial.before, scenario.mode))
+            candidate.edits[0]["gain_ps"] = round(gain_ps * 1000, 1)
+            return None
+        reasons.append(trial.reason)
+    return pick_reason(reasons)
+
+
+def skew_judge(context, before, after, inputs, outputs, start, floor):
+    reason = context.setup_loss(before, after) or context.new_faults(before, after, hold=False)
+    if reason:
+        return reason
+    if context.slow_tns(after) - context.slow_tns(before) < MIN_GAIN_NS:
+        return "no_candidate"
+    guard = context.config.setup_guard_ps / 1000.0
+    slacks = context.timers.slacks(inputs + outputs)
+
+    # paths the registers launch keep the guard band
+    for scenario, figures in slacks.items():
+        if context.role(scenario) not in ("slow", "typical"):
+            continue
+        for pin in outputs:
+            pair = figures.get(pin)
+            if pair is not None and pair[0] is not None and pair[0] < guard:
+                return "setup_trade"
+
+    # hold lost only at the registers' inputs, and no more than the hold phase can put back
+    for scenario, figures in slacks.items():
+        fresh = 0
+        for pin in inputs:
+            now, then = figures.get(pin), start[scenario].get(pin)
+            if now is None or now[1] is None:
+                continue
+            if context.role(scenario) == "fast" and now[1] < floor:
+                return "setup_trade"
+            if now[1] < 0 and (then is None or then[1] is None or then[1] >= 0):
+                fresh += 1
+        if after[scenario]["hold_count"] - before[scenario]["hold_count"] > fresh:
+            return "setup_trade"
+    return None

@@ -11,19 +11,18 @@ namespace eval apply {
     variable fill_masters {}
     variable buffer_masters {}
     variable diodes {}
-    variable log_prefix "apply:"
 }
 
 proc apply::note {text} {
-    variable log_prefix
-    puts "$log_prefix $text"
+    puts "apply: $text"
     flush stdout
 }
 
+# Faults name the change list's line, the header being line 1.
 proc apply::fault {index edit text} {
     variable changes
     set op [expr {[dict exists $edit op] ? [dict get $edit op] : "edit"}]
-    sambalpuri::input_fault $changes "edit [expr {$index + 1}] ($op): $text"
+    sambalpuri::input_fault $changes "line [expr {$index + 2}]: $op: $text"
 }
 
 # MASTERS
@@ -275,6 +274,9 @@ proc apply::edit_resize {edit} {
     if {$new_width <= $old_width} {
         set shift 0
     } else {
+        if {![dict exists $rows $y]} {
+            error "[$inst getName] is not on a row"
+        }
         set step [lindex [dict get $rows $y] 1]
         set extra [expr {($new_width - $old_width + $step - 1) / $step}]
         for {set left 0} {$left <= $extra} {incr left} {

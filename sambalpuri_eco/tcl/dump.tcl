@@ -213,6 +213,31 @@ proc sambalpuri::dump_design {odb_path out_path} {
     }
     lappend parts "\"instances\": \{[join $instances ,\n]\}"
 
+    # PORTS AND MACRO PINS
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        lappend ports "[quote [$bterm getName]]: [quote [$bterm getIoType]]"
+    }
+    lappend parts "\"ports\": \{[join $ports ,\n]\}"
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend pins "[quote [[$iterm getMTerm] getName]]: \[$x,$y\]"
+            }
+        }
+        lappend macros "[quote [$inst getName]]: \{[join $pins ,]\}"
+    }
+    lappend parts "\"macro_pins\": \{[join $macros ,\n]\}"
+
     # GCELL GRID
     set grid [$block getGCellGrid]
     if {$grid eq "NULL"} {

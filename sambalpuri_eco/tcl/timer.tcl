@@ -142,14 +142,14 @@ proc timer::term_net {term} {
 proc timer::find_sta_pin {name} {
     set term [find_term $name]
     if {[lindex $term 0] eq "bterm"} {
-        return [get_ports [lindex $term 1]]
+        return [sta::get_port_pin_error pin [lindex $term 1]]
     }
     return [get_pins "[lindex $term 1]/[lindex $term 2]"]
 }
 
 # SPEF SECTIONS
-# The SPEF is indexed once, so that a net's extracted parasitics can be
-# read again on its own when an edit on it is undone.
+# The SPEF is indexed once, so that a net whose reduced model could not be
+# saved before an edit gets its extracted parasitics back on undo.
 proc timer::index_spef {path} {
     variable spef_path
     variable spef_header
@@ -267,12 +267,12 @@ proc timer::sta_net {net_name} {
     return [expr {[llength $net] == 1 ? $net : ""}]
 }
 
+# A pin or a top-level port's pin, or "" when the name has none.
 proc timer::sta_pin {name} {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-        set pin [get_ports -quiet $name]
+    if {[catch {sta::get_port_pin_error pin $name} pin]} {
+        return ""
     }
-    return [expr {[llength $pin] == 1 ? $pin : ""}]
+    return $pin
 }
 
 proc timer::driver_of {net} {
@@ -350,8 +350,9 @@ proc timer::is_iterm {term} {
     return [string match *_p_odb__dbITerm $term]
 }
 
+# The centre of the pin's own shapes: a macro's pins lie far from its centre.
 proc timer::term_location {term} {
-    set box [expr {[is_iterm $term] ? [[$term getInst] getBBox] : [$term getBBox]}]
+    set box [$term getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -459,9 +460,9 @@ proc timer::estimate_adjusted {net_name snapshot renames merged} {
     set_reduced $driver $pi $elmore
 }
 
-# Records a net's state before an edit changes it. how is "adjusted",
-# optionally with a rename map of loads; the first touch of a net in an
-# edit decides.
+# Records a net's state before an edit changes it; renames maps a load that
+# takes another's place to the one it replaces. The first touch of a net in
+# an edit counts.
 proc timer::touch {net_name {renames {}}} {
     variable edit_nets
     variable lumped
@@ -921,12 +922,10 @@ proc timer::electrical {} {
             set state rows
             continue
         }
-        if {$state eq "rows" && [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)$} $line -> pin_name limit value slack]} {
-            set pin [get_pins -quiet $pin_name]
-            if {[llength $pin] != 1} {
-                set pin [get_ports -quiet $pin_name]
-            }
-            if {[llength $pin] != 1} {
+        # The fanout table leaves its slack column empty at six digits.
+        if {$state eq "rows" && [regexp {^(\S+)\s+(\S+)\s+(\S+)(?:\s+\S+)?\s+\(VIOLATED\)$} $line -> pin_name limit value]} {
+            set pin [sta_pin $pin_name]
+            if {$pin eq ""} {
                 error "electrical report names an unknown pin: $line"
             }
             lappend found [list [pin_name $pin] [pin_net_name $pin] $kind $value $limit]
@@ -1067,10 +1066,18 @@ proc timer::net_report {name} {
         }
         $edges finish
     }
+    # The load is read from the driver's reduced model, which an edit's
+    # estimate sets, rather than from the network that the edit damaged.
     set load [expr {[$net capacitance $scene max] * 1e12}]
+    if {$driver ne ""} {
+        set model [sta::find_pi_elmore $driver rise max]
+        if {[llength $model] == 3} {
+            set load [expr {([lindex $model 0] + [lindex $model 2]) * 1e12}]
+        }
+    }
     set driver_name [expr {$driver eq "" ? "null" : [sambalpuri::quote [pin_name $driver]]}]
     return [object [list net [sambalpuri::quote [$db_net getName]] load_pf [number $load] slew_ns $slew \
-        driver $driver_name fanout "\[[join $fanout {, }]\]"]]
+        driver $driver_name fanout "\[[join [lsort $fanout] {, }]\]"]]
 }
 
 # LOADING
@@ -1104,6 +1111,11 @@ proc timer::read_sdc {path} {
     if {$code} {
         set line ""
         regexp {\(file "[^"]*" line (\d+)\)} $::errorInfo -> line
+        # An OpenSTA error leaves only its code in the message; its text is
+        # in the captured report.
+        if {[regexp {^[A-Z]+-\d+$} $message]} {
+            regexp "\\\[ERROR $message\\\] (\[^\n\]*)" $text -> message
+        }
         sambalpuri::input_fault $path [expr {$line eq "" ? $message : "line $line: $message"}]
     }
     foreach line [split $text \n] {
@@ -1228,6 +1240,13 @@ proc timer::serve {} {
     exit 0
 }
 
-set load_s [timer::load]
+# MAIN
+# Without -exit an uncaught error would leave OpenROAD at its prompt, so
+# every failure in loading is answered and ends the process.
+if {[catch {timer::load} load_s]} {
+    puts "loading failed: $::errorInfo"
+    timer::reply [timer::object [list ok false error [sambalpuri::quote $load_s]]]
+    exit 1
+}
 timer::reply [timer::object [list ok true ready true load_s $load_s]]
 timer::serve
