@@ -61,6 +61,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT   = 100
 
 # ROUTING AND FILL
+# The SRAMs block Metal1 to Metal4 and Metal5 runs across, so without
+# TopMetal1 a net whose pins lie on both sides of the middle band of SRAMs
+# detoured around its end: a 115 um connection was routed over 800 um.
+export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL          = 1
 

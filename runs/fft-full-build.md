@@ -33,3 +33,13 @@ The smoke bench found that an SRAM delay line was one step too long (a read pass
 ## Period
 
 Runs at 9.0, 9.15 and 9.3 ns after the fix reached the tree with placement-estimated WNS of -0.521, -0.371 and -0.238 ns, and -1.97, -1.61 and -2.20 ns during the repair at global route. They counted 35,239 cells at global route, above the range, of which about 1,400 were tie cells copied one per SRAM pin by the tie repair. `SKIP_REPAIR_TIE_FANOUT = 1` was set and the period runs were started again at 8.8, 9.0 and 9.2 ns.
+
+The runs at 8.8, 9.0 and 9.2 ns with one tie cell per constant showed the same repair at global route (-2.37, -2.15 and -2.11 ns). The 9.2 ns run finished: signoff measured -5.08 ns of slow-corner WNS (128 of 2,578 endpoints failing, 157.7 ns in all) and 408,390 um2 of cells.
+
+```
+g_stage[7].u_bf.out_im[15]$_DFFE_PN0P_/Q   302.8 fF  slew 1.893 ns
+place12882/X (sg13g2_buf_1)                 319.0 fF  slew 1.635 ns
+_59317_/Y (sg13g2_xnor2_1)                  233.1 fF  slew 3.057 ns
+```
+
+The net of `_59317_/Y` has four pins within 133 um of half-perimeter but 200 fF of extracted capacitance, with or without metal fill. Its route runs 400 um along Metal5 to the gap at the end of a spine SRAM, climbs on Metal4 and comes back: the SRAMs block Metal1 to Metal4, Metal5 runs across, and with `MAX_ROUTING_LAYER = Metal5` no layer could cross the middle band of SRAMs upright. The global router saw the same detours, which is why the repair at global route read about 1.5 ns worse than after the tree. TopMetal1 was opened to signal routing, and the period runs were started again at 8.8, 9.0 and 9.3 ns.
