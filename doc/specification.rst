@@ -116,6 +116,7 @@ Design dump
                 "pins": {"A": {"direction": "INPUT|OUTPUT|INOUT", "use": "SIGNAL|CLOCK|POWER|GROUND"}}}},
     "instances": {"NAME": {"master", "origin": [x,y], "orient", "status": "PLACED|FIRM|LOCKED|FIXED",
                   "dont_touch": bool, "bbox": [x0,y0,x1,y1], "halo": [l,b,r,t] or null}},
+    "macro_pins": {"INSTANCE": {"PIN": [x,y]}},
     "nets": {"NAME": {"type": "SIGNAL|CLOCK|POWER|GROUND", "dont_touch": bool, "special": bool,
              "pins": [["inst", "pin"] | ["PIN", "port"]], "routed": bool, "wire_length": dbu}},
     "blockages": [{"bbox": [...], "soft": bool}],
@@ -239,7 +240,7 @@ Setup. Candidates on the failing paths of the slow corner, cheapest first: remov
 
 Hold. Each endpoint that fails hold in any scenario needs delay. The insertion points are the net branches along the failing hold path, from the launch register to the endpoint, including side inputs. A branch is split over its own physical loads only. The needed delay may be spread over several points of one path; a distribution qualifies when, at each point, the slow and typical setup slack in every mode covers the slow delay placed there plus the setup guard band. Chains are built from the buffers and delay cells, and the chain at each point must cover the need at every corner in every mode, because an SRAM's hold requirement grows faster from fast to slow than a delay cell does. A chain that drives a macro pin, or a pin whose slew limit is tighter than a delay cell's input, ends in the smallest buffer that meets 80% of that limit, placed beside the pin; a sharper slew would raise an SRAM's hold requirement. The choice is confirmed by the timers. A violation is reported as unfixable only when no distribution qualifies; its proof gives the needed delay per corner, the best qualifying chain's slow delay, and the best setup slack over every insertion point per mode.
 
-Placement. The site map marks each row site as free, fill or taken. Macros with their halos and hard blockages are taken. A new cell searches outward from its target point for a free run of sites, scored by distance and by the routing use of its GCell on Metal2 and Metal3. The radius counts from the nearest row site, because a pin on an SRAM lies a halo away from any row. A macro pin's target point is the pin itself, read from the start database, not the macro's centre. A chosen site is reserved at once. Past the search limit the edit is dropped and the violation reported with reason ``no_room``.
+Placement. The site map marks each row site as free, fill or taken. Macros with their halos and hard blockages are taken. A new cell searches outward from its target point for a free run of sites, scored by distance and by the routing use of its GCell on Metal2 and Metal3. The radius counts from the nearest row site, because a pin on an SRAM lies a halo away from any row. A macro pin's target point is the pin itself, as the design dump gives it, not the macro's centre. A chosen site is reserved at once. Past the search limit the edit is dropped and the violation reported with reason ``no_room``.
 
 Macros, clock-tree cells and dont-touch objects are never edited, apart from the electrical repair of clock nets and the useful-skew split of a clock leaf net above.
 

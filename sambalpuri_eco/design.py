@@ -126,6 +126,8 @@ class Design:
             pin_nets=pin_nets,
         )
         design.ports = dump.get("ports") or design.infer_ports()
+        design.macro_pins = {(instance, pin): tuple(point) for instance, pins in dump.get("macro_pins", {}).items()
+                             for pin, point in pins.items()}
         if library is not None:
             design.use_library(library)
         return design

@@ -19,33 +19,6 @@ PHYSICAL_ONLY = {"CORE_SPACER", "CORE_WELLTAP", "COVER", "COVER_BUMP", "RING", "
 START_VIEWS_TCL = """read_db $::env(SAMBALPURI_ECO_ODB)
 write_def $::env(SAMBALPURI_ECO_DEF)
 """
-# Macro pins lie on the macro's edge, far from its centre, so the planner
-# places a cell that drives one by the pin's own place.
-MACRO_PINS_TCL = r"""set ::sambalpuri_procs_only 1
-source $::env(SAMBALPURI_DUMP_TCL)
-sambalpuri::read_database $::env(SAMBALPURI_ECO_ODB)
-set macros {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        if {$found} {
-            lappend pins "[sambalpuri::quote [[$iterm getMTerm] getName]]: \[$x, $y\]"
-        }
-    }
-    lappend macros "[sambalpuri::quote [$inst getName]]: \{[join $pins ,]\}"
-}
-set handle [open $::env(SAMBALPURI_ECO_PINS) w]
-fconfigure $handle -encoding utf-8
-puts $handle "\{[join $macros ,\n]\}"
-close $handle
-"""
 
 
 # RUN LOG
@@ -277,23 +250,6 @@ def apply_round(config, tools, edits, directory):
     }
 
 
-# MACRO PINS
-
-def read_macro_pins(tools, odb, work):
-    work = Path(work)
-    script = work / "macro_pins.tcl"
-    script.write_text(MACRO_PINS_TCL)
-    out = work / "macro_pins.json"
-    env = {"SAMBALPURI_ECO_ODB": str(odb), "SAMBALPURI_DUMP_TCL": str(tools.openroad.tcl_script("dump.tcl")),
-           "SAMBALPURI_ECO_PINS": str(out)}
-    tools.openroad.run_script(script, env, work / "macro_pins.log", timeout_s=1800)
-    try:
-        found = json.loads(out.read_text())
-    except (OSError, ValueError) as error:
-        raise ToolError(f"the macro pin places {out} cannot be read ({error})")
-    return {(instance, pin): (int(x), int(y)) for instance, pins in found.items() for pin, (x, y) in pins.items()}
-
-
 # FIX
 
 class FixRun:
@@ -333,9 +289,6 @@ class FixRun:
         self.controller = RoundController(config, self.changes, start, clock=self.log.clock,
                                           started=self.log.started)
         self.controller.record_start(config.odb, inputs.spefs, directory=self.rounds_dir / "0")
-        # Macros are never edited, so their pins stay where the start has them.
-        self.macro_pins = read_macro_pins(self.tools, config.odb, self.rounds_dir / "0")
-        inputs.design.macro_pins = self.macro_pins
         self.best_design = inputs.design
         self.views = {}
         self.log(f"start: {describe(start_summaries)}; area {start.area_um2:.1f} um2")
@@ -429,7 +382,6 @@ class FixRun:
         new_design = load_design(config, tools, directory / "design.json", result["odb"])
         new_design.use_library(self.inputs.library)
         new_design.apply_dont_touch(config.dont_touch_cells, config.dont_touch_nets)
-        new_design.macro_pins = self.macro_pins
         spefs = tools.extract.extract(config, result["odb"], directory / "spef")
         new_timers = open_timers(tools, config, result["odb"], spefs, directory / "timers")
         try:

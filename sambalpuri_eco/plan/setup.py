@@ -76,6 +76,8 @@ def plan_setup(context, phase_deadline, start=None):
             attempt_endpoint(context, pin, scenario, options[pin], side, verdicts, claimed, exhausted,
                              reasons.setdefault(pin, []), allowance)
         context.flush()
+
+    # useful skew last
     if context.seconds_left(phase_deadline) > 0:
         plan_skew(context, phase_deadline, allowance, reasons)
 
@@ -441,7 +443,7 @@ def try_skew(context, model, masters, group, worst, allowance):
 
     # fast-corner hold that the hold phase can put back
     fast = [corner.name for corner in context.config.corners if corner.role == "fast"]
-    shortest = min((model.cell_delay(corner, master, 0.005) for master in context.config.delays
+    shortest = min((model.cell_delay(corner, master, model.input_pf(master)) for master in context.config.delays
                     if context.usable(master) for corner in fast), default=0.0)
     floor = -SKEW_HOLD_CELLS * shortest
     inputs = register_pins(context, group["registers"], "input")
