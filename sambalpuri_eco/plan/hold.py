@@ -15,6 +15,7 @@ PATHS_PER_PASS = 200
 SIDE_PINS_PER_NET = 32
 INTERNAL_WIRE_UM = 10.0
 LAST_CELL_HEADROOM = 1.3
+TIGHT_LOAD_FACTOR = 1.5
 # Needs are planned 3% over the guard band, so that a chain confirmed a few
 # ps short does not cost another pass.
 NEED_MARGIN = 1.03
@@ -87,9 +88,11 @@ class ChainBook:
 
     def tight_buffer(self, load_pf, tight):
         # The smallest buffer that meets the pin's slew limit: a sharper
-        # slew than needed raises an SRAM's hold requirement.
+        # slew than needed raises an SRAM's hold requirement. The load is
+        # taken at its upper estimate, since the last cell's wire is known
+        # only after placement and the timers refuse a new net over margin.
         for master in self.buffer_order:
-            slews = [self.model.output_slew(corner, master, load_pf) for corner in self.slow]
+            slews = [self.model.output_slew(corner, master, load_pf * TIGHT_LOAD_FACTOR) for corner in self.slow]
             if all(slew is None or slew <= tight * NEW_NET_SHARE for slew in slews):
                 return master
         return None
