@@ -53,8 +53,8 @@ First review
    * - R8
      - Most cells on the failing adder and multiplier paths come in one size, so sizing alone cannot recover 80% of the TNS.
      - high
-     - Setup moves include removing and rebuilding the stock repair's buffer chains and inserting buffers on side loads; recovery per class of move is measured on the frozen start.
-     - ``runs/fft-full-eco`` (TNS recovered per mode)
+     - Setup moves include removing the stock repair's buffers, sizing, buffering side loads and useful skew at failing capture registers whose launched paths have slack; recovery per class of move is measured on the frozen start.
+     - ``test_useful_skew.py``; ``runs/ci`` and ``runs/fft-full-eco`` (TNS recovered per mode)
    * - R9
      - A hold chain sized at the fast corner falls short at the slow corner on an SRAM input, whose hold requirement grows faster than the chain's delay.
      - high
