@@ -236,7 +236,7 @@ Electrical fixes come first, since every delay follows the slews; setup comes ne
 
 Electrical. A net over a slew, capacitance or fanout limit at any corner gets a larger driver of the same footprint family first. Otherwise its physical loads are split into clusters by place, each behind a buffer near its centroid. Clock nets that are not dont-touch are repaired the same way (driver resize first), and the change in clock latency is checked in every scenario before the edit is kept. A slew violation at a macro input pin that a larger driver does not clear gets a small buffer beside the pin.
 
-Setup. Candidates on the failing paths of the slow corner, cheapest first: removing buffers and delay cells whose removal does not cause hold, slew or capacitance faults; upsizing a driver within its family; and putting non-critical physical loads behind a buffer. A candidate is kept only if no mode's slow-corner TNS gets worse by more than the noise floor, no scenario's WNS gets worse, no hold or electrical violation appears, and the area budget holds. Targets are taken first from the mode that is furthest from its 80% mark. Last comes useful skew: the clock pins of failing flip-flops that share a clock leaf net and fail by similar amounts are moved behind one buffer or delay cell near them, the smallest that covers their need tried first and shorter ones after it (never for macros, dont-touch or SDC-named objects, or flip-flops fed from an input port). Besides the rules above, the move is kept only if every path those flip-flops launch keeps the setup guard band at the slow and typical corners in every mode, and if hold is lost only at their own inputs and at the fast corner by no more than two of the shortest delay cells, which the hold phase then repairs in the same round.
+Setup. Candidates on the failing paths of the slow corner, cheapest first: removing buffers and delay cells whose removal does not cause hold, slew or capacitance faults; upsizing a driver within its family; and putting non-critical physical loads behind a buffer. A candidate is kept only if no mode's slow-corner TNS gets worse by more than the noise floor, no scenario's WNS gets worse, no hold or electrical violation appears, and the area budget holds. Targets are taken first from the mode that is furthest from its 80% mark. Last comes useful skew: the clock pins of failing flip-flops that share a clock leaf net and fail by similar amounts are moved behind one buffer or delay cell near them, the smallest that covers their need tried first and shorter ones after it (never for macros, dont-touch or SDC-named objects, or flip-flops fed from an input port). One skew cell adds at most 350 ps at the slow corner: a register whose enable comes from an input port is a port register, which signoff holds within 500 ps of the mean clock arrival when the block has macros. Besides the rules above, the move is kept only if every path those flip-flops launch keeps the setup guard band at the slow and typical corners in every mode, and if hold is lost only at their own inputs and at the fast corner by no more than two of the shortest delay cells, which the hold phase then repairs in the same round.
 
 Hold. Each endpoint that fails hold in any scenario needs delay. The insertion points are the net branches along the failing hold path, from the launch register to the endpoint, including side inputs. A branch is split over its own physical loads only. The needed delay may be spread over several points of one path; a distribution qualifies when, at each point, the slow and typical setup slack in every mode covers the slow delay placed there plus the setup guard band. Chains are built from the buffers and delay cells, and the chain at each point must cover the need at every corner in every mode, because an SRAM's hold requirement grows faster from fast to slow than a delay cell does. A chain that drives a macro pin, or a pin whose slew limit is tighter than a delay cell's input, ends in the smallest buffer that meets 80% of that limit, placed beside the pin; a sharper slew would raise an SRAM's hold requirement. The choice is confirmed by the timers. A violation is reported as unfixable only when no distribution qualifies; its proof gives the needed delay per corner, the best qualifying chain's slow delay, and the best setup slack over every insertion point per mode.
 

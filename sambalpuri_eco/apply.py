@@ -40,6 +40,7 @@ def apply_changes(config, odb: Path, edits: list, out_dir: Path, digest: str | N
         "changes": str(changes) if changes else "change list",
         "edits": list(edits),
         "fill": FILL_MASTERS,
+        "metal_fill_rules": str(config.metal_fill_rules) if config.metal_fill_rules else "",
         "buffers": list(dict.fromkeys(config.buffers + config.delays)),
     }
     request_path = out_dir / "apply.request.json"

@@ -51,6 +51,7 @@ class Config:
     cap_scale: dict
     spef_tolerance_pct: float = 2.0
     tech_lef: Path | None = None
+    metal_fill_rules: Path | None = None
     dont_touch_nets: list = field(default_factory=list)
     dont_touch_cells: list = field(default_factory=list)
     buffers: list = field(default_factory=lambda: list(DEFAULT_BUFFERS))
@@ -83,7 +84,7 @@ class Config:
 
 # KEY TABLE
 SECTIONS = {
-    "design": {"odb", "netlist", "top"},
+    "design": {"odb", "netlist", "top", "metal_fill_rules"},
     "extraction": {"rules", "cap_scale", "spef_tolerance_pct", "tech_lef"},
     "dont_touch": {"nets", "cells"},
     "cells": {"buffers", "delays", "dont_use"},
@@ -213,6 +214,8 @@ def load_config(path, out_override=None):
     )
     if "spef_tolerance_pct" in extraction:
         config.spef_tolerance_pct = float(extraction["spef_tolerance_pct"])
+    if "metal_fill_rules" in design:
+        config.metal_fill_rules = existing(expand(design["metal_fill_rules"], base, path), path, "metal fill rules")
     if "tech_lef" in extraction:
         config.tech_lef = existing(expand(extraction["tech_lef"], base, path), path, "technology LEF")
 

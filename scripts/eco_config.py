@@ -42,7 +42,8 @@ def main():
     # RUN CONFIGURATION
     pdk = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2"
-    lines = ["[design]", f'odb = "{odb.resolve()}"', f'netlist = "{netlist.resolve()}"', 'top = "fft_top"', ""]
+    lines = ["[design]", f'odb = "{odb.resolve()}"', f'netlist = "{netlist.resolve()}"', 'top = "fft_top"',
+             f'metal_fill_rules = "{platform / "fill.json"}"', ""]
     for name, role, rc, cell_corner, sram_corner in CORNERS:
         liberty = [str(platform / f"lib/sg13g2_stdcell_{cell_corner}.lib")]
         liberty += [str(pdk / f"sg13g2_sram/lib/{macro}_{sram_corner}.lib") for macro in macros]

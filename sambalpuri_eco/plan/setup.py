@@ -21,6 +21,10 @@ AREA_SHARE = 0.4
 # Registers on one clock leaf whose needs lie this close share one delay.
 SKEW_SPREAD_NS = 0.1
 SKEW_TRIES = 4
+# A register whose enable or data comes from a port is held by signoff to
+# 500 ps of the mean clock arrival when the block has macros, so one skew
+# cell never adds more than this at the slow corner.
+SKEW_LIMIT_NS = 0.35
 # A delayed register may lose fast-corner hold down to minus this many of
 # the shortest delay cells, which the hold phase can put back.
 SKEW_HOLD_CELLS = 2
@@ -437,6 +441,7 @@ def try_skew(context, model, masters, group, worst, allowance):
 
     # the smallest delay that covers the need, then shorter ones
     delay = {master: model.cell_delay(slow, master, load_pf) for master in masters}
+    masters = [master for master in masters if delay[master] <= SKEW_LIMIT_NS]
     covering = sorted((master for master in masters if delay[master] >= group["need"]), key=delay.get)
     shorter = sorted((master for master in masters if delay[master] < group["need"]), key=delay.get, reverse=True)
     choices = (covering[:1] + shorter)[:SKEW_TRIES]

@@ -330,6 +330,31 @@ proc apply::edit_insert_buffer {edit} {
     set site [check_site $edit site $master]
     set inst [new_cell [dict get $edit instance] $master $site]
     set new_net [odb::dbNet_create $block [dict get $edit new_net]]
+
+    # A top-level port keeps the net of its own name, or the written netlist
+    # drives the port from both sides of the new cell. So with a port among
+    # the loads the driver and the other loads move to the new net instead,
+    # and the cell drives the port's net.
+    set port_load 0
+    foreach load [dict get $edit loads] {
+        if {[string first / $load] < 0} {
+            set port_load 1
+        }
+    }
+    if {$port_load} {
+        set others {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            if {$term ni $loads} {
+                lappend others $term
+            }
+        }
+        foreach term $others {
+            move_term $term $new_net
+        }
+        move_term [$inst findITerm [lindex $inputs 0]] $new_net
+        move_term [$inst findITerm [lindex $outputs 0]] $net
+        return
+    }
     move_term [$inst findITerm [lindex $inputs 0]] $net
     move_term [$inst findITerm [lindex $outputs 0]] $new_net
     foreach term $loads {
@@ -734,6 +759,13 @@ proc apply::main {} {
     note "$index edits made"
 
     # FILL AND PLACEMENT
+    # Metal fill is taken out before routing and drawn again after it, since
+    # new wires would short to the old fill.
+    set metal_fill [llength [$block getFills]]
+    foreach shape [$block getFills] {
+        odb::dbFill_destroy $shape
+    }
+    note "$metal_fill metal fill shapes removed"
     set removed 0
     foreach inst [$block getInsts] {
         if {[is_fill [$inst getMaster]]} {
@@ -770,6 +802,13 @@ proc apply::main {} {
 
     # REFILL AND WRITE
     filler_placement $fill_masters
+    set rules [dict get $request metal_fill_rules]
+    if {$metal_fill && $rules ne ""} {
+        density_fill -rules $rules
+        note "[llength [$block getFills]] metal fill shapes drawn"
+    } elseif {$metal_fill} {
+        note "the start had metal fill and no fill rules were given: the result has none"
+    }
     global_connect
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
