@@ -48,7 +48,9 @@ step judge-start make judge BLOCK=ci VARIANT=start &
 step crossings scripts/check_crossings.sh ci "$period" &
 step faults python3 scripts/faults.py run --jobs 4 &
 wait
-step judge-result make judge BLOCK=ci VARIANT=result
+step judge-baseline make judge BLOCK=ci VARIANT=baseline &
+step judge-result make judge BLOCK=ci VARIANT=result &
+wait
 
 echo "$(count pass) passed, $(count fail) failed"
 [[ $(count fail) -eq 0 ]]

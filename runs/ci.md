@@ -1,0 +1,55 @@
+# Reduced FFT block: CI configuration, start, baseline and result
+
+The reduced block (`FFT_REDUCED`: 16 points, 8-bit samples, one complex multiplier, one 256x16 twiddle SRAM, both modes) runs through the stock flow at 7.6 ns in every CI run. Figures are from `make test` pieces run on this machine at commit edc1281 (tool) with the flow settings of 6f17b97, judged by `scripts/judge.sh` (signoff, then the OpenSTA counts on signoff's own netlist and SPEF).
+
+| figure | value |
+|---|---|
+| cells after synthesis (signoff `synth_cells`) | 6,169 (5,707 logic cells) |
+| placed cells after routing (signoff `placed_cells`) | 7,078 |
+| utilisation (signoff `utilisation_pct`) | 55.3% |
+| stock flow time | 736 s alone on 3 cores; 1,409 s with three full-size flows beside it |
+
+## Judge
+
+OpenSTA counts per scenario (WNS, TNS in ns):
+
+| variant | mode | corner | WNS | TNS | setup | hold WNS | hold | slew |
+|---|---|---|---|---|---|---|---|---|
+| start | func | slow | -0.393 | -4.290 | 16 | 0.097 | 0 | 17 |
+| start | test | slow | -0.393 | -4.290 | 16 | -1.363 | 39 | 17 |
+| start | test | typ | 2.562 | 0 | 0 | -0.864 | 39 | 17 |
+| start | func | fast | 4.122 | 0 | 0 | -0.002 | 1 | 17 |
+| start | test | fast | 4.124 | 0 | 0 | -0.602 | 39 | 17 |
+| baseline | func | slow | -0.393 | -4.290 | 16 | 0.095 | 0 | 17 |
+| baseline | test | slow | -0.393 | -4.290 | 16 | -1.366 | 39 | 17 |
+| baseline | func | fast | 4.122 | 0 | 0 | -0.004 | 1 | 17 |
+| baseline | test | fast | 4.124 | 0 | 0 | -0.605 | 39 | 17 |
+| result | func | slow | -0.026 | -0.042 | 4 | 0.224 | 0 | 0 |
+| result | test | slow | -0.026 | -0.042 | 4 | 0.105 | 0 | 0 |
+| result | test | typ | 2.820 | 0 | 0 | 0.050 | 0 | 0 |
+| result | func | fast | 4.020 | 0 | 0 | 0.066 | 0 | 0 |
+| result | test | fast | 4.023 | 0 | 0 | 0.012 | 0 | 0 |
+
+No capacitance or fanout violation in any variant. The 17 slew violations of the start are the shared tie-high net on the SRAM's bit-mask pins (2.9 ns against 0.595 ns).
+
+signoff, checks that bear on a changed layout:
+
+| check | start | baseline | result |
+|---|---|---|---|
+| structure, equiv, placement, macros, grid, routing, antenna, crossings, constrained, exceptions, sdc, parasitics, corners | pass | pass | pass |
+| frozen | n/a | n/a | pass |
+| electrical | fail (17 slew) | fail (17 slew) | pass |
+| slack | fail | fail | fail (4 setup endpoints at -0.026 ns) |
+| clocks | fail: test-mode hclk port skew 0.773 ns | same | same |
+| cell area (um2) | 100,438 | 100,438 | 102,327 (+1.9%) |
+
+The tool ran one round (the stop rule "nothing left") in 296 s: 162 edits, of which the hold cells and buffers on the test-mode transfer paths and host outputs, three useful-skew cells on the multiplier's output registers, buffer removals, and the buffers that split the tie net.
+
+## Runs that decided something
+
+- First run of the tool on the reduced block (old flow settings, before the useful skew): three rounds in 9.5 min cleared the 117 hold violations and recovered 27% of the TNS, leaving six slew violations at SRAM inputs from hold chains that ended in a delay cell. Fix: chains into SRAM pins end in a buffer, new nets keep 20% slew margin, and the useful-skew move was added.
+- First `make test`: every step passed up to `judge-result`, where signoff found output ports driven from both sides of a hold cell (loops, fighting drivers, equivalence and frozen-logic failures), 102 shorts between new wires and the start's metal fill, and one port register moved 577 ps from the mean clock arrival by a skew cell; the OpenSTA judge refused the SPEF (30 partly annotated nets). Fixes: a buffer with a port among its loads drives the port's net, metal fill is redrawn after routing, and one skew cell adds at most 350 ps. The rerun's result is the one above.
+
+## Not checked here
+
+The kit's DRC and LVS decks, power and IR drop (the design file names no workload bench), and gate-level simulation were not run on the reduced block.
