@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--odb")
     parser.add_argument("--max-rounds", type=int)
+    parser.add_argument("--time-limit", type=float)
     args = parser.parse_args()
 
     results = ROOT / f"build/flow/{args.block}/results/ihp-sg13g2/fft_{args.block}/base"
@@ -54,8 +55,13 @@ def main():
         lines += ["[[mode]]", f'name = "{mode}"', f'sdc = ["{sdc}"]',
                   f'env = {{ FFT_PERIOD_NS = "{period(args.block)}" }}', ""]
     lines += ["[extraction]", f'rules = "{platform / "IHP_rcx_patterns.rules"}"', ""]
+    limits = []
     if args.max_rounds:
-        lines += ["[limits]", f"max_rounds = {args.max_rounds}", ""]
+        limits.append(f"max_rounds = {args.max_rounds}")
+    if args.time_limit:
+        limits.append(f"time_limit_min = {args.time_limit}")
+    if limits:
+        lines += ["[limits]"] + limits + [""]
 
     out.write_text("\n".join(lines))
 

@@ -32,7 +32,9 @@ export ABC_AREA           = 1
 
 # Synthesis gives one tie cell per constant. The SRAMs' BIST and unused
 # port pins need about 1,400 ties, which the tie repair would copy one per
-# pin; the placement repair buffers the shared tie nets instead.
+# pin and push the block over its cell range. The flow's repair leaves the
+# shared tie nets alone, so their slew at the SRAM pins is over the limit at
+# the start, and the ECO run repairs it.
 export SKIP_REPAIR_TIE_FANOUT = 1
 
 
