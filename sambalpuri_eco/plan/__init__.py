@@ -13,7 +13,7 @@ __all__ = ["AreaBudget", "PlanResult", "plan_round", "protected_objects"]
 # Planning takes 5 of the 60 minutes of a full-size run; phases share that
 # time in these proportions, and a phase that ends early leaves the rest to
 # the phases after it.
-PLANNING_SHARE = 5.0 / 60.0
+PLANNING_SHARE = 0.25
 PHASE_SHARES = (("electrical", 0.15), ("setup", 0.30), ("hold", 0.55))
 
 

@@ -68,6 +68,24 @@ def plan_electrical(context, phase_deadline):
             context.leave(item["kind"], scenario, item["pin"], pick_reason(found), figures=figures_of(item))
 
 
+def constant_net(context, net):
+    # A tie cell's net carries no timing, and a split of a net with hundreds
+    # of loads costs a what-if trial per buffer on every timer, so such nets
+    # are left to be reported.
+    driver = context.netlist.driver(net)
+    if not driver or "/" not in driver:
+        return False
+    instance, pin = driver.rsplit("/", 1)
+    cell = context.library.cells.get(context.netlist.master_of(instance))
+    if cell is None:
+        return False
+    output = cell.pins.get(pin)
+    function = getattr(output, "function", None) if output is not None else None
+    if isinstance(output, dict):
+        function = output.get("function")
+    return function is not None and function.strip() in ("0", "1", "1'b0", "1'b1")
+
+
 def repair_net(context, net, entry, tried, reasons):
     _, scenario, item = entry["worst"]
     target = context.target(item["kind"], scenario, item["pin"])
@@ -76,6 +94,9 @@ def repair_net(context, net, entry, tried, reasons):
     blocker = context.net_blocker(net, allow_clock=True)
     if blocker:
         reasons.extend([blocker, "final"])
+        return
+    if constant_net(context, net):
+        reasons.extend(["no_candidate", "final"])
         return
     clock = context.netlist.is_clock(net)
     need = excess(entry)

@@ -43,3 +43,7 @@ _59317_/Y (sg13g2_xnor2_1)                  233.1 fF  slew 3.057 ns
 ```
 
 The net of `_59317_/Y` has four pins within 133 um of half-perimeter but 200 fF of extracted capacitance, with or without metal fill. Its route runs 400 um along Metal5 to the gap at the end of a spine SRAM, climbs on Metal4 and comes back: the SRAMs block Metal1 to Metal4, Metal5 runs across, and with `MAX_ROUTING_LAYER = Metal5` no layer could cross the middle band of SRAMs upright. The global router saw the same detours, which is why the repair at global route read about 1.5 ns worse than after the tree. TopMetal1 was opened to signal routing, and the period runs were started again at 8.8, 9.0 and 9.3 ns.
+
+With TopMetal1 open to signal routing, the runs at 8.8, 9.0, 9.3 and 10.2 ns reached the repair at global route with WNS of -1.98, -1.81, -1.22 and about -0.4 ns. The 8.8 and 9.0 ns runs were stopped to give the others the cores. The 9.3 ns run finished with signoff's slow-corner WNS at -0.601 ns in func, 6.5% of the period, inside the window of 5 to 10%, and 32,957 placed cells, inside the range of 28,000 to 35,000. It became the start (`runs/fft-full-start.md`). Its repair at global route had read 1.2 ns worse than the extraction after detailed routing.
+
+What limits this floorplan: the fourth multiplier's 16-entry twiddle SRAM sits in the bottom band, far from the stage it feeds, so that multiplier's paths cross the block; its output registers hold all of the start's worst setup endpoints. SRAM slots in pipeline order would shorten those paths.
