@@ -1,6 +1,6 @@
 # Calibration on the full-size start
 
-`sambalpuri-eco calibrate build/eco/fft-full/eco.toml --signoff build/signoff/fft-full-start` compared the tool's six timers on its own extraction with the same timers reading signoff's own netlist check and SPEF (`layout/final.v`, `parasitics/*.spef` of the signoff run on the frozen start), per scenario: WNS, the hold slack of every endpoint with hold slack under 50 ps, and the slew and load of the 100 longest nets.
+`sambalpuri-eco calibrate build/eco/fft-full/eco.toml --signoff build/signoff/fft-full-start` checked signoff's netlist (`layout/final.v` of the signoff run on the frozen start) against the database, then compared the tool's six timers on its own extraction with the same timers reading signoff's SPEF (`parasitics/*.spef`), per scenario: WNS, the hold slack of every endpoint with hold slack under 50 ps, and the slew and load of the 100 longest nets.
 
 | scenario | WNS (ps) | hold, largest difference (ps) | endpoints under 50 ps | slew (ps) | load (fF) | nets |
 |---|---|---|---|---|---|---|
