@@ -5,6 +5,7 @@ package require json
 namespace eval apply {
     variable changes ""
     variable rows {}
+    variable segments {}
     variable taken
     variable changed_nets {}
     variable placed_cells {}
@@ -63,13 +64,18 @@ proc apply::signal_pins {master direction} {
 # sites that no span touches.
 proc apply::build_site_map {} {
     variable rows
+    variable segments
     variable taken
     set block [ord::get_db_block]
     set rows {}
+    set segments {}
+
+    # A macro cuts its rows, so one y can hold several row segments.
     foreach row [$block getRows] {
         lassign [$row getOrigin] x y
         set site [$row getSite]
         dict set rows $y [list $x [$row getSpacing] [$row getSiteCount] [$site getHeight] [$row getOrient]]
+        dict lappend segments $y [list $x [expr {$x + [$row getSpacing] * [$row getSiteCount]}]]
         set taken($y) {}
     }
     foreach inst [$block getInsts] {
@@ -126,15 +132,24 @@ proc apply::release {owner} {
 # or the reason it is not.
 proc apply::site_fault {x y width {owner ""}} {
     variable rows
+    variable segments
     variable taken
     if {![dict exists $rows $y]} {
         return "y $y is no row's origin"
     }
-    lassign [dict get $rows $y] origin step count
-    if {($x - $origin) % $step != 0} {
-        return "x $x is not on the row's site grid"
+    set step [lindex [dict get $rows $y] 1]
+    set inside 0
+    foreach segment [dict get $segments $y] {
+        lassign $segment start end
+        if {$x >= $start && $x + $width <= $end} {
+            if {($x - $start) % $step != 0} {
+                return "x $x is not on the row's site grid"
+            }
+            set inside 1
+            break
+        }
     }
-    if {$x < $origin || $x + $width > $origin + $count * $step} {
+    if {!$inside} {
         return "the cell would leave the row"
     }
     foreach span $taken($y) {
