@@ -61,11 +61,20 @@ From `runs/ci.md`, commit noted there: 16 points, 8-bit samples, one complex mul
 
 Start frozen at 9.3 ns (`runs/fft-full-start.md`): 32,957 placed cells, func slow WNS -0.601 ns (6.5% of the period), standard cells over 71% of the rows left free by macros and halos. The ECO run on it, the no-edit baseline and their judgement are in `runs/fft-full-eco.md`.
 
-FULL_STATUS_TABLE
+| target | start | result (one round, 40-minute limit) | met |
+|---|---|---|---|
+| hold, every mode and corner | 381 violations over six scenarios | 289 | no |
+| max transition and capacitance | 8,058 (tie nets and nine SRAM outputs) | 8,056 (tie nets) | no |
+| slow-corner TNS recovered, func and test | -25.974 ns each | -20.190 ns each (22%) | no |
+| WNS no worse in any mode and corner | -0.601 ns (slow) | -0.551 ns (slow) | yes |
+| cell area growth at most 3% | 402,768 um2 | 405,972 um2 (+0.8%) | yes |
+| router and antenna violations | 0 | 0 | yes |
+
+These are the tool's figures after its own extraction, which equals signoff's on the start (`runs/fft-full-calibration.md`); signoff's and the OpenSTA judge's figures on the result are in `runs/fft-full-eco.md`. Figures from commit 1182b32.
 
 ## Known issues
 
-- **Full-size targets.** FULL_KNOWN
+- **Full-size targets.** The full-size run meets the WNS, area, router and antenna bars but not hold (289 of 381 left), slew (the tie nets), or TNS recovery (22% against 80%). At 33,000 cells a what-if trial updates six large timers, so the planner reached only part of the endpoints in its ten-minute share, and one apply with routing took 24 minutes, so a 40-minute limit allowed one round (`runs/fft-full-eco.md`). Two earlier full-size runs failed and were fixed: one planned nothing because the tie nets used up the planning time, one was stopped by apply's site check on rows cut by macros. A longer time limit, cheaper batch trials and the tie-net split are the next steps; this is the first of the attempts that the targets allow before a target is listed as missed with its best figure.
 - **Tie nets.** The full block's start has about 1,330 slew violations per corner on the shared tie nets that hold the SRAMs' BIST and unused pins (one tie cell per constant keeps the block in its cell range). The planner leaves nets driven by a tie cell to the report (`no_candidate`) without trying them, because a split of a net with hundreds of loads costs a what-if trial per buffer on every timer; on the reduced block the ordinary split cleared them. The slew bar is therefore not met at full size. A split that builds a buffer tree for constant nets without timer trials is the fix, not yet built.
 - **Test-mode port skew.** signoff's `clocks` check fails on both blocks' starts, baselines and results: in test mode the host registers sit on the early `hclk` tree and the datapath on the late one behind the clock mux. No move of the tool's changes that, so it is judged against the baseline.
 - **Remaining setup endpoints on the reduced block.** Four endpoints stay at -0.026 ns after the run (99% of the TNS recovered); signoff's `slack` check therefore still fails, as it does on the start and baseline.

@@ -1,0 +1,49 @@
+# sambalpuri-eco on the full-size FFT start
+
+`sambalpuri-eco fix build/eco/fft-full/eco.toml` (written by `scripts/eco_config.py --block full --max-rounds 2 --time-limit 40`) on the frozen start of `runs/fft-full-start.md`, the no-edit baseline (`make baseline BLOCK=full`, 13 min), and `scripts/judge.sh full VARIANT 9.3` on all three. Runs are in the order made; each failed one is followed by its fix.
+
+## Runs that failed
+
+1. **Fix 1** (tool at commit d0c04d6, time limit 55 min). Start as the tool read it: worst WNS -0.601 ns (func slow), 381 hold and 8,058 slew or capacitance violations over the six scenarios, 402,768 um2. Planning ran 12 minutes and planned no edit: the electrical phase spent the whole planning time on the shared tie nets of the SRAMs (about 1,340 pins per scenario), and setup and hold got none. The run stopped with "nothing_left" and wrote round 0. Fix: nets driven by a tie cell carry no timing and are reported without what-if trials, and planning gets a quarter of the time limit instead of five seconds a minute (commit 9c0dbc0).
+2. **Fix 2** (commit 9c0dbc0). Planning 14 minutes: 379 edits, 84 violations left unresolved, setup and hold stopped by their time shares. Apply refused the first edit, a buffer on a site left of an SRAM: "the cell would leave the row". Apply kept one row segment per y, and rows cut by a macro have several. Fix: all segments are kept (commit 1182b32). The run wrote round 0.
+
+## The run
+
+**Fix 3** (commit 1182b32, time limit 40 min, so planning had 10 minutes). Round 1 planned 270 edits in 10 minutes with setup and hold both stopped by their time shares, applied them with 22 antenna diodes in 24 minutes (router 0, antenna 0 after one repair pass, 108,470 metal fill shapes drawn again), and was accepted; the run then stopped on its time limit after 36.7 minutes. The change list holds 292 lines: 228 hold cells, 22 buffer removals, 22 diodes, 15 load splits, 3 upsizes and 2 buffers before SRAM pins.
+
+The tool's own figures after its extraction (ns):
+
+| scenario | start WNS | WNS | start TNS | TNS | hold WNS | hold | slew | cap |
+|---|---|---|---|---|---|---|---|---|
+| func:slow | -0.601 | -0.551 | -25.974 | -20.190 | -0.044 | 4 | 1333 | 0 |
+| test:slow | -0.601 | -0.551 | -25.974 | -20.190 | -1.363 | 73 | 1333 | 0 |
+| func:typ | 3.190 | 3.229 | 0 | 0 | 0.004 | 0 | 1348 | 0 |
+| test:typ | 3.190 | 3.229 | 0 | 0 | -0.954 | 86 | 1348 | 0 |
+| func:fast | 4.803 | 4.786 | 0 | 0 | -0.027 | 7 | 1347 | 0 |
+| test:fast | 4.809 | 4.794 | 0 | 0 | -0.710 | 119 | 1347 | 0 |
+
+| round | edits | worst WNS | TNS sum | hold | slew+cap | area um2 | seconds | decision |
+|---|---|---|---|---|---|---|---|---|
+| 0 | 0 | -0.601 | -51.949 | 381 | 8058 | 402,768 | | start |
+| 1 | 292 | -0.551 | -40.380 | 289 | 8056 | 405,972 (+0.8%) | 2072 | accepted |
+
+Bars, by the tool's report: hold not met (289 left of 381), slew and capacitance not met (the tie nets, left by design to the report, and the nine capacitance violations at SRAM outputs cleared), slow-corner TNS recovered 22% in each mode (bar 80%), WNS better than the start in every scenario, area +0.8% (bar 3%), router and antenna clean. Violations left by reason: round_limit 8,505 (the tie-net pins and the hold and setup endpoints that planning did not reach in its time share), setup_trade 52, no_candidate 12.
+
+What limits it: time, at this size. A what-if trial updates six timers of 33,000 cells each, and the planner reached only part of the 381 hold endpoints and 109 setup endpoints per mode in its ten minutes; the round then needed 24 minutes to apply and route, so the 40-minute limit allowed one round. The reduced block, where planning is cheap, met every bar in one round (`runs/ci.md`).
+
+JUDGE_RESULT
+
+## Baseline
+
+The no-edit rerun (fill and metal fill taken out and drawn again, an incremental global and detailed route, antenna check) judged like the start:
+
+| mode | corner | WNS | TNS | setup | hold WNS | hold TNS | hold | slew | cap | fanout |
+|---|---|---|---|---|---|---|---|---|---|---|
+| func | slow | -0.601 | -25.977 | 109 | -0.044 | -0.084 | 4 | 1322 | 9 | 3 |
+| test | slow | -0.601 | -25.977 | 109 | -2.016 | -166.563 | 125 | 1322 | 9 | 3 |
+| func | typ | 3.190 | 0 | 0 | 0.004 | 0 | 0 | 1346 | 4 | 3 |
+| test | typ | 3.190 | 0 | 0 | -1.299 | -113.614 | 121 | 1346 | 4 | 3 |
+| func | fast | 4.803 | 0 | 0 | -0.027 | -0.087 | 6 | 1348 | 0 | 3 |
+| test | fast | 4.810 | 0 | 0 | -0.921 | -84.022 | 127 | 1348 | 0 | 3 |
+
+signoff on the baseline passes and fails the same checks as on the start (fails: electrical, slack, clocks).
