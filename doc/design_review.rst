@@ -19,12 +19,12 @@ First review
      - A delay cell placed 20 to 45 um from its load, or a long rerouted net into an SRAM input, breaks the antenna ratio; the baseline reroutes nothing new and stays clean.
      - high
      - Apply runs ``repair_antennas`` on the new wiring before detailed routing, then ``check_antennas`` with up to two more passes; antenna counts take part in round ranking.
-     - signoff ``antenna`` on the reduced and full-size results (``runs/ci``, ``runs/fft-full-eco``); open: no handwritten apply test with a long new net that breaks the rule before repair
+     - signoff ``antenna`` passes on the reduced and full-size results (``runs/ci.md``, ``runs/fft-full-eco.md``; the full-size apply repaired ten antenna violations with 22 diodes); open: no handwritten apply test with a long new net that breaks the rule before repair
    * - R2
      - A third round detours a critical net and moves a clock trunk; it is written out although round 2 met the WNS bar.
      - high
      - Each accepted round keeps its database, SPEF and list length; a round that ranks worse is rejected, the list cut back and the best round written.
-     - ``test_rounds.py::test_regressing_round_is_rejected_and_the_list_cut_back``; rejected rounds in ``runs/fft-full-eco``
+     - ``test_rounds.py::test_regressing_round_is_rejected_and_the_list_cut_back``; round log in ``runs/fft-full-eco.md``
    * - R3
      - A func-critical ``xor2_1`` with eight loads can only be cloned, and the clone could neither be replayed nor pass the logic bar.
      - high
@@ -39,7 +39,7 @@ First review
      - The extraction and the calibration did not repeat the judge's recipe, and hold had no guard band, so an endpoint left at +3 ps fails at the judge.
      - high
      - The tool repeats signoff's recipe (cut resistances from the technology LEF, nominal rules, capacitance scaled 1.12 and 0.88); calibration compares WNS, every hold endpoint under 50 ps and the 100 longest nets; hold keeps at least 10 ps.
-     - calibration record ``runs/fft-full-calibration``
+     - calibration record ``runs/fft-full-calibration.md``
    * - R6
      - A register whose mux bypass input fails hold while the sum input is setup-critical: only the endpoint qualified, so the miss was called unfixable.
      - high
@@ -54,7 +54,7 @@ First review
      - Most cells on the failing adder and multiplier paths come in one size, so sizing alone cannot recover 80% of the TNS.
      - high
      - Setup moves include removing the stock repair's buffers, sizing, buffering side loads and useful skew at failing capture registers whose launched paths have slack; recovery per class of move is measured on the frozen start.
-     - ``test_useful_skew.py``; ``runs/ci`` and ``runs/fft-full-eco`` (TNS recovered per mode)
+     - ``test_useful_skew.py``; ``runs/ci.md`` (99% recovered) and ``runs/fft-full-eco.md`` (22%, limited by planning time)
    * - R9
      - A hold chain sized at the fast corner falls short at the slow corner on an SRAM input, whose hold requirement grows faster than the chain's delay.
      - high
@@ -64,12 +64,12 @@ First review
      - Three rounds at 16 to 22 minutes each do not fit the hour.
      - medium
      - Two rounds and the confirming extraction; wires of nets near new cells are destroyed before routing; a third round only within the time limit.
-     - round times in ``runs/fft-full-eco``
+     - round times in ``runs/fft-full-eco.md`` (one full-size round took 35 minutes, 24 of them apply and routing)
    * - R11
      - A 64-point configuration keeps two multipliers and about 14,000 cells, too many for twenty minutes of CI.
      - medium
      - The CI configuration has 16 points, one multiplier, one SRAM and both modes (about 6,000 cells); faulted copies run in parallel.
-     - CI time in ``runs/ci``
+     - CI time in ``runs/ci.md`` (about 25 minutes, over the aim)
    * - R12
      - With a 40 um halo and a 20 um radius counted from the pin, no site near an SRAM pin qualified.
      - medium

@@ -70,7 +70,7 @@ Start frozen at 9.3 ns (`runs/fft-full-start.md`): 32,957 placed cells, func slo
 | cell area growth at most 3% | 402,768 um2 | 405,972 um2 (+0.8%) | yes |
 | router and antenna violations | 0 | 0 | yes |
 
-These are the tool's figures after its own extraction, which equals signoff's on the start (`runs/fft-full-calibration.md`); signoff's and the OpenSTA judge's figures on the result are in `runs/fft-full-eco.md`. Figures from commit 1182b32.
+These are the OpenSTA judge's figures on signoff's own netlist and SPEF, equal to the tool's own; signoff finds no check worse than on the no-edit baseline, and passes equivalence, frozen logic, routing and antennas on the result (`runs/fft-full-eco.md`). Figures from commit 1182b32.
 
 ## Known issues
 

@@ -31,7 +31,34 @@ Bars, by the tool's report: hold not met (289 left of 381), slew and capacitance
 
 What limits it: time, at this size. A what-if trial updates six timers of 33,000 cells each, and the planner reached only part of the 381 hold endpoints and 109 setup endpoints per mode in its ten minutes; the round then needed 24 minutes to apply and route, so the 40-minute limit allowed one round. The reduced block, where planning is cheap, met every bar in one round (`runs/ci.md`).
 
-JUDGE_RESULT
+## Judge of the result
+
+`scripts/judge.sh full result 9.3`: signoff on the result, then the OpenSTA counts on signoff's own netlist and SPEF. They equal the tool's figures above.
+
+| mode | corner | WNS | TNS | setup | hold WNS | hold TNS | hold | slew | cap | fanout |
+|---|---|---|---|---|---|---|---|---|---|---|
+| func | slow | -0.551 | -20.190 | 106 | -0.044 | -0.085 | 4 | 1333 | 0 | 2 |
+| test | slow | -0.551 | -20.190 | 106 | -1.363 | -55.542 | 73 | 1333 | 0 | 2 |
+| func | typ | 3.229 | 0 | 0 | 0.004 | 0 | 0 | 1348 | 0 | 2 |
+| test | typ | 3.229 | 0 | 0 | -0.954 | -40.264 | 86 | 1348 | 0 | 2 |
+| func | fast | 4.787 | 0 | 0 | -0.027 | -0.091 | 7 | 1347 | 0 | 2 |
+| test | fast | 4.794 | 0 | 0 | -0.710 | -33.089 | 119 | 1347 | 0 | 2 |
+
+| check | start | baseline | result |
+|---|---|---|---|
+| size, structure, placement, crossings, grid, equiv, parasitics, corners, antenna, macros, exceptions, constrained, sdc, routing | pass | pass | pass |
+| frozen (only sizes, buffers and like-pin swaps differ from the start) | n/a | n/a | pass |
+| electrical | 9 of 19 | 9 of 19 | 13 of 19 (capacitance clear; tie-net slew left) |
+| slack | fail | fail | fail (better in every scenario) |
+| clocks | test-mode hclk port skew, 3 corners | same | same (1.496 ns at slow) |
+| cell area (um2) | 403,024 | 403,024 | 406,350 (+0.8%) |
+
+```
+figures: cell_area_um2=4.0635e+05 wire_length_um=1.0227e+06 period_ns=9.3 setup_slack_ns=-0.55066 hold_slack_ns=-1.3625
+fail port_skew/test/slow_1p08V_125C/hclk: 1.4962 ns (at most 0.5), _63012_/CLK at 0.7471, mean 2.243; 62 of 2126 port registers over
+```
+
+No check is worse than on the baseline. Not run on the result: the kit's DRC and LVS, power and IR drop. The DRC run on the start (`signoff run ... --only drc --out build/signoff/fft-full-start-drc`) had not finished when this record was written.
 
 ## Baseline
 
