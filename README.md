@@ -81,7 +81,7 @@ These are the OpenSTA judge's figures on signoff's own netlist and SPEF, equal t
 - **Useful skew is capped at 350 ps per cell.** Every datapath register of the FFT takes its enable from `in_valid`, so signoff counts it as a port register and holds its clock within 500 ps of the mean arrival. A need beyond the cap is only partly covered.
 - **signoff misses a dropped hold exception on a crossing.** With the functional SDC's `set_false_path -hold` between `clk` and `hclk` removed, signoff's `constrained`, `exceptions` and `sdc` checks still pass (early and whole run). `scripts/check_crossings.sh` times the crossings' hold paths in OpenSTA and stands in; it is the check of planted fault F04.
 - **signoff runs share a folder per variant.** A run with other checks empties it; DRC runs therefore use `--out` of their own.
-- **Not run.** The kit's LVS (`make lvs` fails as installed), power and IR drop (no workload bench is named in the design files), gate-level simulation, and a handwritten apply test of a long new net that breaks the antenna rule before repair (review row R1 stays open). The full block's DRC is recorded in `runs/fft-full-eco.md` only if it finished in the session.
+- **Not run.** The kit's LVS (`make lvs` fails as installed), power and IR drop (no workload bench is named in the design files), gate-level simulation, and a handwritten apply test of a long new net that breaks the antenna rule before repair (review row R1 stays open). The kit's DRC on the full-size start was stopped unfinished, so no full-size DRC figure exists (`runs/fft-full-start.md`).
 - **Flow settings are not in the fault draw.** A fault there needs the reduced flow to run again in its own copy; the draw covers the tool and the constraints (`runs/faults.md`). Row F02 was judged equivalent by reasoning, not proved.
 - **CI time.** The reduced flow alone takes about 12 minutes, so `make test` takes about 25 minutes, over the twenty-minute aim (`runs/ci.md`).
 - **The twiddle width is 8 bits.** It was cut from 16 to bring the full block into its cell range; the samples stay 16 bits (`runs/fft-full-build.md`).

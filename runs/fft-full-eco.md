@@ -58,7 +58,7 @@ figures: cell_area_um2=4.0635e+05 wire_length_um=1.0227e+06 period_ns=9.3 setup_
 fail port_skew/test/slow_1p08V_125C/hclk: 1.4962 ns (at most 0.5), _63012_/CLK at 0.7471, mean 2.243; 62 of 2126 port registers over
 ```
 
-No check is worse than on the baseline. Not run on the result: the kit's DRC and LVS, power and IR drop. The DRC run on the start (`signoff run ... --only drc --out build/signoff/fft-full-start-drc`) had not finished when this record was written.
+No check is worse than on the baseline. Not run on the result: the kit's DRC and LVS, power and IR drop. The kit's DRC on the start (`signoff run ... --only drc -j 4 --out build/signoff/fft-full-start-drc`) ran for 75 minutes at low priority beside the ECO runs and was stopped unfinished, so no DRC figure exists for any full-size variant.
 
 ## Baseline
 

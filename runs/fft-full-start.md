@@ -48,6 +48,6 @@ fail port_skew/test/slow_1p08V_125C/hclk: 1.4958 ns (at most 0.5), _63012_/CLK a
 
 ## Not run or not passed
 
-- The kit's DRC deck (signoff `drc`) was started on this GDS; its outcome is in `runs/fft-full-eco.md` if it finished in this session.
+- The kit's DRC deck (signoff `drc`) was started on this GDS at low priority and stopped unfinished after 75 minutes; no DRC figure exists for the start.
 - LVS, power and IR drop were not run: `make lvs` fails as installed, and the design file names no workload bench.
 - The period window was met by the third set of period runs only; earlier sets and why they failed are in `runs/fft-full-build.md`.
