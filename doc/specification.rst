@@ -211,6 +211,8 @@ Every other line is one edit, in the order applied. Each edit has ``op``, ``roun
      - ``instance``, ``master``, ``net``, ``pin``, ``site``
      - ``instance`` does not exist and the site is free or fill; written by the tool after each round's antenna repair, so that a replay recreates the same diodes
 
+When a top-level port is among an ``insert_buffer``'s loads, the port keeps the net of its own name: the driver and the loads not listed move to ``new_net``, and the new cell drives the port's net. Otherwise the written netlist would drive the port from both sides of the cell.
+
 Apply checks the header digest first and then every precondition of a round before it changes anything, so a list replayed on the wrong database fails cleanly with nothing written. Names and sites are fixed in the list, so a replay on the start gives the same netlist and placement.
 
 Objects that any mode's SDC names (in clocks, case analysis, disabled arcs or exceptions) are protected like dont-touch objects for ``swap_pins``, ``clone`` and ``remove_buffer``, since an edit could move a live path under an exception.

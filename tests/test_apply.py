@@ -140,8 +140,11 @@ def test_split_of_the_carry_net_over_every_physical_load(adder, adder_loads, kit
     dump = dump_of(config_path, result.odb, tmp_path / "after.json")
     carry = {tuple(pin) for pin in dump["nets"]["co"]["pins"]}
     split_net = {tuple(pin) for pin in dump["nets"]["eco_net_1"]["pins"]}
-    assert ("fa", "CO") in carry and ("eco_buf_1", "A") in carry
-    assert {("r1", "D"), ("n1", "A"), ("eco_buf_1", "X")} <= split_net
+
+    # The loads hold the port co, which keeps the net of its own name: the
+    # driver moves to the new net and the buffer drives the port's net.
+    assert ("fa", "CO") in split_net and ("eco_buf_1", "A") in split_net
+    assert {("r1", "D"), ("n1", "A"), ("eco_buf_1", "X"), ("PIN", "co")} <= carry
     assert ("fa", "S") not in carry | split_net
 
 
