@@ -51,7 +51,7 @@ From `runs/ci.md`, commit noted there: 16 points, 8-bit samples, one complex mul
 | target | start | result | met |
 |---|---|---|---|
 | hold, every mode and corner (OpenSTA count) | 39 per test-mode corner, 1 at func fast | 0 | yes |
-| max transition and capacitance (signoff) | 17 slew violations per corner | 0 | yes |
+| max transition and capacitance (signoff) | 17 slew violations per corner | 0 at commit edc1281; 17 since commit 9c0dbc0, which leaves tie nets to the report | no |
 | slow-corner TNS recovered, func and test | -4.290 ns each | -0.042 ns each (99%) | yes |
 | WNS no worse in any mode and corner | -0.393 ns (slow) | -0.026 ns (slow) | yes |
 | cell area growth at most 3% | 100,416 um2 | 102,305 um2 (+1.9%) | yes |
@@ -75,7 +75,7 @@ These are the OpenSTA judge's figures on signoff's own netlist and SPEF, equal t
 ## Known issues
 
 - **Full-size targets.** The full-size run meets the WNS, area, router and antenna bars but not hold (289 of 381 left), slew (the tie nets), or TNS recovery (22% against 80%). At 33,000 cells a what-if trial updates six large timers, so the planner reached only part of the endpoints in its ten-minute share, and one apply with routing took 24 minutes, so a 40-minute limit allowed one round (`runs/fft-full-eco.md`). Two earlier full-size runs failed and were fixed: one planned nothing because the tie nets used up the planning time, one was stopped by apply's site check on rows cut by macros. A longer time limit, cheaper batch trials and the tie-net split are the next steps; this is the first of the attempts that the targets allow before a target is listed as missed with its best figure.
-- **Tie nets.** The full block's start has about 1,330 slew violations per corner on the shared tie nets that hold the SRAMs' BIST and unused pins (one tie cell per constant keeps the block in its cell range). The planner leaves nets driven by a tie cell to the report (`no_candidate`) without trying them, because a split of a net with hundreds of loads costs a what-if trial per buffer on every timer; on the reduced block the ordinary split cleared them. The slew bar is therefore not met at full size. A split that builds a buffer tree for constant nets without timer trials is the fix, not yet built.
+- **Tie nets.** The full block's start has about 1,330 slew violations per corner on the shared tie nets that hold the SRAMs' BIST and unused pins (one tie cell per constant keeps the block in its cell range). The planner leaves nets driven by a tie cell to the report (`no_candidate`) without trying them, because a split of a net with hundreds of loads costs a what-if trial per buffer on every timer. Before that change the ordinary split cleared the reduced block's 17; since it, the slew bar is not met on either block. A split that builds a buffer tree for constant nets without timer trials is the fix, not yet built.
 - **Test-mode port skew.** signoff's `clocks` check fails on both blocks' starts, baselines and results: in test mode the host registers sit on the early `hclk` tree and the datapath on the late one behind the clock mux. No move of the tool's changes that, so it is judged against the baseline.
 - **Remaining setup endpoints on the reduced block.** Four endpoints stay at -0.026 ns after the run (99% of the TNS recovered); signoff's `slack` check therefore still fails, as it does on the start and baseline.
 - **Useful skew is capped at 350 ps per cell.** Every datapath register of the FFT takes its enable from `in_valid`, so signoff counts it as a port register and holds its clock within 500 ps of the mean arrival. A need beyond the cap is only partly covered.

@@ -53,3 +53,7 @@ The tool ran one round (the stop rule "nothing left") in 296 s: 162 edits, of wh
 ## Not checked here
 
 The kit's DRC and LVS decks, power and IR drop (the design file names no workload bench), and gate-level simulation were not run on the reduced block.
+
+## Last full `make test` before landing
+
+All steps passed but the unit tests, where one apply test still expected the old port connection; it was corrected with the specification and passes (8 of 8 in `tests/test_apply.py`). Times with the machine otherwise idle: unit tests 167 s, stock flow 861 s, fix 403 s beside the baseline (204 s), the judge on the start (103 s) and the faults (59 s), then the judges on baseline and result (91 s); about 28 minutes in all. Since the planner leaves tie nets to the report, the result keeps the start's 17 slew violations (WNS -0.027 ns and TNS -0.043 ns at slow, hold clear everywhere).
