@@ -4,7 +4,7 @@ PYTHON  ?= python3
 ECO_DIR  = build/eco/fft-$(BLOCK)
 PERIOD   = $(shell sed -n 's/^FFT_PERIOD_NS *?*= *//p' blocks/fft/flow/$(BLOCK).mk)
 
-.PHONY: start baseline result judge test bench unit faults manifest check-manifest eco-config crossings
+.PHONY: start baseline result judge test bench unit faults manifest check-manifest eco-config crossings row-fill
 
 # STOCK FLOW
 # The start database of a block: synthesis to the routed, filled layout.
@@ -29,6 +29,12 @@ result:
 # and parasitics.
 judge:
 	scripts/judge.sh $(BLOCK) $(VARIANT) $(PERIOD) $(CHECKS)
+
+# ROW FILL
+# Standard-cell area over the rows left free by macros and their 40 um halos.
+row-fill:
+	ODB=build/flow/$(BLOCK)/results/ihp-sg13g2/fft_$(BLOCK)/base/6_final.odb HALO_UM=40 \
+	  openroad -exit -no_init scripts/row_fill.tcl
 
 # FROZEN START
 manifest:
