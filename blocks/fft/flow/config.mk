@@ -30,12 +30,9 @@ export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
 # SYNTHESIS
 export ABC_AREA           = 1
 
-# Synthesis gives one tie cell per constant. The SRAMs' BIST and unused
-# port pins need about 1,400 ties, which the tie repair would copy one per
-# pin and push the block over its cell range. The flow's repair leaves the
-# shared tie nets alone, so their slew at the SRAM pins is over the limit at
-# the start, and the ECO run repairs it.
-export SKIP_REPAIR_TIE_FANOUT = 1
+# The flow's tie repair gives each SRAM BIST and unused port pin a tie cell
+# of its own (about 1,400 at full size). It stays on: the start is the stock
+# flow with every repair step it has.
 
 
 # FLOORPLAN
