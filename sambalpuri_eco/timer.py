@@ -281,21 +281,31 @@ class TimerPool:
         return {key: value for key, value in reply.items() if key != "ok"}
 
     # WHAT-IF EDITS
-    def try_edit(self, edit):
+    def try_edit(self, edit, summarize=True):
+        """Makes the edit on every timer. With summarize, returns each timer's
+        summary after it; without, returns None and the timers skip the work."""
         request = dict(edit)
         request["cmd"] = "edit"
+        if not summarize:
+            request["quiet"] = True
         replies = self.ask(request)
         refused = {scenario: reply.get("error") for scenario, reply in replies.items() if not reply.get("ok")}
         if refused:
             made = [scenario for scenario in replies if scenario not in refused]
             if made:
-                self.ask_all({"cmd": "undo"}, made)
+                self.ask_all({"cmd": "undo", "quiet": True}, made)
             scenario, error = next(iter(refused.items()))
             raise EditRefused(f"edit {edit.get('op')} refused by timer {scenario.name}: {error}")
+        if not summarize:
+            return None
         return {scenario: summary_of(reply) for scenario, reply in replies.items()}
 
-    def undo(self):
-        return {scenario: summary_of(reply) for scenario, reply in self.ask_all({"cmd": "undo"}).items()}
+    def undo(self, summarize=True):
+        request = {"cmd": "undo"} if summarize else {"cmd": "undo", "quiet": True}
+        replies = self.ask_all(request)
+        if not summarize:
+            return None
+        return {scenario: summary_of(reply) for scenario, reply in replies.items()}
 
     def keep(self):
         self.ask_all({"cmd": "keep"})

@@ -114,15 +114,16 @@ class FakeTimers:
 
     # EDITS
 
-    def try_edit(self, edit):
+    def try_edit(self, edit, summarize=True):
         self.tried.append(copy.deepcopy(edit))
         self.stack.append((copy.deepcopy(self.state), edit))
         self.apply(edit)
-        return self.summaries()
+        return self.summaries() if summarize else None
 
-    def undo(self):
+    def undo(self, summarize=True):
         assert self.stack, "undo without an edit"
         self.state = self.stack.pop()[0]
+        return self.summaries() if summarize else None
 
     def keep(self):
         self.kept.extend(edit for _, edit in self.stack)

@@ -405,9 +405,15 @@ class RoundContext:
         for net in sorted(changed - set(candidate.usage_before)):
             if self.netlist.has_net(net):
                 candidate.usage_before[net] = self.net_usage(net, masters)
+        # Only the last edit is summarized: the timers' summary of a state
+        # between two edits of one candidate is never judged.
         try:
-            for edit in candidate.edits[candidate.sent:]:
-                candidate.after = self.timers.try_edit(edit)
+            unsent = candidate.edits[candidate.sent:]
+            for position, edit in enumerate(unsent):
+                last = position == len(unsent) - 1
+                after = self.timers.try_edit(edit, summarize=last)
+                if last:
+                    candidate.after = after
                 candidate.sent += 1
         except EditRefused:
             self.withdraw(candidate)
@@ -415,8 +421,9 @@ class RoundContext:
         return None
 
     def withdraw(self, candidate):
+        # The state before the candidate is known, so the undos are quiet.
         for _ in range(candidate.sent):
-            self.timers.undo()
+            self.timers.undo(summarize=False)
         candidate.sent = 0
         candidate.after = None
         self.abandon(candidate)

@@ -20,6 +20,15 @@ namespace eval timer {
     variable mini_count 0
     variable workdir ""
     variable replies ""
+    # ELECTRICAL CACHE
+    # The slew, capacitance and fanout violators of the current state, keyed
+    # by "kind pin" with the pin's net as value. A what-if edit rechecks only
+    # the nets it changed and the nets one cell downstream of them; a
+    # summary request checks the whole design again.
+    variable electrical_cache {}
+    variable electrical_valid 0
+    variable dirty_nets {}
+    variable region_limit 400
 }
 
 # REPLIES
@@ -467,6 +476,7 @@ proc timer::touch {net_name {renames {}}} {
     variable edit_nets
     variable lumped
     variable undo_log
+    dirty_net $net_name
     if {[dict exists $edit_nets $net_name]} {
         return
     }
@@ -518,6 +528,8 @@ proc timer::connect {term net_name} {
             set damaged($name) 1
         }
     }
+    dirty_net $before
+    dirty_net $net_name
     if {$before ne ""} {
         $object disconnect
     }
@@ -587,6 +599,7 @@ proc timer::swap_master {name master_name} {
         error "master $master_name does not exist"
     }
     set before [[$inst getMaster] getName]
+    dirty_inst $inst
     if {![$inst swapMaster $master]} {
         error "$master_name does not fit the pins of $name"
     }
@@ -600,6 +613,7 @@ proc timer::move_inst {name site} {
         error "site must be \[x, y, orient\]"
     }
     lassign [$inst getLocation] x y
+    dirty_inst $inst
     lappend undo_log [list move_inst $name [list $x $y [$inst getOrient]]]
     lassign $site x y orient
     $inst setOrient $orient
@@ -612,7 +626,9 @@ proc timer::replay {entry} {
     switch -- [lindex $entry 0] {
         connect {
             set object [term_object [lindex $entry 1]]
+            dirty_net [lindex $entry 2]
             if {[$object getNet] ne "NULL"} {
+                dirty_net [[$object getNet] getName]
                 $object disconnect
             }
             if {[lindex $entry 2] ne ""} {
@@ -638,19 +654,23 @@ proc timer::replay {entry} {
             $inst setPlacementStatus $status
         }
         swap_master {
+            dirty_inst [$block findInst [lindex $entry 1]]
             [$block findInst [lindex $entry 1]] swapMaster [[ord::get_db] findMaster [lindex $entry 2]]
         }
         move_inst {
             set inst [$block findInst [lindex $entry 1]]
+            dirty_inst $inst
             lassign [lindex $entry 2] x y orient
             $inst setOrient $orient
             $inst setLocation $x $y
         }
         reduced {
+            dirty_net [lindex $entry 1]
             restore [lindex $entry 1] [lindex $entry 2]
         }
         lumped {
             lassign $entry kind net_name cap
+            dirty_net $net_name
             if {[$block findNet $net_name] ne "NULL"} {
                 set_load [format %.9g $cap] [sta_net $net_name]
                 set lumped($net_name) $cap
@@ -867,7 +887,10 @@ proc timer::edit {edit} {
         return -options $options $message
     }
     lappend stack $undo_log
-    return [summary]
+    if {[dict exists $edit quiet] && [dict get $edit quiet]} {
+        return [object [list quiet true]]
+    }
+    return [summary incremental]
 }
 
 proc timer::rollback {log} {
@@ -876,7 +899,7 @@ proc timer::rollback {log} {
     }
 }
 
-proc timer::undo {} {
+proc timer::undo {{quiet 0}} {
     variable stack
     if {![llength $stack]} {
         error "no edit to undo"
@@ -884,7 +907,10 @@ proc timer::undo {} {
     set log [lindex $stack end]
     set stack [lrange $stack 0 end-1]
     rollback $log
-    return [summary]
+    if {$quiet} {
+        return [object [list quiet true]]
+    }
+    return [summary incremental]
 }
 
 proc timer::keep {} {
@@ -895,9 +921,13 @@ proc timer::keep {} {
 }
 
 # TIMING FIGURES
-proc timer::electrical {} {
+proc timer::electrical {{net ""}} {
+    set scope {}
+    if {$net ne ""} {
+        set scope [list -net $net]
+    }
     sta::redirect_string_begin
-    set code [catch {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 6} message]
+    set code [catch {report_check_types {*}$scope -max_slew -max_capacitance -max_fanout -violators -digits 6} message]
     set text [sta::redirect_string_end]
     if {$code} {
         error $message
@@ -936,9 +966,105 @@ proc timer::electrical {} {
     return $found
 }
 
+# DIRTY NETS
+proc timer::dirty_net {name} {
+    variable dirty_nets
+    if {$name ne ""} {
+        dict set dirty_nets $name 1
+    }
+}
+
+proc timer::dirty_inst {inst} {
+    foreach name [instance_nets $inst] {
+        dirty_net $name
+    }
+}
+
+# ELECTRICAL COUNTS
+proc timer::electrical_full {} {
+    variable electrical_cache
+    variable electrical_valid
+    variable dirty_nets
+    set electrical_cache {}
+    set items [electrical]
+    foreach item $items {
+        lassign $item pin net kind
+        dict set electrical_cache "$kind $pin" $net
+    }
+    set electrical_valid 1
+    set dirty_nets {}
+    return $items
+}
+
+proc timer::region {} {
+    # The changed nets that still exist, and the output nets of the cells
+    # that they drive: a changed input slew moves those cells' output slews.
+    variable dirty_nets
+    set block [ord::get_db_block]
+    set region {}
+    foreach name [dict keys $dirty_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        dict set region $name 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            foreach other [[$iterm getInst] getITerms] {
+                if {[$other getIoType] ne "OUTPUT"} {
+                    continue
+                }
+                set out [$other getNet]
+                if {$out ne "NULL" && [$out getSigType] ni {POWER GROUND}} {
+                    dict set region [$out getName] 1
+                }
+            }
+        }
+    }
+    return [dict keys $region]
+}
+
+proc timer::electrical_counts {how} {
+    variable electrical_cache
+    variable electrical_valid
+    variable dirty_nets
+    variable region_limit
+    if {$how ne "incremental" || !$electrical_valid || [dict size $dirty_nets] > $region_limit} {
+        electrical_full
+    } else {
+        set region [region]
+        set stale [dict merge $dirty_nets [dict create {*}[concat {*}[lmap name $region {list $name 1}]]]]
+        dict for {key net} $electrical_cache {
+            if {[dict exists $stale $net]} {
+                dict unset electrical_cache $key
+            }
+        }
+        set nets [lmap name $region {sta_net $name}]
+        if {"" in $nets} {
+            # A net that the timer cannot name is checked with the whole design.
+            electrical_full
+        } else {
+            foreach net $nets {
+                foreach item [electrical $net] {
+                    lassign $item pin net_name kind
+                    dict set electrical_cache "$kind $pin" $net_name
+                }
+            }
+            set dirty_nets {}
+        }
+    }
+    set counts {slew 0 cap 0 fanout 0}
+    foreach key [dict keys $electrical_cache] {
+        dict incr counts [lindex $key 0]
+    }
+    return $counts
+}
+
 proc timer::electrical_reply {} {
     set items {}
-    foreach item [electrical] {
+    foreach item [electrical_full] {
         lassign $item pin net kind value limit
         lappend items [object [list pin [sambalpuri::quote $pin] net [sambalpuri::quote $net] \
             kind [sambalpuri::quote $kind] value [number $value] limit [number $limit]]]
@@ -946,11 +1072,8 @@ proc timer::electrical_reply {} {
     return [object [list violations "\[[join $items {, }]\]"]]
 }
 
-proc timer::summary {} {
-    set counts {slew 0 cap 0 fanout 0}
-    foreach item [electrical] {
-        dict incr counts [lindex $item 2]
-    }
+proc timer::summary {{how full}} {
+    set counts [electrical_counts $how]
     return [object [list \
         wns [number [worst_slack -max]] \
         tns [number [total_negative_slack -max]] \
@@ -1206,7 +1329,7 @@ proc timer::handle {line} {
             return [edit $request]
         }
         undo {
-            return [undo]
+            return [undo [expr {[dict exists $request quiet] && [dict get $request quiet]}]]
         }
         keep {
             return [keep]
