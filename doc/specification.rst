@@ -162,7 +162,7 @@ The timer reads one JSON request a line on standard input and writes one JSON re
 
 Python sends each candidate to every timer, reads their summaries, and then sends ``keep`` or ``undo`` to all of them alike. A new net keeps its estimated load until the next extraction. Of a candidate's edits only the last asks for a summary, and the undos of a rejected candidate are quiet, since Python holds the summary of the state before it.
 
-A ``summary`` request counts the slew, capacitance and fanout violations over the whole design. The summary after an ``edit`` or ``undo`` counts them again only on the nets that the edits since the last count changed (connected, resized, moved or re-estimated), and on the output nets of the cells that those nets drive; the rest is carried over from the last count. A change of slew that passes through two cells or more is therefore seen only at the next ``summary`` request, which the planner sends at the start of each round. Over 400 changed nets, or a net that the timer cannot name, the whole design is counted. At 33,000 cells this cut a what-if trial (edit and undo on six timers) from about 5.5 s to about 0.55 s, with counts equal to a whole count after 150 kept edits of a full-size change list (measured on a loaded machine).
+A ``summary`` request counts the slew, capacitance and fanout violations over the whole design. The summary after an ``edit`` or ``undo`` counts them again only on the nets that the edits since the last count changed (connected, resized, moved or re-estimated), and on the output nets of the cells that those nets drive; the rest is carried over from the last count. A change of slew that passes through two cells or more is therefore seen only at the next ``summary`` request, which the planner sends at the start of each round. Over 400 changed nets, or where the region holds a top-level port or a standard cell's unconnected output (which the per-net report leaves out), or a net that the timer cannot name, the whole design is counted. At 33,000 cells this cut a what-if trial (edit and undo on six timers) from about 5.5 s to about 0.55 s, with counts equal to a whole count after 150 kept edits of a full-size change list (measured on a loaded machine).
 
 Extraction
 ----------

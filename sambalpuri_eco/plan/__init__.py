@@ -10,7 +10,7 @@ from .setup import plan_setup
 
 __all__ = ["AreaBudget", "PlanResult", "plan_round", "protected_objects"]
 
-# Planning takes 5 of the 60 minutes of a full-size run; phases share that
+# Each round plans for a quarter of the run's time limit; phases share that
 # time in these proportions, and a phase that ends early leaves the rest to
 # the phases after it.
 PLANNING_SHARE = 0.25

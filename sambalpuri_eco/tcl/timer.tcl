@@ -999,6 +999,8 @@ proc timer::electrical_full {} {
 proc timer::region {} {
     # The changed nets that still exist, and the output nets of the cells
     # that they drive: a changed input slew moves those cells' output slews.
+    # The per-net report leaves out top-level ports and a cell's unconnected
+    # outputs, so a region that holds either is not counted on its own ("").
     variable dirty_nets
     set block [ord::get_db_block]
     set region {}
@@ -1007,17 +1009,30 @@ proc timer::region {} {
         if {$net eq "NULL"} {
             continue
         }
+        if {[llength [$net getBTerms]]} {
+            return ""
+        }
         dict set region $name 1
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            foreach other [[$iterm getInst] getITerms] {
-                if {[$other getIoType] ne "OUTPUT"} {
+            set inst [$iterm getInst]
+            foreach other [$inst getITerms] {
+                if {[$other getIoType] ne "OUTPUT" || [[$other getMTerm] getSigType] in {POWER GROUND}} {
                     continue
                 }
                 set out [$other getNet]
-                if {$out ne "NULL" && [$out getSigType] ni {POWER GROUND}} {
+                if {$out eq "NULL"} {
+                    if {[[$inst getMaster] getType] eq "BLOCK"} {
+                        continue
+                    }
+                    return ""
+                }
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                if {[$out getSigType] ni {POWER GROUND}} {
+                    if {[llength [$out getBTerms]]} {
+                        return ""
+                    }
                     dict set region [$out getName] 1
                 }
             }
@@ -1035,6 +1050,10 @@ proc timer::electrical_counts {how} {
         electrical_full
     } else {
         set region [region]
+        if {$region eq ""} {
+            electrical_full
+            return [electrical_tally]
+        }
         set stale [dict merge $dirty_nets [dict create {*}[concat {*}[lmap name $region {list $name 1}]]]]
         dict for {key net} $electrical_cache {
             if {[dict exists $stale $net]} {
@@ -1055,6 +1074,11 @@ proc timer::electrical_counts {how} {
             set dirty_nets {}
         }
     }
+    return [electrical_tally]
+}
+
+proc timer::electrical_tally {} {
+    variable electrical_cache
     set counts {slew 0 cap 0 fanout 0}
     foreach key [dict keys $electrical_cache] {
         dict incr counts [lindex $key 0]
