@@ -13,7 +13,7 @@ start:
 
 # ECO RUNS
 eco-config:
-	$(PYTHON) scripts/eco_config.py --block $(BLOCK) --out $(ECO_DIR)/eco.toml $(if $(ECO_ROUNDS),--max-rounds $(ECO_ROUNDS))
+	$(PYTHON) scripts/eco_config.py --block $(BLOCK) --out $(ECO_DIR)/eco.toml $(if $(ECO_ROUNDS),--max-rounds $(ECO_ROUNDS)) $(if $(ECO_TIME),--time-limit $(ECO_TIME))
 
 baseline:
 	rm -rf $(ECO_DIR)/baseline $(ECO_DIR)/empty.jsonl

@@ -40,6 +40,7 @@ export DIE_AREA          = $(FFT_DIE_AREA)
 export CORE_AREA         = $(FFT_CORE_AREA)
 export MACRO_PLACE_HALO  = 40 40
 export MACRO_PLACEMENT_TCL = $(FFT_MACRO_TCL)
+export TAPCELL_TCL        = $(BLOCK_DIR)/flow/tapcell.tcl
 export FFT_SPINE_Y
 export PDN_TCL           = $(BLOCK_DIR)/flow/pdn.tcl
 export MAKE_TRACKS       = $(BLOCK_DIR)/flow/make_tracks.tcl
