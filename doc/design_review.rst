@@ -18,8 +18,8 @@ First review
    * - R1
      - A delay cell placed 20 to 45 um from its load, or a long rerouted net into an SRAM input, breaks the antenna ratio; the baseline reroutes nothing new and stays clean.
      - high
-     - Apply runs ``repair_antennas`` on the new wiring before detailed routing, then ``check_antennas`` with up to two more passes; antenna counts take part in round ranking.
-     - signoff ``antenna`` passes on the reduced and full-size results (``runs/ci.md``, ``runs/fft-full-eco.md``; the full-size apply repaired ten antenna violations with 22 diodes); open: no handwritten apply test with a long new net that breaks the rule before repair
+     - Apply runs ``check_antennas`` after the first detailed route, then up to three passes of ``repair_antennas`` and detailed routing; the diodes are written to the change list; antenna counts take part in round ranking.
+     - ``test_apply_antenna.py``: a buffer placed 430 um from its load, whose new net runs 833 um on Metal3 and reaches its driver through Metal5, breaks the ratio (748 against 200 at the load, counted by a plain OpenROAD route of the same edit); apply repairs it with two diodes and a replay places the same ones. signoff ``antenna`` passes on the reduced and full-size results (``runs/ci.md``, ``runs/fft-full-eco.md``). By the kit's ratio a flip-flop's D pin needs over about 110 um of one lower layer to break it, so a cell 20 to 45 um away breaks it only with a worse layer split.
    * - R2
      - A third round detours a critical net and moves a clock trunk; it is written out although round 2 met the WNS bar.
      - high

@@ -74,3 +74,19 @@ The no-edit rerun (fill and metal fill taken out and drawn again, an incremental
 | test | fast | 4.810 | 0 | 0 | -0.921 | -84.022 | 127 | 1348 | 0 | 3 |
 
 signoff on the baseline passes and fails the same checks as on the start (fails: electrical, slack, clocks).
+
+## Planning time after the timer change (old start)
+
+The run above was limited by planning. A profile of one timer on this start showed where a what-if trial went: an edit took 2 ms and the timing update 25 ms, but each edit and each undo was answered with a summary whose whole-design slew, capacitance and fanout report took 0.75 to 0.85 s, and a candidate of four hold cells sent eight of them. Edit and undo together took about 5.5 s on six timers.
+
+After commit f6bee2a (only a candidate's last edit is summarized, undos are quiet, and an edit's electrical count is redone only around the changed nets), the same trial took 0.55 s. One planning round alone on the same start and timers, with a budget of 600 s (the run above had 600 s):
+
+| | tool at 1182b32 (run above) | tool at f6bee2a |
+|---|---|---|
+| planning time | 600 s, setup and hold stopped by their shares | 290 s, no phase stopped |
+| edits planned | 270 | 668 (550 hold cells, 67 buffer removals, 30 useful-skew cells, 15 load splits, 4 upsizes, 2 SRAM-pin buffers) |
+| left unresolved | 54 | 51 (48 setup_trade, 3 no_candidate) |
+| slow TNS per mode, timers' estimate after planning | not recorded | -25.974 to -3.532 ns (86%) |
+| hold violations, timers' estimate | not recorded | 381 to 1 |
+
+These are the planning timers' figures with estimated wire on new nets, before apply, routing and extraction; only a full run gives the judged figures. The electrical counts after 150 kept edits of the change list above equalled a whole-design count in every scenario.
