@@ -213,7 +213,7 @@ Every other line is one edit, in the order applied. Each edit has ``op``, ``roun
      - ``instance``, ``master``, ``net``, ``pin``, ``site``
      - ``instance`` does not exist and the site is free or fill; written by the tool after each round's antenna repair, so that a replay recreates the same diodes
 
-When a top-level port is among an ``insert_buffer``'s loads, the port keeps the net of its own name: the driver and the loads not listed move to ``new_net``, and the new cell drives the port's net. Otherwise the written netlist would drive the port from both sides of the cell.
+When a top-level port is among an ``insert_buffer``'s loads, the port keeps the net of its own name: the driver and the loads not listed move to ``new_net``, and the new cell drives the port's net. Otherwise the written netlist would drive the port from both sides of the cell. The planner and the timers still see the port on ``new_net``, so apply keeps a map from their net names to the database's for the rest of the round: ``net`` stands for the database net ``new_net`` and ``new_net`` for the port's net. A second cell in front of the same port (a hold chain) therefore names the first cell's ``new_net`` as its ``net``. The map is cleared where the round number changes and at each ``diode`` edit, since the next round is planned on the database's names and diodes are recorded with them. The precondition check replays the list the same way.
 
 Apply checks the header digest first and then every precondition of a round before it changes anything, so a list replayed on the wrong database fails cleanly with nothing written. Names and sites are fixed in the list, so a replay on the start gives the same netlist and placement.
 

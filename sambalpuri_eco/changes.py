@@ -290,6 +290,18 @@ class Replay:
         self.pin_nets = dict(design.pin_nets)
         self.nets = set(design.nets)
         self.net_pins = {name: set(net.pins) for name, net in design.nets.items()}
+        # Planner's net names where the database's differ, within one round
+        # (a port keeps its net through a split, as apply does it).
+        self.alias = {}
+        self.round = None
+
+    def start_edit(self, edit):
+        if edit.get("round") != self.round or edit.get("op") == "diode":
+            self.alias = {}
+            self.round = edit.get("round")
+
+    def db_net(self, name):
+        return self.alias.get(name, name)
 
     # LOOKUPS
 
@@ -436,7 +448,7 @@ class Replay:
         return None
 
     def insert_buffer(self, edit):
-        net = edit["net"]
+        net = self.db_net(edit["net"])
         if net not in self.nets:
             return f"net {net} does not exist"
         if self.dont_touch_net(net):
@@ -453,13 +465,23 @@ class Replay:
         loads = [self.load_key(load) for load in edit["loads"]]
         for load, key in zip(edit["loads"], loads):
             if self.pin_nets.get(key) != net:
-                return f"load {load} is not on net {net}"
+                return f"load {load} is not on net {edit['net']}"
         x, y, orient = edit["site"]
         self.masters[edit["instance"]] = edit["master"]
         fault = self.place(edit["instance"], x, y, orient, edit["master"])
         if fault:
             del self.masters[edit["instance"]]
             return fault
+        if any(owner == PORT for owner, _ in loads):
+            # The port keeps its net: the driver and the other loads move.
+            for owner, pin in list(self.net_pins.get(net, ())):
+                if (owner, pin) not in loads:
+                    self.connect(owner, pin, edit["new_net"])
+            self.connect(edit["instance"], inputs[0], edit["new_net"])
+            self.connect(edit["instance"], outputs[0], net)
+            self.alias[edit["net"]] = edit["new_net"]
+            self.alias[edit["new_net"]] = net
+            return None
         self.connect(edit["instance"], inputs[0], net)
         self.connect(edit["instance"], outputs[0], edit["new_net"])
         for owner, pin in loads:
@@ -481,9 +503,9 @@ class Replay:
         output_pin = self.signal_pins(master, "OUTPUT")[0]
         input_net = self.pin_nets.get((name, input_pin))
         output_net = self.pin_nets.get((name, output_pin))
-        if pre["input_net"] != input_net:
+        if self.db_net(pre["input_net"]) != input_net:
             return f"pre.input_net is {pre['input_net']}, the current input net is {input_net}"
-        if pre["output_net"] != output_net:
+        if self.db_net(pre["output_net"]) != output_net:
             return f"pre.output_net is {pre['output_net']}, the current output net is {output_net}"
         if input_net is None or output_net is None:
             return "the buffer is not connected on both sides"
@@ -533,7 +555,7 @@ class Replay:
         for load in edit["loads"]:
             key = self.load_key(load)
             current = self.pin_nets.get(key)
-            wanted = expected.get(load, pre.get("net", driven))
+            wanted = self.db_net(expected.get(load, pre.get("net", driven)))
             if current != wanted or current != driven:
                 return f"load {load} is on {current}, not on {wanted} driven by {name}"
         x, y, orient = edit["site"]
@@ -580,7 +602,7 @@ class Replay:
         if isinstance(nets, dict):
             nets = [nets.get(first), nets.get(second)]
         current = [self.pin_nets.get((name, first)), self.pin_nets.get((name, second))]
-        if list(nets) != current:
+        if [self.db_net(net) for net in nets] != current:
             return f"pre.nets are {nets}, the pins' current nets are {current}"
         if self.library is None:
             return "no Liberty to tell whether the pins are equivalent"
@@ -637,7 +659,10 @@ def failing_edits(design, edits, sitemap=None, library=None, protected=()):
     replay = Replay(design, library, sites, protected)
     failing = []
     for index, edit in enumerate(edits):
-        fault = edit_fault(edit) or getattr(replay, edit["op"])(edit)
+        fault = edit_fault(edit)
+        if not fault:
+            replay.start_edit(edit)
+            fault = getattr(replay, edit["op"])(edit)
         if fault:
             failing.append((index, fault))
     return failing

@@ -12,6 +12,10 @@ namespace eval apply {
     variable fill_masters {}
     variable buffer_masters {}
     variable diodes {}
+    # Net names as the planner knows them, where the database's differ: a
+    # port's net keeps its name through a split, so within a round the
+    # planner's new net is the database's port net and the other way round.
+    variable net_alias {}
 }
 
 proc apply::note {text} {
@@ -196,6 +200,11 @@ proc apply::net_name {net} {
     return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
+proc apply::db_net {name} {
+    variable net_alias
+    return [expr {[dict exists $net_alias $name] ? [dict get $net_alias $name] : $name}]
+}
+
 proc apply::need_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
@@ -318,8 +327,9 @@ proc apply::edit_resize {edit} {
 }
 
 proc apply::edit_insert_buffer {edit} {
+    variable net_alias
     set block [ord::get_db_block]
-    set net [$block findNet [dict get $edit net]]
+    set net [$block findNet [db_net [dict get $edit net]]]
     if {$net eq "NULL"} {
         error "net [dict get $edit net] does not exist"
     }
@@ -368,6 +378,8 @@ proc apply::edit_insert_buffer {edit} {
         }
         move_term [$inst findITerm [lindex $inputs 0]] $new_net
         move_term [$inst findITerm [lindex $outputs 0]] $net
+        dict set net_alias [dict get $edit net] [$new_net getName]
+        dict set net_alias [dict get $edit new_net] [$net getName]
         return
     }
     move_term [$inst findITerm [lindex $inputs 0]] $net
@@ -391,10 +403,10 @@ proc apply::edit_remove_buffer {edit} {
     set output [$inst findITerm [lindex [signal_pins $master OUTPUT] 0]]
     set input_net [$input getNet]
     set output_net [$output getNet]
-    if {[net_name $input_net] ne [need_pre $edit input_net]} {
+    if {[net_name $input_net] ne [db_net [need_pre $edit input_net]]} {
         error "the input net is [net_name $input_net], not [dict get $edit pre input_net]"
     }
-    if {[net_name $output_net] ne [need_pre $edit output_net]} {
+    if {[net_name $output_net] ne [db_net [need_pre $edit output_net]]} {
         error "the output net is [net_name $output_net], not [dict get $edit pre output_net]"
     }
     if {$input_net eq "NULL" || $output_net eq "NULL"} {
@@ -501,7 +513,7 @@ proc apply::edit_swap_pins {edit} {
     lassign $terms first second
     set first_net [$first getNet]
     set second_net [$second getNet]
-    if {[list [net_name $first_net] [net_name $second_net]] ne $nets} {
+    if {[list [net_name $first_net] [net_name $second_net]] ne [lmap name $nets {db_net $name}]} {
         error "the pins' nets are [net_name $first_net] and [net_name $second_net], not [join $nets { and }]"
     }
     move_term $first $second_net
@@ -738,6 +750,7 @@ proc apply::result_json {values} {
 
 proc apply::main {} {
     variable changes
+    variable net_alias
     variable fill_masters
     variable buffer_masters
     set handle [open $::env(SAMBALPURI_EDITS) r]
@@ -762,9 +775,17 @@ proc apply::main {} {
     build_site_map
     global_route -start_incremental
     set index 0
+    set round ""
     foreach edit [dict get $request edits] {
         if {![dict exists $edit op] || [info commands ::apply::edit_[dict get $edit op]] eq ""} {
             fault $index $edit "unknown op"
+        }
+        # Each round was planned on the database names of the round before,
+        # and diodes are recorded with database names.
+        set edit_round [expr {[dict exists $edit round] ? [dict get $edit round] : ""}]
+        if {$edit_round ne $round || [dict get $edit op] eq "diode"} {
+            set net_alias {}
+            set round $edit_round
         }
         if {[catch {edit_[dict get $edit op] $edit} message]} {
             fault $index $edit $message
