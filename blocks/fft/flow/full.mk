@@ -2,7 +2,7 @@ FFT_DEFINES    =
 FFT_MACROS     = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
                  RM_IHPSG13_2P_64x32_c2 RM_IHPSG13_2P_1024x32_c2_bm_bist \
                  RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
-FFT_PERIOD_NS ?= 9.3
+FFT_PERIOD_NS ?= 9.6
 FFT_DIE_AREA      = 0 0 1956 1028
 FFT_CORE_AREA     = 17.5 17.5 1938.5 1010.5
 FFT_SPINE_Y       = 281

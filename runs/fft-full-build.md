@@ -47,3 +47,26 @@ The net of `_59317_/Y` has four pins within 133 um of half-perimeter but 200 fF 
 With TopMetal1 open to signal routing, the runs at 8.8, 9.0, 9.3 and 10.2 ns reached the repair at global route with WNS of -1.98, -1.81, -1.22 and about -0.4 ns. The 8.8 and 9.0 ns runs were stopped to give the others the cores. The 9.3 ns run finished with signoff's slow-corner WNS at -0.601 ns in func, 6.5% of the period, inside the window of 5 to 10%, and 32,957 placed cells, inside the range of 28,000 to 35,000. It became the start (`runs/fft-full-start.md`). Its repair at global route had read 1.2 ns worse than the extraction after detailed routing.
 
 What limits this floorplan: the fourth multiplier's 16-entry twiddle SRAM sits in the bottom band, far from the stage it feeds, so that multiplier's paths cross the block; its output registers hold all of the start's worst setup endpoints. SRAM slots in pipeline order would shorten those paths.
+
+## Second floorplan: 65% fill, tie repair on, rows clear of the SRAMs
+
+The first start left three faults in the block itself, found after it was frozen:
+
+- Standard cells filled 71% of the rows left free by macros and halos (`make row-fill`: 403,024 of 567,751 um2), against about 65%.
+- `SKIP_REPAIR_TIE_FANOUT = 1` had been set to stay in the cell range while the nets detoured around the middle band; with TopMetal1 open the range no longer needed it, and a start is the stock flow with every repair step on.
+- The kit's main DRC rules (signoff `drc` with `signoff/fft-full-decks.toml`, 36 minutes) failed NW.b1 at 57 places, all at the left edges of the two-port SRAMs at x = 722.96 and 820.88 um. The rows there ended 2 um short of the macro, and a cell's n-well reaches 0.24 um past its edge.
+
+```
+fail rule/NW.b1: 57 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (722.08, 952.56) in fft_top, ...
+```
+
+The die grew by 32 um in height (1956 x 1028 um), which adds a full-width strip between the top band and the spine, the tie repair was turned on again, and the rows were cut 4 um from every macro (`blocks/fft/flow/tapcell.tcl`). Each run below is `make start BLOCK=full` in a clean checkout of the commit named, with only the period changed where stated, each with its own empty build folder.
+
+| run | commit, period | flow time | row fill | signoff func slow WNS | result |
+|---|---|---|---|---|---|
+| a | ebe941e (taller die, ties), 9.3 ns | 124 min | 424,526 / 633,085 um2 = 67.1% | -1.057 ns (-11.4%), 152 endpoints, TNS -76.8 ns | outside the window |
+| b, d | ebe941e at 9.0 ns, and at 9.3 ns with the tie repair off | | | | stopped when the DRC result came in |
+| e | c86e2c5 (rows cut 4 um), 9.3 ns | 71 min | 420,396 / 633,085 um2 = 66.4% | -1.004 ns (-10.8%), 141 endpoints, TNS -63.7 ns | outside the window |
+| f | c86e2c5 at 9.0 ns | | | | stopped: 9.3 ns was already too fast |
+
+The repair at global route read -1.76 and -1.38 ns in runs a and e. The worst paths are those of the first start, from stage 7's butterfly outputs into the fourth multiplier, whose twiddle SRAM sits in the bottom band. The added height lengthens them. The period runs were started again at 9.5, 9.6 and 9.7 ns.

@@ -90,3 +90,21 @@ After commit f6bee2a (only a candidate's last edit is summarized, undos are quie
 | hold violations, timers' estimate | not recorded | 381 to 1 |
 
 These are the planning timers' figures with estimated wire on new nets, before apply, routing and extraction; only a full run gives the judged figures. The electrical counts after 150 kept edits of the change list above equalled a whole-design count in every scenario.
+
+## Rehearsal on the taller floorplan (run e at 9.3 ns, not the frozen start)
+
+While the period runs of the second floorplan were going, `make result BLOCK=full` (time limit 60 minutes, at low priority beside three flows and a DRC run) was run on run e of `runs/fft-full-build.md`, whose WNS of -1.004 ns lies outside the period window. It is recorded for what it decided, not as a result.
+
+1. **First try** (commit c86e2c5). Planning took 5 minutes (601 edits, 188 left), then apply stopped at line 423 of the round: `insert_buffer: h_rdata[4] is not on net eco_r1_362_net`. The second delay cell of a hold chain in front of output port `h_rdata[4]` named the first cell's new net, on which the planner and the timers hold the port, while apply keeps a port on its own net. Fix: apply and the precondition check map the planner's names within a round (commit 300053c, with `tests/test_apply_port_chain.py`).
+2. **Second try**, the same inputs. One round in 40 minutes (apply and routing 33 of them, slowed by the other jobs), accepted; the run then stopped on its time limit.
+
+| figure (tool's own, after extraction) | start | round 1 |
+|---|---|---|
+| worst WNS (func and test slow) | -1.003 ns | -0.486 ns |
+| slow TNS per mode | -63.73 ns | -14.95 ns (77% recovered) |
+| hold violations, six scenarios | 369 | 17 (15 of them at test fast) |
+| slew, capacitance and fanout violations | 14 | 1 |
+| cell area | 420,179 um2 | 426,752 um2 (+1.6%) |
+| router and antenna violations | 0 | 0 |
+
+Of the violations left, 182 setup endpoint-scenario pairs were left by the planner as `setup_trade` (no move kept the other scenarios whole), and 13 hold and 14 setup ones were new after the reroute and had no second round (`round_limit`).
