@@ -64,7 +64,7 @@ First review
      - Three rounds at 16 to 22 minutes each do not fit the hour.
      - medium
      - Two rounds and the confirming extraction; wires of nets near new cells are destroyed before routing; a third round only within the time limit.
-     - round times in ``runs/fft-full-eco.md`` (one full-size round took 35 minutes, 24 of them apply and routing)
+     - round times in ``runs/fft-full-eco.md`` (on the frozen start: 25 minutes for the first round, 18 of them apply and routing, and 20 for the second)
    * - R11
      - A 64-point configuration keeps two multipliers and about 14,000 cells, too many for twenty minutes of CI.
      - medium

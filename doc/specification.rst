@@ -335,4 +335,4 @@ Area. At the FFT block's standard-cell area of about 0.40 mm2, 3% is about 12,00
 
 Guard bands. The judge and the tool extract with the same recipe, so the residual difference is the reroute of a round, which the next round sees. The hold guard band is 10 ps at least, since an endpoint left at +3 ps by the tool can fail at the judge after a neighbour's reroute. The setup guard band is 5 ps.
 
-Round time at full size: dump and timer loading 3 minutes, planning 5, apply with incremental detailed route 6 to 12, antenna passes up to 7 more, extraction and timing 5. Two rounds and the first extraction fit the hour; a third runs only while the time limit allows.
+Round time at full size (34,000 cells, measured on a machine shared with other runs): dump, extraction and timer loading 2 minutes; planning 5 minutes in the first round and 1 to 2 in later ones; apply with legalization, incremental routing, antenna passes and metal fill 16 to 18 minutes; extraction and timing 2 minutes. Two rounds and the first extraction fit the hour; a third runs only while the time limit allows.

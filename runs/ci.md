@@ -57,3 +57,26 @@ The kit's DRC and LVS decks, power and IR drop (the design file names no workloa
 ## Last full `make test` before landing
 
 All steps passed but the unit tests, where one apply test still expected the old port connection; it was corrected with the specification and passes (8 of 8 in `tests/test_apply.py`). Times with the machine otherwise idle: unit tests 167 s, stock flow 861 s, fix 403 s beside the baseline (204 s), the judge on the start (103 s) and the faults (59 s), then the judges on baseline and result (91 s); about 28 minutes in all. Since the planner leaves tie nets to the report, the result keeps the start's 17 slew violations (WNS -0.027 ns and TNS -0.043 ns at slow, hold clear everywhere).
+
+## `make test` at commit 77ba398 (tie repair on, rows cut 4 um from the SRAM)
+
+The flow now keeps the tie repair, so the start has no slew violation. All 12 steps passed, run beside the full-size ECO run, its baseline and a DRC run: unit tests 362 s, reduced flow 1,176 s, fix 296 s, judges 107 to 118 s; about 33 minutes in all on the loaded machine. The reduced start has 6,169 cells after synthesis and 7,450 placed (`utilisation_pct` 56.4%).
+
+| variant | mode | corner | WNS | TNS | setup | hold WNS | hold | slew, cap, fanout |
+|---|---|---|---|---|---|---|---|---|
+| start | func, test | slow | -0.427 | -3.192 | 8 | 0.145 / -1.355 | 0 / 39 | 0 |
+| start | func, test | fast | 3.975 | 0 | 0 | -0.006 / -0.596 | 1 / 39 | 0 |
+| baseline | func, test | slow | -0.427 | -3.193 | 8 | 0.146 / -1.354 | 0 / 39 | 0 |
+| result | func, test | slow | -0.073 | -0.419 | 7 | 0.216 / 0.111 | 0 / 0 | 0 |
+| result | func, test | typ | 2.768 | 0 | 0 | 0.119 / 0.052 | 0 / 0 | 0 |
+| result | func, test | fast | 3.967 | 0 | 0 | 0.062 / 0.019 | 0 / 0 | 0 |
+
+The tool ran one round in 268 s and stopped with every bar met: hold 118 to 0, slow TNS -3.192 to -0.419 ns in each mode (87% recovered), WNS -0.427 to -0.073 ns, cell area 103,074 to 104,881 um2 (+1.8%), router and antenna 0.
+
+signoff passes the same checks on the result as on the baseline (frozen passes too) and fails slack, where seven endpoints are left, and clocks. In clocks the result fails one item more than the baseline:
+
+```
+fail port_skew/test/typ_1p20V_25C/hclk: 0.50059 ns (at most 0.5), u_host.transfer_table[0]$_DFFE_PP_/CLK at 0.3646, mean 0.8652; 1 of 761 port registers over
+```
+
+The host register sits on the early `hclk` tree and was within 0.5 ns of the mean at the typical corner by less than a picosecond. The useful-skew cells on datapath port registers raise the mean arrival of all port registers, and that pushed it over. The skew move holds each moved register within its cap but does not count the shift of the mean for the others; this is listed in the README's known issues.

@@ -70,3 +70,11 @@ The die grew by 32 um in height (1956 x 1028 um), which adds a full-width strip 
 | f | c86e2c5 at 9.0 ns | | | | stopped: 9.3 ns was already too fast |
 
 The repair at global route read -1.76 and -1.38 ns in runs a and e. The worst paths are those of the first start, from stage 7's butterfly outputs into the fourth multiplier, whose twiddle SRAM sits in the bottom band. The added height lengthens them. The period runs were started again at 9.5, 9.6 and 9.7 ns.
+
+| run | commit, period | flow time | row fill | signoff func slow WNS | result |
+|---|---|---|---|---|---|
+| g9.5 | c86e2c5 at 9.5 ns | 85 min | 419,057 / 633,085 um2 = 66.2% | -1.473 ns (-15.5%), 121 endpoints, TNS -48.1 ns | outside the window |
+| g9.6 | c86e2c5 at 9.6 ns | 78 min | 413,250 / 633,085 um2 = 65.3% | -0.892 ns (-9.3%), 113 endpoints, TNS -48.1 ns | inside: the start |
+| g9.7 | c86e2c5 at 9.7 ns | 84 min | 411,678 / 633,085 um2 = 65.0% | -1.062 ns (-10.9%), 123 endpoints, TNS -36.9 ns | outside the window |
+
+The three runs differ only in the period, yet their WNS is not monotonic in it: placement and the repair at global route move the worst path by several tenths of a nanosecond from run to run (its end moved from stage 7's multiplier to stage 5's in run g9.6). The 9.6 ns run was frozen in commit 77ba398; its input digest equals that commit's files, so `make start BLOCK=full` in a checkout of it reports the start as up to date.
