@@ -108,3 +108,46 @@ While the period runs of the second floorplan were going, `make result BLOCK=ful
 | router and antenna violations | 0 | 0 |
 
 Of the violations left, 182 setup endpoint-scenario pairs were left by the planner as `setup_trade` (no move kept the other scenarios whole), and 13 hold and 14 setup ones were new after the reroute and had no second round (`round_limit`).
+
+## The run on the frozen 9.6 ns start
+
+`make eco-config BLOCK=full ECO_TIME=75`, then `make result BLOCK=full` (tool at commit 77ba398) on the start of `runs/fft-full-start.md`, with `make baseline BLOCK=full` (14.5 minutes), the judge of start and baseline, a DRC run and `make test` beside it. The run is the second full-size attempt at the bars; the first is the run on the old start above.
+
+| round | edits | worst WNS | slow TNS per mode | hold | slew, cap, fanout | area um2 | seconds | decision |
+|---|---|---|---|---|---|---|---|---|
+| 0 | 0 | -0.892 | -48.142 | 367 | 22 | 413,016 | | start |
+| 1 | 646 | -0.203 | -6.372 | 10 | 0 | 419,419 (+1.6%) | 1,529 | accepted |
+| 2 | 64 | -0.172 | -2.117 | 1 | 0 | 419,961 (+1.7%) | 1,175 | accepted |
+| 3 | 17 | -0.054 | -0.247 | 1 | 0 | 420,113 (+1.7%) | 1,017 | rejected |
+
+Round 1 planned 614 edits in 5.3 minutes (no phase stopped) and applied them with 32 antenna diodes in 18 minutes; round 2 planned 53 in 1.7 minutes. The run stopped on its round limit after 64 minutes and wrote round 2. Round 3 was better in WNS, TNS and hold WNS, but it was rejected because the rank compares the bars first (one hold violation in both rounds, every other bar met in both) and keeps the earlier round on a tie; a tie should be broken by the margins. This is listed in the README's known issues.
+
+The OpenSTA judge on signoff's own netlist and SPEF of the result (`make judge BLOCK=full VARIANT=result`), equal to the tool's round-2 figures:
+
+| mode | corner | WNS | TNS | setup | hold WNS | hold TNS | hold | slew | cap | fanout |
+|---|---|---|---|---|---|---|---|---|---|---|
+| func | slow | -0.172 | -2.117 | 23 | 0.100 | 0 | 0 | 0 | 0 | 0 |
+| test | slow | -0.172 | -2.117 | 23 | 0.100 | 0 | 0 | 0 | 0 | 0 |
+| func | typ | 3.190 | 0 | 0 | 0.061 | 0 | 0 | 0 | 0 | 0 |
+| test | typ | 3.205 | 0 | 0 | 0.056 | 0 | 0 | 0 | 0 | 0 |
+| func | fast | 4.597 | 0 | 0 | 0.012 | 0 | 0 | 0 | 0 | 0 |
+| test | fast | 4.606 | 0 | 0 | -0.020 | -0.020 | 1 | 0 | 0 | 0 |
+
+The baseline's figures equal the start's within 3 ps (func slow WNS -0.894 ns, TNS -48.221 ns, 367 hold violations, five slew and two fanout violations per slow scenario).
+
+| check | start | baseline | result |
+|---|---|---|---|
+| size, structure, placement, crossings, equiv, antenna, grid, parasitics, corners, macros, exceptions, constrained, sdc, routing | pass | pass | pass |
+| frozen | n/a | n/a | pass |
+| electrical | fail (5 slew per slow scenario) | same | pass |
+| slack | fail | fail | fail (23 setup endpoints, one hold endpoint at test fast) |
+| clocks | test-mode `hclk` port skew at three corners, 62 registers over | same | worse: test slow 77 registers over, and a new item at func slow |
+| cell area (`cell_area_um2`) | 413,250 | 413,250 | 420,429 (+1.7%) |
+
+```
+fail hold/test/fast_1p32V_m40C: -0.020394 ns, u_host.transfer_table[1] to g_stage[7].g_mul.u_mul.u_table...g_256x16.u_macro/A_MEN; 1 of 2577 endpoints miss
+fail port_skew/func/slow_1p08V_125C/clk: 0.51697 ns (at most 0.5), g_stage[7].g_mul.u_mul.out_re[5]$_DFFE_PN0P_/CLK at 2.521, mean 2.004; 6 of 2064 port registers over
+fail port_skew/test/slow_1p08V_125C/hclk: 1.4472 ns (at most 0.5), u_host.transfer_data[5]$_DFFE_PP_/CLK at 0.7603, mean 2.208; 77 of 2126 port registers over
+```
+
+Bars: slew and capacitance met, TNS recovered 95.6% in each mode (bar 80%), WNS better in every mode, area +1.7% (bar 3%), router and antenna 0. Not met: one hold violation is left at test fast (-0.020 ns, into an SRAM's A_MEN), and signoff's `clocks` check is worse than on the baseline. The useful-skew cells on stage 7's multiplier output registers (port registers, since their enable comes from `in_valid`) hold each cell to 350 ps, but a register that already sat late moved past 0.5 ns from the mean, and the moved registers shifted the mean of the test-mode `hclk` registers too. Not run on the result: the kit's DRC and LVS, power and IR drop.
