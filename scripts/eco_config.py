@@ -55,6 +55,14 @@ def main():
         lines += ["[[mode]]", f'name = "{mode}"', f'sdc = ["{sdc}"]',
                   f'env = {{ FFT_PERIOD_NS = "{period(args.block)}" }}', ""]
     lines += ["[extraction]", f'rules = "{platform / "IHP_rcx_patterns.rules"}"', ""]
+
+    # DONT TOUCH
+    # Both flops of every synchronizer and the net between them, the test
+    # clock mux and the buffer that the divided clock is defined on.
+    lines += ["[dont_touch]",
+              'cells = ["u_sync_*.stage1*", "u_sync_*.stage2*", "u_rst_*.stage1*", "u_rst_*.stage2*", '
+              '"u_clk_mux", "u_div_buf"]',
+              'nets = ["u_sync_*.stage1*", "u_rst_*.stage1*"]', ""]
     limits = []
     if args.max_rounds:
         limits.append(f"max_rounds = {args.max_rounds}")
