@@ -70,6 +70,12 @@ The configuration is a TOML file. Relative paths count from the file's folder, a
      - round limit (default 3) and run time limit (default 60)
    * - ``limits.tns_noise_ps``
      - the noise floor below which a TNS change counts as no change (default 5 ps per mode)
+   * - ``port_skew.limit_ns``, ``port_skew.limit_pct``
+     - how far a port register's clock may arrive from its clock's mean arrival: the larger of the two, the second as a share of the clock's period (defaults 0.5 and 3)
+   * - ``port_skew.guard_ps``
+     - guard band kept inside that limit by a useful-skew move (default 20)
+   * - ``port_skew.exclude``
+     - port names (``*`` allowed) whose paths make no port register, for example an asynchronous reset
    * - ``run.threads``
      - cores given to the router and to the timers (default: all)
    * - ``output.dir``
@@ -240,7 +246,9 @@ Electrical fixes come first, since every delay follows the slews; setup comes ne
 
 Electrical. A net over a slew, capacitance or fanout limit at any corner gets a larger driver of the same footprint family first. Otherwise its physical loads are split into clusters by place, each behind a buffer near its centroid. Clock nets that are not dont-touch are repaired the same way (driver resize first), and the change in clock latency is checked in every scenario before the edit is kept. A slew violation at a macro input pin that a larger driver does not clear gets a small buffer beside the pin.
 
-Setup. Candidates on the failing paths of the slow corner, cheapest first: removing buffers and delay cells whose removal does not cause hold, slew or capacitance faults; upsizing a driver within its family; and putting non-critical physical loads behind a buffer. A candidate is kept only if no mode's slow-corner TNS gets worse by more than the noise floor, no scenario's WNS gets worse, no hold or electrical violation appears, and the area budget holds. Targets are taken first from the mode that is furthest from its 80% mark. Last comes useful skew: the clock pins of failing flip-flops that share a clock leaf net and fail by similar amounts are moved behind one buffer or delay cell near them, the smallest that covers their need tried first and shorter ones after it (never for macros, dont-touch or SDC-named objects, or flip-flops fed from an input port). One skew cell adds at most 350 ps at the slow corner: a register whose enable comes from an input port is a port register, which signoff holds within 500 ps of the mean clock arrival when the block has macros. Besides the rules above, the move is kept only if every path those flip-flops launch keeps the setup guard band at the slow and typical corners in every mode, and if hold is lost only at their own inputs and at the fast corner by no more than two of the shortest delay cells, which the hold phase then repairs in the same round.
+Setup. Candidates on the failing paths of the slow corner, cheapest first: removing buffers and delay cells whose removal does not cause hold, slew or capacitance faults; upsizing a driver within its family; and putting non-critical physical loads behind a buffer. A candidate is kept only if no mode's slow-corner TNS gets worse by more than the noise floor, no scenario's WNS gets worse, no hold or electrical violation appears, and the area budget holds. Targets are taken first from the mode that is furthest from its 80% mark. Last comes useful skew: the clock pins of failing flip-flops that share a clock leaf net and fail by similar amounts are moved behind one buffer or delay cell near them, the smallest that covers their need tried first and shorter ones after it (never for macros, dont-touch or SDC-named objects, or flip-flops fed from an input port). One skew cell adds at most 350 ps at the slow corner, and the move must keep the port-skew rule below. Besides the rules above, the move is kept only if every path those flip-flops launch keeps the setup guard band at the slow and typical corners in every mode, and if hold is lost only at their own inputs and at the fast corner by no more than two of the shortest delay cells, which the hold phase then repairs in the same round.
+
+Port skew. A port register is a flip-flop joined to a port by a purely combinational path: from an input port to one of its data inputs, or from its output to an output port. Clock pins, asynchronous set and reset pins, clock ports and the ports under ``port_skew.exclude`` make none. A clock's mean arrival, per mode and corner, is the mean over every flip-flop that it clocks (macros, clock gates and flip-flops that drive a clock aside) of the clock pin's arrival, taken midway between the early and the late arrival, less the clock edge's time. The limit is the larger of ``port_skew.limit_ns`` and ``port_skew.limit_pct`` of the clock's period (500 ps for the FFT at 9.6 ns). A useful-skew move is asked of the timers for the new arrivals of the registers it moves, and the clock's mean is shifted by their sum of changes over the clock's flip-flop count. The move is kept only if, in every mode and corner, every port register of the clock stays within the limit less ``port_skew.guard_ps`` from the shifted mean, or, where it was already further out in the start, no further than it was there. A block whose port registers already miss the rule on the early side, such as the FFT in test mode, therefore gets no useful skew on that clock, since every move shifts the mean later.
 
 Hold. Each endpoint that fails hold in any scenario needs delay. The insertion points are the net branches along the failing hold path, from the launch register to the endpoint, including side inputs. A branch is split over its own physical loads only. The needed delay may be spread over several points of one path; a distribution qualifies when, at each point, the slow and typical setup slack in every mode covers the slow delay placed there plus the setup guard band. Chains are built from the buffers and delay cells, and the chain at each point must cover the need at every corner in every mode, because an SRAM's hold requirement grows faster from fast to slow than a delay cell does. A chain that drives a macro pin, or a pin whose slew limit is tighter than a delay cell's input, ends in the smallest buffer that meets 80% of that limit, placed beside the pin; a sharper slew would raise an SRAM's hold requirement. The choice is confirmed by the timers. A violation is reported as unfixable only when no distribution qualifies; its proof gives the needed delay per corner, the best qualifying chain's slow delay, and the best setup slack over every insertion point per mode.
 
@@ -258,7 +266,7 @@ Each round ends with an extraction and a judgement of the whole block against th
 * area growth over the limit;
 * router and antenna violations above the baseline's.
 
-Rounds are ranked by these figures in that order (fewer violations first, then less setup shortfall, then smaller area). A round is accepted when it ranks better than the best round so far; otherwise it is rejected, the change list is cut back to the best round's end, and its database is taken up again. A round is not rejected merely because WNS or area moved, while every bar is still met. The run stops when nothing is left to fix, two rounds in a row are rejected, the round limit is reached, or the next round would pass the time limit at the slowest round's pace. The outputs are those of the best round, timed from its own extraction. Each accepted round keeps its database, SPEF and change-list length under ``rounds/N/``.
+Rounds are ranked by these figures in that order (fewer violations first, then less setup shortfall, then smaller area, then fewer router and antenna violations). Where two rounds tie on all four, the rank goes on to the margins: the smaller remaining hold TNS summed over every scenario (a difference of 1 ps or less is a tie), then the smaller slow-corner setup TNS summed over the modes (within the TNS noise floor is a tie), then the smaller cell area (within 1 um2). A round that ties on everything ranks no better. A round is accepted when it ranks better than the best round so far; otherwise it is rejected, the change list is cut back to the best round's end, and its database is taken up again. A round is not rejected merely because WNS or area moved, while every bar is still met. The run stops when nothing is left to fix, two rounds in a row are rejected, the round limit is reached, or the next round would pass the time limit at the slowest round's pace. The outputs are those of the best round, timed from its own extraction. Each accepted round keeps its database, SPEF and change-list length under ``rounds/N/``.
 
 Outputs
 -------

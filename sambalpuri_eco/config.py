@@ -65,6 +65,10 @@ class Config:
     max_rounds: int = 3
     time_limit_min: float = 60.0
     tns_noise_ps: float = 5.0
+    port_skew_ns: float = 0.5
+    port_skew_pct: float = 3.0
+    port_skew_guard_ps: float = 20.0
+    port_skew_exclude: list = field(default_factory=list)
     threads: int = 0
     out_dir: Path | None = None
 
@@ -90,6 +94,7 @@ SECTIONS = {
     "cells": {"buffers", "delays", "dont_use"},
     "limits": {"area_growth_pct", "hold_guard_ps", "setup_guard_ps", "search_radius_um",
                "search_limit_um", "max_rounds", "time_limit_min", "tns_noise_ps"},
+    "port_skew": {"limit_ns", "limit_pct", "guard_ps", "exclude"},
     "run": {"threads"},
     "output": {"dir"},
 }
@@ -235,6 +240,17 @@ def load_config(path, out_override=None):
                 setattr(config, key, kind(limits[key]))
             except (TypeError, ValueError):
                 raise InputError(path, f"'limits.{key}' must be a number")
+    skew = section("port_skew")
+    for key, name in (("limit_ns", "port_skew_ns"), ("limit_pct", "port_skew_pct"), ("guard_ps", "port_skew_guard_ps")):
+        if key in skew:
+            try:
+                setattr(config, name, float(skew[key]))
+            except (TypeError, ValueError):
+                raise InputError(path, f"'port_skew.{key}' must be a number")
+    exclude = skew.get("exclude", [])
+    if not isinstance(exclude, list):
+        raise InputError(path, "'port_skew.exclude' must be a list of port names")
+    config.port_skew_exclude = [str(item) for item in exclude]
     config.threads = int(section("run").get("threads", 0)) or os.cpu_count() or 1
 
     out = out_override or section("output").get("dir")

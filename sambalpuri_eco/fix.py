@@ -218,6 +218,12 @@ def write_round_views(result, out_dir):
     copy_file(result["def"], out_dir / "design.def")
 
 
+def write_trials(path, trials):
+    with open(path, "w") as stream:
+        for entry in trials:
+            stream.write(json.dumps(entry, sort_keys=True) + "\n")
+
+
 def scenario_name(key):
     return key if isinstance(key, str) else key.name
 
@@ -263,6 +269,7 @@ class FixRun:
         self.timers_fresh = False
         self.unresolved = []
         self.failure = None
+        self.port_reference = None
 
     def run(self):
         inputs = check_inputs(self.config, self.tools, self.rounds_dir / "0", self.log)
@@ -336,8 +343,11 @@ class FixRun:
         budget = tools.plan.AreaBudget(self.controller.start.area_um2 * config.area_growth_pct / 100.0, spent)
         sitemap = tools.sites.SiteMap(design, config)
         plan = tools.plan.plan_round(design, self.inputs.library, timers, config, sitemap, budget, index,
-                                     self.inputs.protected, start=start_summaries, libraries=self.inputs.libraries)
+                                     self.inputs.protected, start=start_summaries, libraries=self.inputs.libraries,
+                                     port_reference=self.port_reference)
+        self.port_reference = getattr(plan, "port_reference", None) or self.port_reference
         self.unresolved = list(plan.unresolved)
+        write_trials(directory / "trials.jsonl", getattr(plan, "trials", []))
         close_timers(timers)
         self.timers = None
         edits = [dict(edit, round=index) for edit in plan.edits]

@@ -327,6 +327,8 @@ class Cell:
     pins: dict
     source: Path
     flip_flop: bool = False
+    async_pins: tuple = ()  # asynchronous set and clear
+    falling: bool = False  # clocked on the falling edge
 
     @property
     def inputs(self):
@@ -600,6 +602,19 @@ def cell_pins(library, cell, path, units):
     return pins
 
 
+def state_pins(attributes, path, line):
+    found = set()
+    for key in ("clear", "preset"):
+        if key in attributes:
+            try:
+                found |= variables(parse_function(attributes[key].strip().strip('"')))
+            except ValueError:
+                raise InputError(path, f"line {line}: {key} function not understood") from None
+    clocked_on = attributes.get("clocked_on", "").strip().strip('"').replace(" ", "")
+    falling = clocked_on.startswith("!") or clocked_on.endswith("'")
+    return tuple(sorted(found)), falling
+
+
 def read_liberty(path):
     path = Path(path)
     reader = LibertyReader(read_text(path), path)
@@ -616,6 +631,8 @@ def read_liberty(path):
             attributes = group.attributes
             area = number(attributes["area"], path, group.line, "area") if "area" in attributes else 0.0
             kinds = {child.kind for child in group.groups}
+            state = [child for child in group.groups if child.kind in FLIP_FLOP_GROUPS]
+            async_pins, falling = state_pins(state[0].attributes, path, group.line) if state else ((), False)
             cells.append(Cell(
                 name=group.args[0],
                 area=area,
@@ -626,5 +643,7 @@ def read_liberty(path):
                 pins=cell_pins(library, group, path, units),
                 source=path,
                 flip_flop=bool(kinds & FLIP_FLOP_GROUPS),
+                async_pins=async_pins,
+                falling=falling,
             ))
     return cells

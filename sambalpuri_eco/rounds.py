@@ -4,6 +4,8 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 RECOVERY = 0.8
+HOLD_NOISE_PS = 1.0
+AREA_NOISE_UM2 = 1.0
 SUMMARY_KEYS = ("wns", "tns", "hold_wns", "hold_tns", "setup_count", "hold_count", "slew_count", "cap_count",
                 "fanout_count")
 
@@ -24,6 +26,9 @@ class Score:
     area_over_um2: float
     route_excess: int
     detail: dict = field(default_factory=dict)
+    hold_tns_ps: float = 0.0  # margins, compared only on a tie of the bars
+    setup_tns_ps: float = 0.0
+    area_um2: float = 0.0
 
     @property
     def bars_met(self):
@@ -32,7 +37,8 @@ class Score:
     def as_dict(self):
         return {"violations": self.violations, "shortfall_ps": round(self.shortfall_ps, 3),
                 "area_over_um2": round(self.area_over_um2, 3), "route_excess": self.route_excess,
-                "bars_met": self.bars_met, "detail": self.detail}
+                "bars_met": self.bars_met, "hold_tns_ps": round(self.hold_tns_ps, 3),
+                "setup_tns_ps": round(self.setup_tns_ps, 3), "detail": self.detail}
 
 
 @dataclass
@@ -83,8 +89,11 @@ class RoundController:
         if not figures.placement_ok:
             electrical += 1
 
+        hold_tns = sum(-negative(summary.get("hold_tns")) for summary in summaries.values()) * 1000.0
+
         # setup shortfall
         tns_short = {}
+        setup_tns = 0.0
         for mode in self.config.modes:
             for corner in self.config.corners_of_role("slow"):
                 name = f"{mode.name}:{corner.name}"
@@ -92,6 +101,7 @@ class RoundController:
                     continue
                 allowed = -negative(start[name]["tns"]) * (1.0 - RECOVERY)
                 remaining = -negative(summaries[name]["tns"])
+                setup_tns += remaining * 1000.0
                 tns_short[name] = round(max(0.0, remaining - allowed) * 1000.0, 3)
         wns_short = {}
         for name, summary in summaries.items():
@@ -113,7 +123,13 @@ class RoundController:
             "placement_ok": figures.placement_ok,
         }
         return Score(hold + electrical, sum(tns_short.values()) + sum(wns_short.values()), area_over, route_excess,
-                     detail)
+                     detail, hold_tns, setup_tns, figures.area_um2)
+
+    def bars_tie(self, first, second):
+        return (first.violations == second.violations
+                and abs(first.shortfall_ps - second.shortfall_ps) <= self.noise_ps
+                and abs(first.area_over_um2 - second.area_over_um2) <= 1e-6
+                and first.route_excess == second.route_excess)
 
     def better(self, first, second):
         if first.violations != second.violations:
@@ -124,7 +140,13 @@ class RoundController:
             return first.area_over_um2 < second.area_over_um2
         if first.route_excess != second.route_excess:
             return first.route_excess < second.route_excess
-        return False
+
+        # margins on a tie of the bars
+        if abs(first.hold_tns_ps - second.hold_tns_ps) > HOLD_NOISE_PS:
+            return first.hold_tns_ps < second.hold_tns_ps
+        if abs(first.setup_tns_ps - second.setup_tns_ps) > self.noise_ps:
+            return first.setup_tns_ps < second.setup_tns_ps
+        return first.area_um2 < second.area_um2 - AREA_NOISE_UM2
 
     @staticmethod
     def scenario_name(key):
@@ -147,6 +169,8 @@ class RoundController:
         if self.better(score, self.best.score):
             record.accepted = True
             record.note = "ranks better than round %d" % self.best.index
+            if self.bars_tie(score, self.best.score):
+                record.note += " on the margins"  # the bars tie
         elif score.bars_met and self.best.score.bars_met:
             # Both rounds meet every bar, so a move in WNS or area alone is no reason to reject.
             record.accepted = True

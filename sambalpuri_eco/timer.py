@@ -269,6 +269,17 @@ class TimerPool:
         return {scenario: {pin: (optional(setup), optional(hold)) for pin, (setup, hold) in reply["slacks"].items()}
                 for scenario, reply in replies.items()}
 
+    def clock_arrivals(self, pins=()):
+        """Per scenario: {clock pin: {clock: (rise, fall)}} and {clock: (period, rise, fall)}, in ns."""
+        replies = self.ask_all({"cmd": "clock_arrivals", "pins": list(pins)})
+        found = {}
+        for scenario, reply in replies.items():
+            arrivals = {pin: {clock: (optional(rise), optional(fall)) for clock, (rise, fall) in clocks.items()}
+                        for pin, clocks in reply["arrivals"].items()}
+            waveforms = {clock: tuple(optional(value) for value in values) for clock, values in reply["clocks"].items()}
+            found[scenario] = (arrivals, waveforms)
+        return found
+
     def path(self, scenario, endpoint, check):
         reply = self.ask_all({"cmd": "path", "endpoint": endpoint, "check": check}, [scenario])[scenario]
         return reply["points"]

@@ -352,6 +352,17 @@ class FakeTimers:
             report[scenario] = figures
         return report
 
+    def clock_arrivals(self, pins=()):
+        found = {}
+        for scenario in self.scenarios:
+            role = self.roles[scenario.corner]
+            mode = self.modes[scenario.mode]
+            wanted = list(pins) or [f"{name}/CLK" for name, master in self.state.masters.items()
+                                    if pin_kind(master) in SEQUENTIAL_KINDS]
+            arrivals = {pin: {"clk": (mode.clock_latency(pin, role), None)} for pin in wanted}
+            found[scenario] = (arrivals, {"clk": (mode.period, 0.0, mode.period / 2)})
+        return found
+
     def path(self, scenario, endpoint, check):
         result = self.analysis(scenario)
         worst = None

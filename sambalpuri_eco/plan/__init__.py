@@ -22,17 +22,23 @@ class PlanResult:
     edits: list
     unresolved: list
     timed_out: list = field(default_factory=list)
+    trials: list = field(default_factory=list)
+    port_reference: dict | None = None
 
 
 def plan_round(design, library, timers, config, sites, budget, round_index, protected,
-               time_budget_s=None, start=None, libraries=None):
+               time_budget_s=None, start=None, libraries=None, port_reference=None):
     if time_budget_s is None:
         time_budget_s = config.time_limit_min * 60.0 * PLANNING_SHARE
     begin = time.monotonic()
     deadline = begin + time_budget_s
     budget.open_round(round_index, config.max_rounds)
     context = RoundContext(design, library, timers, config, sites, budget, round_index, protected, deadline,
-                           libraries)
+                           libraries, port_reference)
+
+    if port_reference is None:
+        # the start's port-register distances, which later rounds are held to
+        context.port_skew()
 
     shares_left = sum(share for _, share in PHASE_SHARES)
     for phase, share in PHASE_SHARES:
@@ -49,4 +55,5 @@ def plan_round(design, library, timers, config, sites, budget, round_index, prot
         context.flush()
 
     timed_out = list(dict.fromkeys(context.timed_out))
-    return PlanResult(list(context.edits), list(context.unresolved.values()), timed_out)
+    return PlanResult(list(context.edits), list(context.unresolved.values()), timed_out, list(context.trials),
+                      context.port_reference)

@@ -7,6 +7,7 @@ from ..errors import InputError
 from ..timer import EditRefused
 from .cells import CellView
 from .netlist import PORT, Netlist
+from .ports import PortSkew
 from .protect import Protection
 
 # Timer figures are in ns. A change smaller than this is rounding in the
@@ -45,7 +46,7 @@ class Trial:
 
 class RoundContext:
     def __init__(self, design, library, timers, config, sites, budget, round_index, protected, deadline,
-                 libraries=None):
+                 libraries=None, port_reference=None):
         self.design = design
         self.library = library
         self.libraries = dict(libraries or {})
@@ -63,6 +64,9 @@ class RoundContext:
         self.modes = sorted({scenario.mode for scenario in self.scenarios})
         self.edits = []
         self.unresolved = {}
+        self.trials = []
+        self.port_reference = port_reference
+        self.ports = None
         self.timed_out = []
         self.pending = 0
         self.counter = 0
@@ -72,6 +76,12 @@ class RoundContext:
         self.state = timers.summaries()
         self.round_start = dict(self.state)
         self.phase_start = dict(self.state)
+
+    def port_skew(self):
+        if self.ports is None:
+            self.ports = PortSkew(self, self.port_reference)
+            self.port_reference = self.ports.reference
+        return self.ports
 
     # TIME
     def seconds_left(self, phase_deadline=None):
@@ -434,15 +444,34 @@ class RoundContext:
             return Trial(False, "no_candidate")
         refused = self.stage(candidate)
         if refused:
+            self.record(candidate, refused)
             return Trial(False, refused)
         before, after = self.state, candidate.after
         reason = judge(before, after) or self.net_margin(candidate)
+        self.record(candidate, reason, before, after)
         if reason is not None:
             self.withdraw(candidate)
             return Trial(False, reason, before, after)
         self._commit(candidate)
         self.state = after
         return Trial(True, None, before, after)
+
+    def note(self, target, why, reason, **figures):
+        self.trials.append(dict({"target": target, "why": why, "kept": False, "reason": reason}, **figures))
+
+    def record(self, candidate, reason, before=None, after=None, **figures):
+        # One line per what-if trial, so that a violation left over can be
+        # traced to the candidates that were tried for it.
+        entry = {"target": candidate.target, "why": candidate.reason, "kept": reason is None, "reason": reason,
+                 "cells": [edit.get("master") or edit["op"] for edit in candidate.edits],
+                 "gain_ps": [edit.get("gain_ps") for edit in candidate.edits]}
+        if before is not None and after is not None:
+            entry["change"] = {
+                scenario.name: {key: round((after[scenario][key] or 0.0) - (before[scenario][key] or 0.0), 4)
+                                for key in ("wns", "tns", "hold_wns", "hold_tns")}
+                for scenario in self.scenarios}
+        entry.update(figures)
+        self.trials.append(entry)
 
     def _commit(self, candidate):
         for edit in candidate.edits:

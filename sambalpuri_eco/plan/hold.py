@@ -300,6 +300,10 @@ def path_plans(context, book, pins, slack, guard, outcome, proofs, given_up, pha
             given_up.add(pin)
             continue
         plan, proof = distribute(context, book, pin, found, slack[pin], figures, guard, claimed)
+        if plan is None:
+            context.note(context.target("hold", worst_scenario(slack[pin]), pin), "hold_path",
+                         "unfixable_hold" if proof is not None else "contested", proof=proof,
+                         points=len(found))
         if plan is None and proof is not None:
             proofs[pin] = proof
             given_up.add(pin)
@@ -453,6 +457,8 @@ def apply_plans(context, model, book, plans, slack, outcome, given_up, phase_dea
         candidate = spread(context, book, plan, guard) if plan.deep else build(context, plan)
         if isinstance(candidate, str):
             reason = candidate
+            context.note(context.target("hold", plan.scenario, plan.endpoints[0]), "hold_delay", reason,
+                         deep=plan.deep)
         else:
             reason = context.trial(candidate, lambda before, after: judge(context, before, after)).reason
         if reason is not None:

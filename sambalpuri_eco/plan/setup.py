@@ -2,6 +2,7 @@ from .context import EPSILON_NS, Candidate, centroid
 from .delays import WIRE_PF_PER_UM, DelayModel
 from .electrical import buffer_for, pick_reason
 from .netlist import PORT
+from .ports import PortSkew
 
 WAVE_ENDPOINTS = 16
 TRIES_PER_ENDPOINT = 3
@@ -21,9 +22,8 @@ AREA_SHARE = 0.4
 # Registers on one clock leaf whose needs lie this close share one delay.
 SKEW_SPREAD_NS = 0.1
 SKEW_TRIES = 4
-# A register whose enable or data comes from a port is held by signoff to
-# 500 ps of the mean clock arrival when the block has macros, so one skew
-# cell never adds more than this at the slow corner.
+# Longest delay of one skew cell at the slow corner. Port registers are held
+# closer by the port-skew rule, which each move is checked against.
 SKEW_LIMIT_NS = 0.35
 # A delayed register may lose fast-corner hold down to minus this many of
 # the shortest delay cells, which the hold phase can put back.
@@ -339,12 +339,16 @@ def plan_skew(context, phase_deadline, allowance, reasons):
     if not masters:
         return
     model = DelayModel(context.config, context.cells, masters)
+    groups = skew_groups(context, worst, reasons)
+    if not groups:
+        return
+    ports = context.port_skew()
 
-    for group in skew_groups(context, worst, reasons):
+    for group in groups:
         if context.seconds_left(phase_deadline) <= 0:
             context.timed_out.append("setup")
             break
-        reason = try_skew(context, model, masters, group, worst, allowance)
+        reason = try_skew(context, model, masters, group, worst, allowance, ports)
         if reason:
             for pin in group["pins"]:
                 reasons.setdefault(pin, []).append(reason)
@@ -431,7 +435,7 @@ def register_pins(context, instances, direction):
     return found
 
 
-def try_skew(context, model, masters, group, worst, allowance):
+def try_skew(context, model, masters, group, worst, allowance, ports):
     net = group["net"]
     if any(context.netlist.net_of(pin) != net for pin in group["clock_pins"]):
         return "no_candidate"
@@ -466,9 +470,11 @@ def try_skew(context, model, masters, group, worst, allowance):
         if candidate.area_um2 > allowance["left"]:
             context.abandon(candidate)
             return "area_budget"
+        moved = {}
         trial = context.trial(candidate, lambda before, after: skew_judge(context, before, after, inputs, outputs,
-                                                                          start, floor))
+                                                                          start, floor, ports, group, moved))
         if trial.accepted:
+            ports.keep(moved)
             allowance["left"] -= candidate.area_um2
             gain_ps = (context.slow_tns(trial.after, scenario.mode) - context.slow_tns(trial.before, scenario.mode))
             candidate.edits[0]["gain_ps"] = round(gain_ps * 1000, 1)
@@ -477,7 +483,7 @@ def try_skew(context, model, masters, group, worst, allowance):
     return pick_reason(reasons)
 
 
-def skew_judge(context, before, after, inputs, outputs, start, floor):
+def skew_judge(context, before, after, inputs, outputs, start, floor, ports, group, moved):
     reason = context.setup_loss(before, after) or context.new_faults(before, after, hold=False)
     if reason:
         return reason
@@ -508,4 +514,10 @@ def skew_judge(context, before, after, inputs, outputs, start, floor):
                 fresh += 1
         if after[scenario]["hold_count"] - before[scenario]["hold_count"] > fresh:
             return "setup_trade"
+
+    # port registers near the mean arrival, the mean's own shift counted
+    found = ports.check(group["clock_pins"])
+    if found is None:
+        return "port_skew"
+    moved.update(found)
     return None

@@ -1326,6 +1326,43 @@ proc timer::load {} {
     return [expr {([clock milliseconds] - $started) / 1000.0}]
 }
 
+# CLOCK ARRIVALS
+# The arrival of each register's clock, midway between the early and the late
+# one, for a rising and a falling edge; the caller subtracts the edge time.
+proc timer::clock_arrivals {names} {
+    if {[llength $names]} {
+        set pins [lmap name $names {find_sta_pin $name}]
+    } else {
+        set pins [all_registers -clock_pins]
+    }
+    set found {}
+    set clocks {}
+    foreach pin $pins {
+        set edges {}
+        foreach edge {rise fall} {
+            set early [get_property $pin arrival_min_$edge]
+            set late [get_property $pin arrival_max_$edge]
+            if {[number $early] eq "null" || [number $late] eq "null"} {
+                lappend edges null
+            } else {
+                lappend edges [number [expr {($early + $late) / 2.0}]]
+            }
+        }
+        set names_here {}
+        foreach clock [get_property $pin clocks] {
+            set name [get_name $clock]
+            lappend names_here "[sambalpuri::quote $name]: \[[join $edges {, }]\]"
+            if {![dict exists $clocks $name]} {
+                lassign [$clock waveform] rise fall
+                dict set clocks $name "\[[number [$clock period]], [number $rise], [number $fall]\]"
+            }
+        }
+        lappend found "[sambalpuri::quote [pin_name $pin]]: \{[join $names_here {, }]\}"
+    }
+    set waveforms [lmap {name text} $clocks {string cat [sambalpuri::quote $name] ": " $text}]
+    return [object [list arrivals "\{[join $found {, }]\}" clocks "\{[join $waveforms {, }]\}"]]
+}
+
 # REQUEST LOOP
 proc timer::handle {line} {
     set request [json::json2dict $line]
@@ -1339,6 +1376,9 @@ proc timer::handle {line} {
         }
         slacks {
             return [slacks [dict get $request pins]]
+        }
+        clock_arrivals {
+            return [clock_arrivals [dict get $request pins]]
         }
         path {
             return [path [dict get $request endpoint] [dict get $request check]]
