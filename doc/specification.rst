@@ -233,7 +233,7 @@ Apply
 1. check the digest and every precondition;
 2. remove fill cells; make the edits through the database and the resizer, with explicit instance and net names;
 3. place new cells on their sites and run ``detailed_placement`` with every unchanged cell locked, then restore their status, and run ``check_placement``;
-4. destroy the wires of every net whose pins changed or moved, and of every net with a pin within 10 sites of a new or moved cell, then run an incremental global route;
+4. destroy the wires of every net whose pins changed or moved, and of every signal net with a pin within 10 sites of a new or moved cell, then run an incremental global route. Clock nets are left out of the second group, since a reroute moves the clock arrival at every register that they feed;
 5. ``detailed_route``, then ``check_antennas`` and up to three passes of ``repair_antennas`` and detailed routing. Antenna repair runs after the first detailed route, not after the incremental global route, because a repair at that point rebuilt a new net's guides without its pins and the router then left the net unrouted while reporting no violation. A net left without wires counts as a router violation;
 6. refill, ``global_connect``, and write the database, DEF and Verilog.
 
@@ -250,7 +250,7 @@ Setup. Candidates on the failing paths of the slow corner, cheapest first: remov
 
 Port skew. A port register is a flip-flop joined to a port by a purely combinational path: from an input port to one of its data inputs, or from its output to an output port. Clock pins, asynchronous set and reset pins, clock ports and the ports under ``port_skew.exclude`` make none. A clock's mean arrival, per mode and corner, is the mean over every flip-flop that it clocks (macros, clock gates and flip-flops that drive a clock aside) of the clock pin's arrival, taken midway between the early and the late arrival, less the clock edge's time. The limit is the larger of ``port_skew.limit_ns`` and ``port_skew.limit_pct`` of the clock's period (500 ps for the FFT at 9.6 ns). A useful-skew move is asked of the timers for the new arrivals of the registers it moves, and the clock's mean is shifted by their sum of changes over the clock's flip-flop count. The move is kept only if, in every mode and corner, every port register of the clock stays within the limit less ``port_skew.guard_ps`` from the shifted mean, or, where it was already further out in the start, no further than it was there. A block whose port registers already miss the rule on the early side, such as the FFT in test mode, therefore gets no useful skew on that clock, since every move shifts the mean later.
 
-Hold. Each endpoint that fails hold in any scenario needs delay. The insertion points are the net branches along the failing hold path, from the launch register to the endpoint, including side inputs. A branch is split over its own physical loads only. The needed delay may be spread over several points of one path; a distribution qualifies when, at each point, the slow and typical setup slack in every mode covers the slow delay placed there plus the setup guard band. Chains are built from the buffers and delay cells, and the chain at each point must cover the need at every corner in every mode, because an SRAM's hold requirement grows faster from fast to slow than a delay cell does. A chain that drives a macro pin, or a pin whose slew limit is tighter than a delay cell's input, ends in the smallest buffer that meets 80% of that limit, placed beside the pin; a sharper slew would raise an SRAM's hold requirement. The choice is confirmed by the timers. A violation is reported as unfixable only when no distribution qualifies; its proof gives the needed delay per corner, the best qualifying chain's slow delay, and the best setup slack over every insertion point per mode.
+Hold. Each endpoint that fails hold in any scenario needs delay. The insertion points are the net branches along the failing hold path, from the launch register to the endpoint, including side inputs. A branch is split over its own physical loads only. The needed delay may be spread over several points of one path; a distribution qualifies when, at each point, the slow and typical setup slack in every mode covers the slow delay placed there plus the setup guard band. Chains are built from the buffers and delay cells, and the chain at each point must cover the need at every corner in every mode, because an SRAM's hold requirement grows faster from fast to slow than a delay cell does. A chain that drives a macro pin, or a pin whose slew limit is tighter than a delay cell's input, ends in the smallest buffer that meets 80% of that limit, placed beside the pin; a sharper slew would raise an SRAM's hold requirement. The choice is confirmed by the timers. The incremental route of a round can change the wire of a net that no edit touched, because every net with a pin near a new cell is routed again, and a hold path through such a net can lose more than the guard band (a 480 um net of the FFT lost 22 fF and 44 ps at the fast corner, which turned +24 ps into -20 ps at an SRAM enable pin). At the end of planning the tool therefore records every endpoint's hold slack under the guard band plus 100 ps as the timers see it, and after the round's extraction it compares the two. An endpoint's hold margin is the largest loss seen so far, at most 100 ps, and later rounds plan that endpoint to the guard band plus its margin. The margins are written to ``rounds/N/hold_margins.json``. A violation is reported as unfixable only when no distribution qualifies; its proof gives the needed delay per corner, the best qualifying chain's slow delay, and the best setup slack over every insertion point per mode.
 
 Placement. The site map marks each row site as free, fill or taken. Macros with their halos and hard blockages are taken. A new cell searches outward from its target point for a free run of sites, scored by distance and by the routing use of its GCell on Metal2 and Metal3. The radius counts from the nearest row site, because a pin on an SRAM lies a halo away from any row. A macro pin's target point is the pin itself, as the design dump gives it, not the macro's centre. A chosen site is reserved at once. Past the search limit the edit is dropped and the violation reported with reason ``no_room``.
 

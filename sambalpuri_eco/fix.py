@@ -12,6 +12,7 @@ from .changes import ChangeList, check_digest, check_preconditions, edit_fault, 
 from .design import Design, compare_netlist, read_netlist
 from .errors import InputError, ToolError
 from .library import Library
+from .plan.hold import MARGIN_LIMIT_NS, group_report, learn_margins
 from .report import assign_reasons, collect_violations, write_reports
 from .rounds import Figures, RoundController
 
@@ -270,6 +271,8 @@ class FixRun:
         self.unresolved = []
         self.failure = None
         self.port_reference = None
+        self.hold_margins = {}
+        self.hold_forecast = {}
 
     def run(self):
         inputs = check_inputs(self.config, self.tools, self.rounds_dir / "0", self.log)
@@ -344,7 +347,8 @@ class FixRun:
         sitemap = tools.sites.SiteMap(design, config)
         plan = tools.plan.plan_round(design, self.inputs.library, timers, config, sitemap, budget, index,
                                      self.inputs.protected, start=start_summaries, libraries=self.inputs.libraries,
-                                     port_reference=self.port_reference)
+                                     port_reference=self.port_reference, hold_margins=self.hold_margins)
+        self.hold_forecast = getattr(plan, "hold_forecast", {})
         self.port_reference = getattr(plan, "port_reference", None) or self.port_reference
         self.unresolved = list(plan.unresolved)
         write_trials(directory / "trials.jsonl", getattr(plan, "trials", []))
@@ -397,6 +401,7 @@ class FixRun:
         try:
             summaries = new_timers.summaries()
             figures = Figures(summaries, new_design.cell_area_um2(), result["router"], result["antenna"])
+            self.learn_hold_margins(new_timers, directory)
 
             # JUDGE
             seconds = self.log.clock() - began
@@ -417,6 +422,15 @@ class FixRun:
             self.changes.write(directory / "changes.jsonl")
         else:
             close_timers(new_timers)
+
+    def learn_hold_margins(self, timers, directory):
+        # Hold that the reroute of a round took from an endpoint is planned on top of the guard band from then on.
+        limit = self.config.hold_guard_ps / 1000.0 + MARGIN_LIMIT_NS
+        judged = {pin: {scenario.name: value for scenario, value in items.items()}
+                  for pin, items in group_report(timers.endpoints("hold", limit)).items()}
+        self.hold_margins = learn_margins(self.hold_margins, self.hold_forecast, judged, limit)
+        (Path(directory) / "hold_margins.json").write_text(
+            json.dumps({pin: round(value, 4) for pin, value in sorted(self.hold_margins.items())}, indent=1) + "\n")
 
     def screen(self, edits):
         # The planner works on the best round's database and the replay starts from the start

@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 from .budget import AreaBudget
 from .context import RoundContext
 from .electrical import plan_electrical
-from .hold import plan_hold
+from .hold import forecast, plan_hold
 from .protect import protected_objects
 from .setup import plan_setup
 
@@ -24,17 +24,18 @@ class PlanResult:
     timed_out: list = field(default_factory=list)
     trials: list = field(default_factory=list)
     port_reference: dict | None = None
+    hold_forecast: dict = field(default_factory=dict)
 
 
 def plan_round(design, library, timers, config, sites, budget, round_index, protected,
-               time_budget_s=None, start=None, libraries=None, port_reference=None):
+               time_budget_s=None, start=None, libraries=None, port_reference=None, hold_margins=None):
     if time_budget_s is None:
         time_budget_s = config.time_limit_min * 60.0 * PLANNING_SHARE
     begin = time.monotonic()
     deadline = begin + time_budget_s
     budget.open_round(round_index, config.max_rounds)
     context = RoundContext(design, library, timers, config, sites, budget, round_index, protected, deadline,
-                           libraries, port_reference)
+                           libraries, port_reference, hold_margins)
 
     if port_reference is None:
         # the start's port-register distances, which later rounds are held to
@@ -56,4 +57,4 @@ def plan_round(design, library, timers, config, sites, budget, round_index, prot
 
     timed_out = list(dict.fromkeys(context.timed_out))
     return PlanResult(list(context.edits), list(context.unresolved.values()), timed_out, list(context.trials),
-                      context.port_reference)
+                      context.port_reference, forecast(context))

@@ -46,7 +46,7 @@ class Trial:
 
 class RoundContext:
     def __init__(self, design, library, timers, config, sites, budget, round_index, protected, deadline,
-                 libraries=None, port_reference=None):
+                 libraries=None, port_reference=None, hold_margins=None):
         self.design = design
         self.library = library
         self.libraries = dict(libraries or {})
@@ -67,6 +67,7 @@ class RoundContext:
         self.trials = []
         self.port_reference = port_reference
         self.ports = None
+        self.hold_margins = dict(hold_margins or {})
         self.timed_out = []
         self.pending = 0
         self.counter = 0

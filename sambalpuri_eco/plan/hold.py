@@ -19,6 +19,8 @@ TIGHT_LOAD_FACTOR = 1.5
 # Needs are planned 3% over the guard band, so that a chain confirmed a few
 # ps short does not cost another pass.
 NEED_MARGIN = 1.03
+# Largest reroute loss that an endpoint's margin takes on.
+MARGIN_LIMIT_NS = 0.1
 GIVE_UP = ("no_room", "area_budget", "dont_touch")
 
 
@@ -145,6 +147,7 @@ def plan_hold(context, phase_deadline):
         return
     model = DelayModel(context.config, context.cells, masters)
     guard = context.config.hold_guard_ps / 1000.0
+    margins = context.hold_margins
     context.phase_start = dict(context.state)
     outcome = {}
     proofs = {}
@@ -156,10 +159,12 @@ def plan_hold(context, phase_deadline):
             break
         # endpoints short of the guard band
         book = ChainBook(context, model)
-        report = context.timers.endpoints("hold", guard)
+        report = context.timers.endpoints("hold", guard + max(margins.values(), default=0.0))
         slack = {}
         for scenario, items in report.items():
             for pin, value in items:
+                # an endpoint that lost hold to an earlier round's reroute is planned with that loss on top
+                value -= margins.get(pin, 0.0)
                 if value < guard:
                     slack.setdefault(pin, {})[scenario] = value
         pins = sorted(pin for pin in slack if pin not in given_up)
@@ -189,6 +194,28 @@ def plan_hold(context, phase_deadline):
             context.leave("hold", scenario, pin, "unfixable_hold", slack_ns=value, figures=proofs[pin])
         elif pin in outcome:
             context.leave("hold", scenario, pin, pick_reason(outcome[pin]), slack_ns=value)
+
+
+def forecast(context):
+    """Hold slacks under the guard band plus the largest margin, as the
+    timers see them at the end of planning."""
+    limit = context.config.hold_guard_ps / 1000.0 + MARGIN_LIMIT_NS
+    return {pin: {scenario.name: value for scenario, value in items.items()}
+            for pin, items in group_report(context.timers.endpoints("hold", limit)).items()}
+
+
+def learn_margins(margins, planned, judged, limit_ns):
+    """Raises each endpoint's margin to the hold slack it lost between the
+    end of planning and the next extraction. An endpoint missing from the
+    forecast was at the forecast's limit or above it."""
+    learned = dict(margins)
+    for pin, scenarios in judged.items():
+        for scenario, value in scenarios.items():
+            before = planned.get(pin, {}).get(scenario, limit_ns)
+            loss = min(before - value, MARGIN_LIMIT_NS)
+            if loss > learned.get(pin, 0.0):
+                learned[pin] = loss
+    return learned
 
 
 def group_report(report):
@@ -545,7 +572,7 @@ def confirm(context, model, plans, slack):
                     pair = now.get(scenario, {}).get(pin)
                     if pair is None or pair[1] is None:
                         continue
-                    observed.append(pair[1] - value)
+                    observed.append(pair[1] - value - context.hold_margins.get(pin, 0.0))
             if observed:
                 observed.sort()
                 model.learn(corner, plan.delay(corner), observed[len(observed) // 2])

@@ -638,7 +638,9 @@ proc apply::reroute_nets {} {
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
+            # A clock net keeps its wires unless an edit changed its pins, since a reroute moves the
+            # arrival at every register it feeds and with it the port registers' skew.
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $nets [$net getName]]} {
                 continue
             }
             set pin [$iterm getBBox]
