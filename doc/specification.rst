@@ -55,7 +55,7 @@ The configuration is a TOML file. Relative paths count from the file's folder, a
    * - ``extraction.spef_tolerance_pct``
      - largest allowed difference in a net's total capacitance between a given SPEF and the tool's extraction (default 2)
    * - ``dont_touch.nets``, ``dont_touch.cells``
-     - instance and net names (``*`` allowed) that are never edited, added to those marked in the database
+     - instance and net names (``*`` allowed) that are never edited, added to those marked in the database. A dont-touch cell is never resized, removed, moved, cloned or given swapped pins, but a new cell may drive one of its inputs. A dont-touch net is never split, buffered or reconnected, so the net between a synchronizer's two flops is marked on its own
    * - ``cells.buffers``, ``cells.delays``
      - masters that the tool may insert; default ``sg13g2_buf_1`` .. ``sg13g2_buf_16`` and ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``
    * - ``cells.dont_use``

@@ -148,15 +148,6 @@ class RoundContext:
             return "dont_touch"
         return None
 
-    def load_blocker(self, load):
-        instance, _ = self.netlist.split(load)
-        if instance == PORT or instance in self.netlist.added:
-            return None
-        record = self.design.instances.get(instance)
-        if record is not None and (record.dont_touch or self.protection.cell_dont_touch(instance)):
-            return "dont_touch"
-        return None
-
     # MASTERS
     def usable(self, master):
         if master not in self.library.cells:

@@ -247,7 +247,7 @@ def macro_pin_builders(context, net, target, entry):
     loads = context.netlist.loads(net)
     pins = sorted({item["pin"] for _, item in entry["items"]
                    if item["kind"] == "slew" and item["pin"] in loads and context.netlist.is_macro_pin(item["pin"])})
-    if not pins or any(context.load_blocker(pin) for pin in pins):
+    if not pins:
         return []
     near = centroid(context.points(pins, net))
     masters = sorted((master for master in context.config.buffers if context.usable(master)), key=context.area)
@@ -266,10 +266,9 @@ def macro_pin_builders(context, net, target, entry):
 
 # SPLIT
 def split_candidate(context, net, target, entry):
-    loads = context.netlist.loads(net)
-    movable = [load for load in loads if context.load_blocker(load) is None]
+    movable = context.netlist.loads(net)
     if not movable:
-        return "dont_touch" if loads else "no_candidate"
+        return "no_candidate"
     need = excess(entry)
     points = context.points(movable, net)
     caps = [context.pin_pf(load) for load in movable]

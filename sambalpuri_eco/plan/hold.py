@@ -266,8 +266,8 @@ def endpoint_plans(context, book, pins, slack, setup, guard, outcome):
     for pin in pins:
         net = context.netlist.net_of(pin)
         blocked = context.net_blocker(net) if net else "no_candidate"
-        if blocked or context.load_blocker(pin):
-            outcome.setdefault(pin, []).append(blocked or "dont_touch")
+        if blocked:
+            outcome.setdefault(pin, []).append(blocked)
             deep.append(pin)
             continue
         groups.setdefault(net, []).append(pin)
@@ -348,12 +348,11 @@ def branches(context, path):
         if first == second and first != PORT:
             continue
         net = point.get("net") or context.netlist.net_of(point["pin"])
-        if not net or context.net_blocker(net) or context.load_blocker(point["pin"]):
+        if not net or context.net_blocker(net):
             continue
         if point["pin"] not in context.netlist.loads(net):
             continue
-        side = [load for load in context.netlist.loads(net)
-                if load != point["pin"] and context.load_blocker(load) is None][:SIDE_PINS_PER_NET]
+        side = [load for load in context.netlist.loads(net) if load != point["pin"]][:SIDE_PINS_PER_NET]
         found.append(Point(net, point["pin"], side))
     found.reverse()
     return found

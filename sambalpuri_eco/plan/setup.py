@@ -239,10 +239,7 @@ def isolation_option(context, net, critical, delay):
     blocker = context.net_blocker(net)
     if blocker:
         return blocked_option(key, blocker)
-    loads = [load for load in context.netlist.loads(net) if load != critical]
-    movable = [load for load in loads if context.load_blocker(load) is None]
-    if len(movable) < 2 <= len(loads):
-        return blocked_option(key, "dont_touch")
+    movable = [load for load in context.netlist.loads(net) if load != critical]
     if len(movable) < 2 or len(movable) > SIDE_PINS_PER_NET:
         return None
     return {"key": key, "kind": "isolate", "net": net, "loads": movable, "delay": delay,
