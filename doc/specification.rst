@@ -300,6 +300,8 @@ Reason codes for a violation left:
      - no free site within the search limit
    * - ``dont_touch``
      - every candidate touches a dont-touch, macro or SDC-named object
+   * - ``port_skew``
+     - every useful-skew move would take a port register past the port-skew limit
    * - ``area_budget``
      - the area budget is spent
    * - ``setup_trade``

@@ -1,3 +1,4 @@
+import math
 import os
 import re
 import tomllib
@@ -243,12 +244,12 @@ def load_config(path, out_override=None):
     skew = section("port_skew")
     for key, name in (("limit_ns", "port_skew_ns"), ("limit_pct", "port_skew_pct"), ("guard_ps", "port_skew_guard_ps")):
         if key in skew:
-            try:
-                setattr(config, name, float(skew[key]))
-            except (TypeError, ValueError):
-                raise InputError(path, f"'port_skew.{key}' must be a number")
+            value = skew[key]
+            if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or value < 0:
+                raise InputError(path, f"'port_skew.{key}' must be a number of at least 0")
+            setattr(config, name, float(value))
     exclude = skew.get("exclude", [])
-    if not isinstance(exclude, list):
+    if not isinstance(exclude, list) or not all(isinstance(item, str) for item in exclude):
         raise InputError(path, "'port_skew.exclude' must be a list of port names")
     config.port_skew_exclude = [str(item) for item in exclude]
     config.threads = int(section("run").get("threads", 0)) or os.cpu_count() or 1

@@ -13,7 +13,7 @@ BUFFER_HEADROOM = 1.3
 RESIZE_TRIES = 2
 MACRO_PIN_SIZES = 2
 PASSES = 3
-REASON_ORDER = ("setup_trade", "area_budget", "no_room", "dont_touch", "no_candidate")
+REASON_ORDER = ("setup_trade", "port_skew", "area_budget", "no_room", "dont_touch", "no_candidate")
 
 
 def pick_reason(reasons):
