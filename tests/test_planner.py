@@ -32,7 +32,7 @@ def planner_config(tmp_path, kit, sdc_text=None, **changes):
 
 
 class Planning:
-    def __init__(self, layout, config, library, modes, budget_um2=1000.0):
+    def __init__(self, layout, config, library, modes, budget_um2=1000.0, hold_margins=None):
         from sambalpuri_eco.plan import AreaBudget, plan_round, protected_objects
 
         self.layout = layout
@@ -42,7 +42,7 @@ class Planning:
         self.start = self.timers.summaries()
         sites = SiteMap(self.design, config)
         self.result = plan_round(self.design, library, self.timers, config, sites, AreaBudget(budget_um2), 1,
-                                 protected_objects(config), time_budget_s=120.0)
+                                 protected_objects(config), time_budget_s=120.0, hold_margins=hold_margins)
         self.edits = list(self.result.edits)
         self.final = self.timers.summaries()
 
