@@ -22,7 +22,11 @@ def touched(edit):
     cells = {edit[key] for key in CELL_FIELDS if isinstance(edit.get(key), str)}
     nets = {edit[key] for key in NET_FIELDS if isinstance(edit.get(key), str)}
     pre = edit.get("pre") or {}
-    nets |= {value for key, value in pre.items() if key.endswith("net") and isinstance(value, str)}
+    for key, value in pre.items():
+        if key.endswith("net") and isinstance(value, str):
+            nets.add(value)
+        elif key.endswith("nets") and isinstance(value, list):
+            nets |= {item for item in value if isinstance(item, str)}
     return cells, nets
 
 
@@ -34,7 +38,7 @@ def main(arguments):
     try:
         config = tomllib.loads(config_path.read_text())
         lines = changes_path.read_text().splitlines()
-    except (OSError, tomllib.TOMLDecodeError) as error:
+    except (OSError, UnicodeDecodeError, tomllib.TOMLDecodeError) as error:
         print(f"dont_touch_edits: {error}", file=sys.stderr)
         return 2
     section = config.get("dont_touch")
@@ -52,6 +56,9 @@ def main(arguments):
             entry = json.loads(line)
         except json.JSONDecodeError:
             print(f"dont_touch_edits: {changes_path}:{number}: not JSON", file=sys.stderr)
+            return 2
+        if not isinstance(entry, dict):
+            print(f"dont_touch_edits: {changes_path}:{number}: not an object", file=sys.stderr)
             return 2
         if "op" not in entry:
             if number == 1 and entry.get("format") == "sambalpuri-eco-changes":
