@@ -113,3 +113,43 @@ Second review
      - high
      - A ``diode`` op records each diode that antenna repair adds, with its site, and apply recreates them before the next round's preconditions.
      - ``test_diode_replay.py`` (a two-round list whose second round splits a net holding the first round's diode, and the refusal of a list that names a diode no op creates)
+
+Review of landed work
+---------------------
+
+The full-size run on the frozen 9.6 ns start (tool at 77ba398, ``runs/fft-full-eco.md``) was read as a block owner would read it before taking the tool. Each row below is a fault that the run or its records showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Useful skew held each cell to 350 ps but not each register to the port-skew limit. Stage 7's ``out_re[5]`` register ended 517 ps after the mean at func slow behind one such cell, and 72 skew cells moved test mode's ``hclk`` mean 17 ps later, which put 15 more early port registers over. signoff's ``clocks`` check was worse than the baseline on both blocks.
+     - high
+     - A skew move is kept only if every port register of the clock stays within the limit less a 20 ps guard band from the mean, with the mean's shift counted, or no further out than in the start. The port-register set, the mean and the limit are the tool's own (``port_skew`` keys); on the full start the set equals signoff's 2126 registers. Clock nets are no longer rerouted for lying near a new cell.
+     - ``test_port_skew.py`` (one register already over, a move that shifts the mean, the guard band, the fast corner, the register definition); full-size run in ``runs/fft-full-eco.md``
+   * - L2
+     - The last full-size hold miss (test fast, -20 ps at stage 7's twiddle SRAM ``A_MEN``). The trial records show the endpoint at +24 ps in the timers when round 2 was planned, so it got no plan. Round 2's incremental route rerouted an untouched 480 um net of the path, which lost 22 fF and 44 ps. Round 3's buffer, planned on the timers' estimate, left -14 ps.
+     - high
+     - Each round records the planned hold slack of every endpoint near the guard band, and after extraction keeps the loss as that endpoint's margin, which later rounds plan on top of the guard band (at most 100 ps). Trial records are written for every round (``rounds/N/trials.jsonl``).
+     - ``test_hold_margins.py`` (the SRAM case in numbers, a margin against no margin); full-size run in ``runs/fft-full-eco.md``
+   * - L3
+     - Round 3 of the same run was better in WNS, TNS and hold WNS with the same bar state as round 2, and was rejected because a tie kept the earlier round.
+     - medium
+     - On a tie of the bars the rank goes on to hold TNS, then setup TNS, then area, each with its tie band.
+     - ``test_round_rank.py`` (the recorded figures of rounds 2 and 3)
+   * - L5
+     - No FFT object was dont-touch, so the rule was seen only in unit tests. With the synchronizer flops marked, the old rule also barred a hold chain in front of a first stage, which test mode's crossings need.
+     - medium
+     - The FFT's run configuration marks both flops of every synchronizer, the nets between them, the clock mux and the divided clock's buffer. A dont-touch cell is never resized, removed, moved, cloned or given swapped pins, but a new cell may drive one of its inputs. ``scripts/dont_touch_edits.py`` lists the edits of a change list that name a dont-touch object.
+     - ``test_dont_touch.py``; the change list of the full-size run in ``runs/fft-full-eco.md``
+   * - L6
+     - No DRC figure existed for the baseline or the result, although no new DRC violation is a release bar.
+     - medium
+     - ``scripts/stream_gds.sh`` merges a variant's database into a GDS as the flow does, and signoff's DRC (main rules) runs on the start, the baseline and the result.
+     - DRC table in ``runs/fft-full-eco.md``
