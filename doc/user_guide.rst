@@ -1,0 +1,597 @@
+sambalpuri-eco user guide
+=========================
+
+sambalpuri-eco takes the final database of a routed IHP SG13G2 block, clears its hold, slew and capacitance violations in every mode and corner, and recovers most of the setup loss at the slow corner. It edits the start database in rounds, and each round is legalized, rerouted, extracted and timed again before it counts. These notes take a block owner through a first run on a made-up block, ``sensor_hub``, with one clock (``clk``), one single-port SRAM (``RM_IHPSG13_1P_1024x32_c2_bm_bist``), two modes (``func`` and ``scan``) and the three corners of the kit. The rules behind each step are in the specification. The figures quoted come from the FFT test block, reduced (7,450 placed cells) and full size (34,334), on a machine shared with other runs.
+
+Inputs and outputs
+------------------
+
+We give the tool the block as the flow left it. It runs ``openroad`` from the ``PATH`` for every step that touches the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - key
+     - what it must be
+   * - routed database
+     - ``design.odb``
+     - the flow's final database (``6_final.odb``), detail routed, with its GCell grid
+   * - netlist
+     - ``design.netlist``
+     - Verilog written from that database with every cell in it (see below)
+   * - Liberty, one set per corner
+     - ``[[corner]] liberty``
+     - every standard-cell and macro file of that corner, with a cell for every master that has signal pins
+   * - SDC, one set per mode
+     - ``[[mode]] sdc``
+     - the block's own constraint files, read unchanged
+   * - extraction rules
+     - ``extraction.rules``
+     - the kit's ``IHP_rcx_patterns.rules``
+   * - technology LEF
+     - ``extraction.tech_lef``
+     - source of the via resistances for extraction
+   * - metal fill rules
+     - ``design.metal_fill_rules``
+     - the platform's ``fill.json``, so that a start with metal fill keeps it
+   * - SPEF (optional)
+     - ``[[corner]] spef``
+     - only compared with the tool's own extraction, never timed
+
+The flow's ``6_final.v`` cannot serve as the netlist when the flow placed antenna diodes, because the flow writes it without physical-only cells and the diodes go with them. The check then stops with ``instance ANTENNA_1 of the database is not in the netlist``. We write the netlist from the database instead:
+
+.. code-block:: sh
+
+   printf 'read_db %s\nwrite_verilog %s\n' 6_final.odb start.v | openroad -no_init -no_splash -exit /dev/stdin
+
+The flow's own ``6_final.spef`` should not be given as a corner's SPEF. It comes from another rules file and recipe, and on the reduced FFT block 1,375 of its nets were over the 2% tolerance (the first by 10.7%). The slow-corner SPEF that signoff wrote for the same block passed the comparison.
+
+``fix`` writes these files into its output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``design.odb``, ``design.v``, ``design.def``
+     - the edited block of the best round
+   * - ``spef/CORNER.spef``
+     - that round's extraction, one file per corner
+   * - ``changes.jsonl``
+     - the change list, cut back to the best round
+   * - ``report.md``, ``report.json``
+     - scenarios, bars, rounds and every violation left with its reason
+   * - ``rounds.json``
+     - the round log
+   * - ``run.log``
+     - the progress lines, with times
+   * - ``rounds/N/``
+     - each round's database, netlist, SPEF, apply log, router and antenna reports (a rejected round's database and SPEF are deleted)
+
+Run configuration
+-----------------
+
+The configuration is a TOML file. Relative paths count from the file's folder, ``$NAME`` and ``${NAME}`` expand environment variables, and an unknown key stops the run. The file below, ``eco/sensor_hub.toml``, is enough for a first run.
+
+.. code-block:: toml
+
+   [design]
+   odb = "../flow/results/ihp-sg13g2/sensor_hub/base/6_final.odb"
+   netlist = "start.v"
+   top = "sensor_hub"
+   metal_fill_rules = "$FLOW_HOME/platforms/ihp-sg13g2/fill.json"
+
+   [[corner]]
+   name = "slow"
+   role = "slow"
+   rc = "max"
+   liberty = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
+              "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib"]
+
+   [[corner]]
+   name = "typ"
+   role = "typical"
+   rc = "nom"
+   liberty = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
+              "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib"]
+
+   [[corner]]
+   name = "fast"
+   role = "fast"
+   rc = "min"
+   liberty = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
+              "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib"]
+
+   [[mode]]
+   name = "func"
+   sdc = ["../constraints/sensor_hub_func.sdc"]
+   env = { HUB_PERIOD_NS = "10.0" }
+
+   [[mode]]
+   name = "scan"
+   sdc = ["../constraints/sensor_hub_scan.sdc"]
+   env = { HUB_PERIOD_NS = "20.0" }
+
+   [extraction]
+   rules = "$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
+   tech_lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
+
+   [cells]
+   dont_use = ["sg13g2_lgcp_1", "sg13g2_sighold", "sg13g2_slgcp_1", "sg13g2_dfrbp_2"]
+
+   [limits]
+   max_rounds = 3
+   time_limit_min = 60
+
+   [run]
+   threads = 4
+
+   [output]
+   dir = "run1"
+
+Notes on the example:
+
+* The standard-cell Liberty is the flow platform's copy, which the flow built the block with and signoff reads. The kit's ``libs.ref`` holds a later revision with other pin capacitances and footprint names. The SRAM Liberty, the rules file and the technology LEF are the kit's (the rules file and the via resistances of the LEF are the same in both places).
+* The SRAM's fast corner is characterized at -55 C and the standard cells' at -40 C. The FFT block pairs them the same way.
+* ``dont_use`` repeats the platform's ``DONT_USE_CELLS``, since the tool does not read the flow's settings. The Liberty marks the first three as ``dont_use`` itself, but ``sg13g2_dfrbp_2`` shares a footprint with ``sg13g2_dfrbp_1`` and would otherwise be a legal upsize.
+* ``env`` values reach the SDC both as environment variables and as Tcl globals, so ``$::env(HUB_PERIOD_NS)`` and ``$HUB_PERIOD_NS`` both work. The SDC is read with its own folder as the working folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - default
+     - meaning
+   * - ``design.odb``
+     - required
+     - the routed database
+   * - ``design.netlist``
+     - required
+     - Verilog written from that database
+   * - ``design.top``
+     - required
+     - top module, which must be the database's
+   * - ``design.metal_fill_rules``
+     - none
+     - fill rules for ``density_fill`` after each apply. Without them a start with metal fill gives a result without any.
+   * - ``[[corner]] name``
+     - required
+     - corner name, unique
+   * - ``[[corner]] role``
+     - required
+     - ``slow``, ``typical`` or ``fast``, with at least one ``slow`` and one ``fast`` corner
+   * - ``[[corner]] rc``
+     - ``max``, ``nom``, ``min`` by role
+     - which ``cap_scale`` entry scales this corner's extraction
+   * - ``[[corner]] liberty``
+     - required
+     - list of Liberty files
+   * - ``[[corner]] spef``
+     - none
+     - a SPEF to compare with the tool's extraction
+   * - ``[[mode]] name``
+     - required
+     - mode name, unique
+   * - ``[[mode]] sdc``
+     - required
+     - list of SDC files
+   * - ``[[mode]] env``
+     - empty
+     - variables that the SDC reads
+   * - ``extraction.rules``
+     - required
+     - extraction rules file
+   * - ``extraction.tech_lef``
+     - the ``$FLOW_HOME`` platform's ``sg13g2_tech.lef``
+     - technology LEF for the via resistances, required when ``FLOW_HOME`` is not set
+   * - ``extraction.cap_scale``
+     - ``{ max = 1.12, nom = 1.0, min = 0.88 }``
+     - capacitance scale per rc (resistance is not scaled)
+   * - ``extraction.spef_tolerance_pct``
+     - 2
+     - largest difference of a net's total capacitance against a given SPEF (and more than 0.5 fF)
+   * - ``dont_touch.cells``, ``dont_touch.nets``
+     - empty
+     - instance and net patterns never edited, added to those marked in the database
+   * - ``cells.buffers``
+     - ``sg13g2_buf_1`` to ``sg13g2_buf_16``
+     - buffers the tool may insert
+   * - ``cells.delays``
+     - ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``
+     - delay cells the tool may insert
+   * - ``cells.dont_use``
+     - empty
+     - masters never chosen (patterns)
+   * - ``limits.area_growth_pct``
+     - 3.0
+     - largest standard-cell area growth over the start
+   * - ``limits.hold_guard_ps``
+     - 10
+     - guard band on every hold target
+   * - ``limits.setup_guard_ps``
+     - 5
+     - guard band on every setup target
+   * - ``limits.search_radius_um``, ``limits.search_limit_um``
+     - 20, 60
+     - site search radius and its hard limit
+   * - ``limits.max_rounds``
+     - 3
+     - rounds, rejected ones included
+   * - ``limits.time_limit_min``
+     - 60
+     - run time limit, of which each round's planning gets a quarter
+   * - ``limits.tns_noise_ps``
+     - 5
+     - TNS change per mode that counts as no change
+   * - ``run.threads``
+     - every core
+     - cores for the router and the timers
+   * - ``output.dir``
+     - none
+     - output folder, overridden by ``--out``
+
+Patterns in ``dont_touch`` and ``dont_use`` are shell patterns, so ``[`` opens a character class. A name with escaped brackets, such as ``u_ch\[1\].u_fifo``, is matched by ``u_ch*u_fifo``, not by the name itself. Each value must be a list, because a plain string is taken character by character without a warning.
+
+Running from the shell
+----------------------
+
+Every command but ``make-changes`` takes ``--out DIR`` or uses ``output.dir``. The folder must be empty or absent, and it must not be the folder of the database or of the netlist. A relative ``--out`` counts from the working folder, a relative ``output.dir`` from the configuration's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+     - writes
+   * - ``sambalpuri-eco check CONFIG``
+     - reads every input, extracts, and loads one timer per scenario
+     - ``check.json`` (digest, counts, each scenario's summary), only when every check passes
+   * - ``sambalpuri-eco analyze CONFIG``
+     - as ``check``, then lists every violation
+     - ``report.md``, ``report.json``, ``run.log``, ``work/`` (extraction and timer logs)
+   * - ``sambalpuri-eco fix CONFIG``
+     - the whole job
+     - the outputs above
+   * - ``sambalpuri-eco make-changes CONFIG --out FILE``
+     - reads the database and writes a change list with the header alone, never over a file that exists
+     - ``FILE``
+   * - ``sambalpuri-eco apply CONFIG --changes FILE``
+     - replays a change list on the configured database, then extracts and times the result
+     - ``design.*``, ``spef/``, ``changes.jsonl``, ``report.*``, ``run.log``, ``work/``
+   * - ``sambalpuri-eco calibrate CONFIG --signoff DIR``
+     - compares the timers on the tool's extraction with the same timers on signoff's netlist and SPEF
+     - ``calibration.json``, ``run.log``
+
+A first run goes in this order:
+
+.. code-block:: sh
+
+   cd eco
+   printf 'read_db %s\nwrite_verilog %s\n' ../flow/results/ihp-sg13g2/sensor_hub/base/6_final.odb start.v \
+     | openroad -no_init -no_splash -exit /dev/stdin
+   sambalpuri-eco check   sensor_hub.toml --out check
+   sambalpuri-eco analyze sensor_hub.toml --out analyze
+   sambalpuri-eco fix     sensor_hub.toml --out result
+
+On the reduced FFT block ``check`` took 30 s and a ``fix`` round 4.5 to 7 minutes. At 34,000 cells a round took 17 to 26 minutes, so the default hour holds two rounds. The exit status is 0 on success, 2 on bad input (one line on standard error, output folder left empty) and 1 on an internal failure.
+
+``calibrate`` needs a signoff run folder of the start, with ``layout/final.v`` and one SPEF per corner under ``parasitics/`` (found by corner name, or by ``slow``, ``typ`` and ``fast`` at the front of the file name). It writes the largest differences per scenario and the guard bands they call for, ``hold_guard_ps`` and ``setup_guard_ps``. They are not applied by themselves, so we copy them into ``[limits]`` when they are above the defaults.
+
+Running as a flow stage
+-----------------------
+
+``mk/sambalpuri_eco.mk`` adds a target ``eco`` after the final stage of OpenROAD-flow-scripts and a target ``clean_eco``. We include it at the end of the design's ``config.mk``:
+
+.. code-block:: make
+
+   include /path/to/sambalpuri-eco/mk/sambalpuri_eco.mk
+
+and run the stage with the flow's usual command line:
+
+.. code-block:: sh
+
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/config.mk WORK_HOME=$PWD/flow ECO_CONFIG=$PWD/eco/stage.toml eco
+
+.. list-table::
+   :header-rows: 1
+
+   * - make variable
+     - default
+     - meaning
+   * - ``ECO_CONFIG``
+     - none (required)
+     - the run configuration
+   * - ``ECO_OUT``
+     - ``$(RESULTS_DIR)/eco``
+     - output folder, given to ``fix`` as ``--out``
+   * - ``SAMBALPURI_ECO``
+     - ``sambalpuri-eco``
+     - the command to run
+
+The target depends on ``finish``, so it first brings the flow up to date. Its recipe sets ``ECO_ODB`` to ``$(RESULTS_DIR)/6_final.odb`` and ``ECO_NETLIST`` to ``$(RESULTS_DIR)/6_final.v``, and the flow exports its own variables (``RESULTS_DIR``, ``FLOW_HOME`` and the rest), so the configuration can name its files through them. Only absolute ones are of use, because the configuration expands a relative path from its own folder. The outputs go to ``ECO_OUT``, and the flow's ``6_final`` files are left as they were. A second run needs ``make ... clean_eco`` first, since the tool never writes into a folder that holds files.
+
+Two settings are needed for this to work:
+
+* ``WORK_HOME`` must be an absolute path. The flow's default is ``.``, which makes ``ECO_ODB`` a relative path, and the configuration expands it from its own folder. The run then stops with ``database does not exist``.
+* ``design.netlist`` must not be ``$ECO_NETLIST`` when the flow placed antenna diodes (see Inputs and outputs). We write ``6_final_eco.v`` from the database into the results folder after ``finish`` and name it in the stage's configuration:
+
+.. code-block:: toml
+
+   [design]
+   odb = "$ECO_ODB"
+   netlist = "$RESULTS_DIR/6_final_eco.v"
+   top = "sensor_hub"
+   metal_fill_rules = "$FLOW_HOME/platforms/ihp-sg13g2/fill.json"
+
+The rest of ``stage.toml`` is as in the example above. We ran the stage this way on a copy of the reduced FFT flow (with ``-o finish``, since the copy's sources were newer than its results): ``fix`` took 7.5 minutes and gave the same 155 edits, WNS and area as the recorded run, and ``6_final.odb`` was left unchanged.
+
+``sambalpuri_eco/tcl/sambalpuri_eco.tcl`` defines ``sambalpuri_eco_fix CONFIG OUT`` for a hook script inside an OpenROAD session. It runs ``sambalpuri-eco fix CONFIG --out OUT`` (or the command in ``SAMBALPURI_ECO``), returns the path of ``OUT/design.odb``, and raises a Tcl error when the command fails or writes no database. It reads the database that ``CONFIG`` names, not the session's, so a hook must write the session's database there first. In the flow, ``POST_FINAL_REPORT_TCL`` is sourced after ``6_final.odb`` has been written, so a hook there can write the netlist with ``write_verilog`` and then call the procedure. We checked the procedure in a plain ``openroad`` session, not inside a flow run.
+
+Reading the report
+------------------
+
+``report.md`` opens with the status at which the run stopped and the round whose outputs were written. The status is one of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - the run stopped because
+   * - ``nothing_left``
+     - every bar was met or the planner found no edit to make (setup violations can remain)
+   * - ``rejected_twice``
+     - two rounds in a row were rejected
+   * - ``round_limit``
+     - ``limits.max_rounds`` rounds were run
+   * - ``time_limit``
+     - the next round would pass ``limits.time_limit_min`` at the slowest round's pace
+   * - ``failed``
+     - a round failed. The best round so far is written and the run exits with status 1.
+
+Four tables follow:
+
+* Scenarios: start and final WNS and TNS (ns), hold WNS, and the counts of hold, slew, capacitance and fanout violations per mode and corner.
+* Bars: the figures against the specification's bars. WNS is counted clamped at zero, so a scenario with positive slack shows 0.0. The hold bar leaves out violations reported ``unfixable_hold``.
+* Rounds: edits, worst WNS, TNS sum over the scenarios, hold and electrical counts, area, router and antenna violations, time, and the decision with its ground.
+* Violations left: a count per reason, then one row per violation with its figures and reason.
+
+``report.json`` holds the same data (``scenarios``, ``start``, ``bars``, ``rounds``, ``counts``, ``reasons``, ``violations``, ``area``, ``notes``). ``analyze`` and ``apply`` write the same report without reasons, and ``analyze`` without bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - meaning
+     - what we can do
+   * - ``unfixable_hold``
+     - no spread of delay along the failing path keeps setup. The figures give the needed delay per corner, the best chain's slow delay and the best setup slack per mode.
+     - fix the path in the RTL or the constraints
+   * - ``no_room``
+     - no free or fill site within ``search_limit_um``
+     - raise the limit, or free rows near the pin
+   * - ``dont_touch``
+     - every candidate touches a dont-touch, macro, clock-tree or SDC-named object
+     - review the dont-touch list and the SDC exceptions
+   * - ``area_budget``
+     - the area budget is spent
+     - raise ``area_growth_pct`` if the block allows it
+   * - ``setup_trade``
+     - every candidate costs another mode's TNS or a scenario's WNS
+     - leave it, or accept a setup loss elsewhere by hand
+   * - ``round_limit``
+     - the run stopped before the violation was planned (also after two rejected rounds or a failed round)
+     - run again with more rounds or time
+   * - ``regressed``
+     - its edits were in a rejected round
+     - look at that round's log in ``rounds/N/``
+   * - ``no_candidate``
+     - no move of the tool applies (a tie net, a path inside a macro). A planner ground outside this table is kept in the figures as ``planner_reason``.
+     - fix it in the flow
+
+On the reduced FFT block the run stopped with ``nothing_left`` after one round and left 14 setup endpoints (``setup_trade``, -0.073 ns at worst) while every bar was met. On the full block it stopped with ``round_limit`` after a third round was rejected, leaving one hold violation as ``regressed``.
+
+Change lists
+------------
+
+``changes.jsonl`` holds one JSON object a line. The first line is the header, which names the top and the digest of the start database:
+
+.. code-block:: text
+
+   {"format": "sambalpuri-eco-changes", "version": 1, "top": "sensor_hub", "digest": "sha256:..."}
+
+Every other line is one edit in the order applied, with ``op``, ``round``, ``target`` (the violation it serves, ``KIND:MODE:CORNER:PIN``), ``reason``, ``gain_ps`` and ``pre``, and the fields of its op. Sites are ``[x, y, orient]`` in database units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - fields
+     - ``reason`` values seen
+   * - ``insert_buffer``
+     - ``net``, ``loads``, ``master``, ``instance``, ``new_net``, ``site``
+     - ``hold_delay``, ``useful skew``, ``split_loads``, ``isolate_loads``, ``macro_pin_buffer``
+   * - ``remove_buffer``
+     - ``instance``
+     - ``remove_buffer``
+   * - ``resize``
+     - ``instance``, ``master``
+     - ``upsize``
+   * - ``clone``
+     - ``instance``, ``new_instance``, ``new_net``, ``loads``, ``site``
+     -
+   * - ``move``
+     - ``instance``, ``site``
+     -
+   * - ``swap_pins``
+     - ``instance``, ``pins``
+     -
+   * - ``diode``
+     - ``instance``, ``master``, ``net``, ``pin``, ``site``
+     - ``antenna`` (target ``antenna:::NET``)
+
+The ``reason`` of an edit names the move and is not one of the report's reason codes. The full block's list holds 710 edits: 485 hold delays, 76 buffer removals, 72 useful-skew cells, 43 diodes and the rest for setup and electrical repair.
+
+A list replays on the database whose digest it carries:
+
+.. code-block:: sh
+
+   sambalpuri-eco apply sensor_hub.toml --changes result/changes.jsonl --out replay
+
+``apply`` checks the digest and every precondition before it changes anything, so a list for another database stops with one error line and an empty folder. It then legalizes, reroutes, repairs antennas and refills as ``fix`` does. Diodes that antenna repair adds during the replay are appended to the ``changes.jsonl`` that ``apply`` writes. A hand-edited list is checked the same way, and a fault names its line (the header being line 1).
+
+Baseline and judgement
+----------------------
+
+We judge every result against two others: the start (the flow's ``6_final.odb``) and the baseline, which is ``apply`` with an empty change list. The baseline goes through the same legalization, reroute and refill with no edit, so it shows what apply alone does to the checks.
+
+.. code-block:: sh
+
+   sambalpuri-eco make-changes sensor_hub.toml --out empty.jsonl
+   sambalpuri-eco apply sensor_hub.toml --changes empty.jsonl --out baseline
+
+The tool's own report is not the verdict. Each of start, baseline and result is judged in a fresh process by signoff and by the OpenSTA script ``judge/judge.py``, which times signoff's own netlist (``layout/final.v``) and SPEF (``parasitics/*.spef``) with one ``sta`` process per mode and corner. For the FFT block ``scripts/judge.sh BLOCK VARIANT PERIOD`` runs both, and for our block the steps are:
+
+.. code-block:: sh
+
+   signoff run signoff/sensor_hub.toml -D variant=result
+   python3 judge/judge.py --signoff-dir build/signoff/sensor_hub-result --config judge/sensor_hub.toml \
+     --out build/judge/sensor_hub-result
+
+The signoff configuration (named ``sensor_hub-$variant``) gives the database of each variant: the flow's ``6_final.odb``, ``baseline/design.odb`` and ``result/design.odb``, as ``signoff/variants/`` does for the FFT block. ``signoff help block`` describes the rest of it. The judge's configuration follows ``judge/fft.toml``: ``top``, ``netlist`` (inside the signoff folder), ``macros`` (a pattern of macro masters), ``[vars]``, one ``[[mode]]`` with ``sdc`` per mode and one ``[[corner]]`` with ``spef``, ``liberty`` and ``macro_liberty`` (``{macro}`` stands for the master) per corner. Its relative paths count from the sambalpuri-eco checkout, not from the working folder, so a block outside it needs absolute paths or ``$PDK_ROOT`` and ``$FLOW_HOME``. A variable that differs between modes, such as ``HUB_PERIOD_NS``, goes in each mode's ``vars``, since ``--var`` sets it for every mode. ``judge.json`` and ``judge.md`` give WNS, TNS, hold and electrical counts per mode and corner, and the command exits 1 unless every run completed.
+
+The bars are the specification's: no hold violation left apart from ``unfixable_hold``, no slew or capacitance violation, 80% of the slow-corner TNS recovered in every mode, no scenario's WNS worse than the start, at most 3% more standard-cell area, and every other signoff check no worse than the baseline.
+
+Error messages
+--------------
+
+Bad input ends the run before anything is written, with one line on standard error and exit status 2:
+
+.. code-block:: text
+
+   sambalpuri-eco: error: FILE: FAULT
+
+FILE is the file at fault (the configuration, when a key is wrong). An internal failure prints ``sambalpuri-eco: internal error: ...`` and exits with 1. A wrong command line gives ``sambalpuri-eco: error: command line: ...`` and exits with 2.
+
+A few internal failures come from the setup and not from the tool:
+
+.. list-table::
+   :header-rows: 1
+
+   * - internal error
+     - meaning
+   * - ``openroad is not on PATH``
+     - the tools of the machine are missing
+   * - ``SCRIPT timed out after N s; see LOG``
+     - an OpenROAD step ran past its time-out (four hours for apply, one for extraction)
+   * - ``a round failed (...); the outputs are those of round N``
+     - ``fix`` wrote the best round so far, and ``run.log`` holds the traceback
+   * - ``the placement check failed after the edits; see LOG``
+     - ``apply`` could not legalize the replayed edits
+   * - a Python traceback ending in ``ValueError``
+     - ``run.threads`` or a ``cap_scale`` value is not a number (these two are not checked on loading)
+
+.. list-table:: Configuration and output folder
+   :header-rows: 1
+
+   * - FAULT
+     - meaning
+   * - ``configuration file does not exist``, ``cannot be read as TOML (...)``
+     - the file itself
+   * - ``unknown key 'KEY'``, ``'KEY' must be a table``, ``missing key 'KEY'``
+     - the key table above
+   * - ``a corner has no name``, ``corner C has role R, not one of slow, typical, fast``, ``corner C has rc R, not one of max, nom, min``, ``corner C has no Liberty``
+     - a ``[[corner]]`` entry
+   * - ``no corner is defined``, ``two corners share a name``, ``no corner of role slow`` (or ``fast``)
+     - the set of corners
+   * - ``a mode has no name``, ``mode M has no SDC``, ``no mode is defined``, ``two modes share a name``
+     - the modes
+   * - ``environment variable NAME is not set``
+     - a ``$NAME`` in a path
+   * - ``Liberty file does not exist``, ``SPEF does not exist``, ``SDC file does not exist``, ``database does not exist``, ``netlist does not exist``, ``extraction rules does not exist``, ``metal fill rules does not exist``, ``technology LEF does not exist``
+     - a named file is missing (FILE is that file)
+   * - ``'limits.KEY' must be a number``
+     - a limit
+   * - ``no output folder: give --out or set output.dir``, ``the output folder is a file``, ``the output folder is not empty``, ``the output folder is an input's folder``
+     - the output folder
+   * - ``exists already; the change list is never written over``, ``its folder does not exist``
+     - ``make-changes --out``
+   * - ``change list does not exist``, ``signoff run folder does not exist``
+     - ``apply --changes``, ``calibrate --signoff``
+
+.. list-table:: Database, Liberty and netlist
+   :header-rows: 1
+
+   * - FAULT
+     - meaning
+   * - ``the database cannot be read``, ``the database holds no block``
+     - not an OpenROAD database of this version
+   * - ``not globally routed: the block has no GCell grid``, ``not detail routed: N signal nets have no wires``
+     - not the final stage's database
+   * - ``the database's top is T, the configuration names U``
+     - ``design.top``
+   * - ``master M has no Liberty at corner C``, ``corner C: master M (instance I) has no Liberty``
+     - a corner's Liberty list misses a cell or macro
+   * - ``corner C: cell M of the cell lists has no Liberty``, ``cell M of the cell lists has no LEF in the database``
+     - ``cells.buffers`` or ``cells.delays`` names a cell that cannot be used
+   * - ``no cell found in the Liberty file``, ``line N: ...``, ``unsupported time_unit``, ``unsupported capacitive_load_unit``, ``the Liberty file cannot be read (...)``
+     - the Liberty reader
+   * - ``cannot be read (...)``, ``line N: unexpected character``, ``line N: expected ...``, ``no module T``
+     - the Verilog reader
+   * - ``does not match the database: ...``
+     - the netlist is not the database's. The first fault follows, such as ``instance I of the database is not in the netlist``, ``instance I is M in the netlist and N in the database``, ``P is on net X in the database and unconnected in the netlist``, ``net X of the database is split in the netlist at P``, ``the netlist joins nets X and Y of the database at P``
+
+.. list-table:: Extraction, SPEF and SDC
+   :header-rows: 1
+
+   * - FAULT
+     - meaning
+   * - ``extraction.tech_lef is not given and $FLOW_HOME has no IHP technology LEF``
+     - set ``extraction.tech_lef``
+   * - ``no cut layer with a resistance``
+     - the LEF given is not a technology LEF
+   * - ``net X: A fF against B fF extracted (P%)``, ``net X is missing``, ``net X is not in the layout's extraction``
+     - a given SPEF does not match the layout (FILE is the SPEF)
+   * - ``unreadable capacitance unit``, ``unreadable net header``, ``no net in the SPEF``, ``the SPEF cannot be read (...)``
+     - a given SPEF cannot be read
+   * - ``line N: MESSAGE``, ``... not found``
+     - an SDC command failed, or named an object that does not exist (FILE is the SDC)
+
+.. list-table:: Change list (``apply``)
+   :header-rows: 1
+
+   * - FAULT
+     - meaning
+   * - ``line 1: the change list is empty; it needs a header``, ``line N: empty line``, ``line N: not JSON (...)``
+     - the file's form
+   * - ``line 1: the header's format is ...``, ``unsupported version``, ``the header has no top``, ``the header has no sha256 digest``
+     - the header
+   * - ``line N: unknown op``, ``line N: OP has no 'FIELD'``, ``line N: OP: 'FIELD' must be ...``
+     - an edit's fields
+   * - ``the change list is for top T, the database's is U``, ``the change list's digest D is not the database's E``
+     - the list is for another database
+   * - ``line N: OP: FAULT`` (for example ``pre.master is A, the current master is B``, ``net X is dont-touch``, ``the site run is taken``, ``X is named in the SDC``)
+     - a precondition fails on the database as the edits before it leave it
+
+.. list-table:: Calibration
+   :header-rows: 1
+
+   * - FAULT
+     - meaning
+   * - ``has no layout/final.v``
+     - the folder is not a signoff run folder
+   * - ``has N SPEF files that fit corner C under parasitics/``
+     - no SPEF, or more than one, matches the corner
+   * - ``does not match the database: ...``
+     - signoff's netlist is of another database
+
+Limits
+------
+
+* The tool handles flat IHP SG13G2 blocks. Macros, clock-tree cells and dont-touch objects are never edited, apart from the electrical repair of clock nets and useful skew on clock leaf nets, and one useful-skew cell adds at most 350 ps.
+* The flow must fill with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone (``FILL_CELLS``), as the FFT block's flow does. The planner takes every cell of class ``CORE SPACER`` for fill, while apply removes only those two masters and other spacers named ``*fill*``. With the platform's default list, which adds ``sg13g2_decap_4`` and ``sg13g2_decap_8``, the first round places a cell on a decap and fails: on the reduced FFT block refilled that way, ``fix`` stopped with ``a round failed (change list: line 11: insert_buffer: the sites at (302880, 264600) are taken by FILLER_65_594)`` and wrote the start as its result.
+* The timers leave out ``set_clock_latency`` on pins and loads on supply ports, as signoff does. The OpenSTA judge reads the SDC as written, so an SDC with either can give the judge other figures than the tool.
+* During planning the slew and capacitance counts are updated only around the edited nets. Each round is judged by a whole count after extraction.
+* Nets driven by a tie cell are not repaired (``no_candidate``).
+
+The Known issues section of the README lists what the FFT runs left open, among them the port skew after useful skew, the round rank that keeps the earlier round on a tie, and the checks that were not run.
