@@ -2,7 +2,7 @@
 
 sambalpuri-eco is a post-route timing ECO tool for routed IHP SG13G2 blocks with SRAMs. It reads a routed database, its netlist, one Liberty set per corner and one SDC per mode, extracts the layout itself, and clears hold, slew and capacitance violations in every mode and corner while it recovers slow-corner setup. Every edit goes into a replayable change list, which the tool applies incrementally with legalization, a local reroute and antenna repair. Each round is judged again after extraction, because a reroute moves nets that no edit touched. The decisions are made in Python; OpenROAD serves as database, timer, legalizer, router and extractor through a few Tcl scripts.
 
-The specification is [doc/specification.rst](doc/specification.rst), the review table [doc/design_review.rst](doc/design_review.rst), and the FFT test block is described in [doc/fft.rst](doc/fft.rst).
+The specification is [doc/specification.rst](doc/specification.rst), the review table [doc/design_review.rst](doc/design_review.rst), the FFT test block is described in [doc/fft.rst](doc/fft.rst), and a block owner's first run is walked through in [doc/user_guide.rst](doc/user_guide.rst).
 
 ## Install
 
@@ -23,7 +23,7 @@ sambalpuri-eco apply   run.toml --changes FILE --out DIR   # replay; an empty li
 sambalpuri-eco calibrate run.toml --signoff build/signoff/NAME --out DIR
 ```
 
-The run configuration is a TOML file (keys in the specification). `scripts/eco_config.py --block full --out FILE` writes one for the FFT block. In a flow, `mk/sambalpuri_eco.mk` adds a stage `eco` after the final one, and `tcl/sambalpuri_eco.tcl` defines `sambalpuri_eco_fix CONFIG OUT`.
+The run configuration is a TOML file (keys in the specification). `scripts/eco_config.py --block full --out FILE` writes one for the FFT block. In a flow, `mk/sambalpuri_eco.mk` adds a stage `eco` after the final one, and `sambalpuri_eco/tcl/sambalpuri_eco.tcl` defines `sambalpuri_eco_fix CONFIG OUT`.
 
 Bad or unsupported input ends the run with one line, `sambalpuri-eco: error: FILE: FAULT`, exit status 2 and an empty output folder.
 
