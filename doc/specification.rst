@@ -44,14 +44,18 @@ The configuration is a TOML file. Relative paths count from the file's folder, a
      - Verilog written from that database; it must match the database
    * - ``design.top``
      - the top module name
+   * - ``design.metal_fill_rules``
+     - the flow's metal fill rules; when given, apply draws the metal fill again after routing (a start with metal fill needs it)
    * - ``[[corner]]`` ``name``, ``role``, ``rc``, ``liberty``, ``spef``
-     - one entry per corner: role is ``slow``, ``typical`` or ``fast``; rc is ``max``, ``nom`` or ``min``; liberty lists every cell and macro file for that corner; spef is optional and, when given, is compared with the tool's own extraction
+     - one entry per corner: role is ``slow``, ``typical`` or ``fast``; rc is ``max``, ``nom`` or ``min`` (by default ``max`` for slow, ``nom`` for typical and ``min`` for fast); liberty lists every cell and macro file for that corner; spef is optional and, when given, is compared with the tool's own extraction
    * - ``[[mode]]`` ``name``, ``sdc``, ``env``
      - one entry per mode: its SDC files, read unchanged, and environment variables that the SDC reads
    * - ``extraction.rules``
      - the extraction rules file (the kit's ``IHP_rcx_patterns.rules``)
    * - ``extraction.cap_scale``
      - capacitance scale per rc: ``{ max = 1.12, nom = 1.0, min = 0.88 }``; resistance is not scaled
+   * - ``extraction.tech_lef``
+     - the technology LEF that extraction reads for via resistance (default: the IHP platform's technology LEF under ``$FLOW_HOME``)
    * - ``extraction.spef_tolerance_pct``
      - largest allowed difference in a net's total capacitance between a given SPEF and the tool's extraction (default 2)
    * - ``dont_touch.nets``, ``dont_touch.cells``

@@ -206,7 +206,12 @@ def load_config(path, out_override=None):
     if "rules" not in extraction:
         raise InputError(path, "missing key 'extraction.rules'")
     cap_scale = {"max": 1.12, "nom": 1.0, "min": 0.88}
-    cap_scale.update({str(key): float(value) for key, value in extraction.get("cap_scale", {}).items()})
+    scales = extraction.get("cap_scale", {})
+    if not isinstance(scales, dict) or any(key not in RC_KINDS or isinstance(value, bool)
+                                           or not isinstance(value, (int, float)) or not value > 0
+                                           for key, value in scales.items()):
+        raise InputError(path, f"'extraction.cap_scale' must map {', '.join(RC_KINDS)} to numbers above 0")
+    cap_scale.update({str(key): float(value) for key, value in scales.items()})
 
     config = Config(
         path=path,
@@ -219,28 +224,38 @@ def load_config(path, out_override=None):
         cap_scale=cap_scale,
     )
     if "spef_tolerance_pct" in extraction:
-        config.spef_tolerance_pct = float(extraction["spef_tolerance_pct"])
+        value = extraction["spef_tolerance_pct"]
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or not value >= 0:
+            raise InputError(path, "'extraction.spef_tolerance_pct' must be a number of at least 0")
+        config.spef_tolerance_pct = float(value)
     if "metal_fill_rules" in design:
         config.metal_fill_rules = existing(expand(design["metal_fill_rules"], base, path), path, "metal fill rules")
     if "tech_lef" in extraction:
         config.tech_lef = existing(expand(extraction["tech_lef"], base, path), path, "technology LEF")
 
+    def names(table, key, default):
+        value = table.get(key, default)
+        if not isinstance(value, list) or not all(isinstance(item, str) for item in value):
+            raise InputError(path, f"'{key}' must be a list of names")
+        return list(value)
+
     touch = section("dont_touch")
-    config.dont_touch_nets = [str(item) for item in touch.get("nets", [])]
-    config.dont_touch_cells = [str(item) for item in touch.get("cells", [])]
+    config.dont_touch_nets = names(touch, "nets", [])
+    config.dont_touch_cells = names(touch, "cells", [])
     cells = section("cells")
-    config.buffers = [str(item) for item in cells.get("buffers", config.buffers)]
-    config.delays = [str(item) for item in cells.get("delays", config.delays)]
-    config.dont_use = [str(item) for item in cells.get("dont_use", [])]
+    config.buffers = names(cells, "buffers", config.buffers)
+    config.delays = names(cells, "delays", config.delays)
+    config.dont_use = names(cells, "dont_use", [])
 
     limits = section("limits")
     for key in SECTIONS["limits"]:
         if key in limits:
             kind = type(getattr(config, key))
-            try:
-                setattr(config, key, kind(limits[key]))
-            except (TypeError, ValueError):
-                raise InputError(path, f"'limits.{key}' must be a number")
+            value = limits[key]
+            if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) \
+                    or value < 0 or (kind is int and value != int(value)):
+                raise InputError(path, f"'limits.{key}' must be a number of at least 0")
+            setattr(config, key, kind(value))
     skew = section("port_skew")
     for key, name in (("limit_ns", "port_skew_ns"), ("limit_pct", "port_skew_pct"), ("guard_ps", "port_skew_guard_ps")):
         if key in skew:
@@ -252,7 +267,10 @@ def load_config(path, out_override=None):
     if not isinstance(exclude, list) or not all(isinstance(item, str) for item in exclude):
         raise InputError(path, "'port_skew.exclude' must be a list of port names")
     config.port_skew_exclude = [str(item) for item in exclude]
-    config.threads = int(section("run").get("threads", 0)) or os.cpu_count() or 1
+    threads = section("run").get("threads", 0)
+    if isinstance(threads, bool) or not isinstance(threads, int) or threads < 0:
+        raise InputError(path, "'run.threads' must be a whole number of at least 0")
+    config.threads = threads or os.cpu_count() or 1
 
     out = out_override or section("output").get("dir")
     if out is not None:
