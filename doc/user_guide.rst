@@ -309,22 +309,19 @@ and run the stage with the flow's usual command line:
      - ``sambalpuri-eco``
      - the command to run
 
-The target depends on ``finish``, so it first brings the flow up to date. Its recipe sets ``ECO_ODB`` to ``$(RESULTS_DIR)/6_final.odb`` and ``ECO_NETLIST`` to ``$(RESULTS_DIR)/6_final.v``, and the flow exports its own variables (``RESULTS_DIR``, ``FLOW_HOME`` and the rest), so the configuration can name its files through them. Only absolute ones are of use, because the configuration expands a relative path from its own folder. The outputs go to ``ECO_OUT``, and the flow's ``6_final`` files are left as they were. A second run needs ``make ... clean_eco`` first, since the tool never writes into a folder that holds files.
-
-Two settings are needed for this to work:
-
-* ``WORK_HOME`` must be an absolute path. The flow's default is ``.``, which makes ``ECO_ODB`` a relative path, and the configuration expands it from its own folder. The run then stops with ``database does not exist``.
-* ``design.netlist`` must not be ``$ECO_NETLIST`` when the flow placed antenna diodes (see Inputs and outputs). We write ``6_final_eco.v`` from the database into the results folder after ``finish`` and name it in the stage's configuration:
+The target depends on ``finish``, so it first brings the flow up to date. Its recipe writes ``6_eco_input.v`` from ``6_final.odb`` into the results folder, since the flow's ``6_final.v`` leaves out the antenna diodes (see Inputs and outputs). It then sets ``ECO_ODB`` and ``ECO_NETLIST`` to the absolute paths of the two files, and the flow exports its own variables (``RESULTS_DIR``, ``FLOW_HOME`` and the rest), so the configuration can name its files through them:
 
 .. code-block:: toml
 
    [design]
    odb = "$ECO_ODB"
-   netlist = "$RESULTS_DIR/6_final_eco.v"
+   netlist = "$ECO_NETLIST"
    top = "sensor_hub"
    metal_fill_rules = "$FLOW_HOME/platforms/ihp-sg13g2/fill.json"
 
-The rest of ``stage.toml`` is as in the example above. We ran the stage this way on a copy of the reduced FFT flow (with ``-o finish``, since the copy's sources were newer than its results): ``fix`` took 7.5 minutes and gave the same 155 edits, WNS and area as the recorded run, and ``6_final.odb`` was left unchanged.
+The outputs go to ``ECO_OUT``, and the flow's ``6_final`` files are left as they were. A second run needs ``make ... clean_eco`` first, since the tool never writes into a folder that holds files. A path from a flow variable other than these two must be absolute, because the configuration expands a relative path from its own folder; with the flow's default ``WORK_HOME`` of ``.``, ``RESULTS_DIR`` is relative.
+
+The rest of ``stage.toml`` is as in the example above. We ran the stage on a copy of the reduced FFT flow (with ``-o finish``, since the copy's sources were newer than its results), with the netlist written by hand as the recipe now does: ``fix`` took 7.5 minutes and gave the same 155 edits, WNS and area as the recorded run, and ``6_final.odb`` was left unchanged.
 
 ``sambalpuri_eco/tcl/sambalpuri_eco.tcl`` defines ``sambalpuri_eco_fix CONFIG OUT`` for a hook script inside an OpenROAD session. It runs ``sambalpuri-eco fix CONFIG --out OUT`` (or the command in ``SAMBALPURI_ECO``), returns the path of ``OUT/design.odb``, and raises a Tcl error when the command fails or writes no database. It reads the database that ``CONFIG`` names, not the session's, so a hook must write the session's database there first. In the flow, ``POST_FINAL_REPORT_TCL`` is sourced after ``6_final.odb`` has been written, so a hook there can write the netlist with ``write_verilog`` and then call the procedure. We checked the procedure in a plain ``openroad`` session, not inside a flow run.
 
