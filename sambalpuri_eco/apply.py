@@ -6,7 +6,6 @@ from .errors import ToolError
 from .openroad import run_script, tcl_script
 
 APPLY_TIMEOUT_S = 4 * 3600
-FILL_MASTERS = ["sg13g2_fill_1", "sg13g2_fill_2"]
 
 
 @dataclass
@@ -39,7 +38,6 @@ def apply_changes(config, odb: Path, edits: list, out_dir: Path, digest: str | N
         "digest": digest,
         "changes": str(changes) if changes else "change list",
         "edits": list(edits),
-        "fill": FILL_MASTERS,
         "metal_fill_rules": str(config.metal_fill_rules) if config.metal_fill_rules else "",
         "buffers": list(dict.fromkeys(config.buffers + config.delays)),
     }

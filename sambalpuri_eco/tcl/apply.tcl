@@ -9,7 +9,6 @@ namespace eval apply {
     variable taken
     variable changed_nets {}
     variable placed_cells {}
-    variable fill_masters {}
     variable buffer_masters {}
     variable diodes {}
     # Net names as the planner knows them, where the database's differ: a
@@ -31,10 +30,9 @@ proc apply::fault {index edit text} {
 }
 
 # MASTERS
+# Every spacer counts as fill, decaps too, as the planner's site map has it.
 proc apply::is_fill {master} {
-    variable fill_masters
-    return [expr {[$master getName] in $fill_masters
-        || ([$master getType] eq "CORE_SPACER" && [string match -nocase *fill* [$master getName]])}]
+    return [expr {[$master getType] eq "CORE_SPACER"}]
 }
 
 proc apply::is_physical_only {master} {
@@ -753,13 +751,11 @@ proc apply::result_json {values} {
 proc apply::main {} {
     variable changes
     variable net_alias
-    variable fill_masters
     variable buffer_masters
     set handle [open $::env(SAMBALPURI_EDITS) r]
     set request [json::json2dict [read $handle]]
     close $handle
     set changes [dict get $request changes]
-    set fill_masters [dict get $request fill]
     set buffer_masters [dict get $request buffers]
     set out [dict get $request out]
     set odb [dict get $request odb]
@@ -805,8 +801,10 @@ proc apply::main {} {
     }
     note "$metal_fill metal fill shapes removed"
     set removed 0
+    set fill_masters {}
     foreach inst [$block getInsts] {
         if {[is_fill [$inst getMaster]]} {
+            dict set fill_masters [[$inst getMaster] getName] 1
             odb::dbInst_destroy $inst
             incr removed
         }
@@ -839,7 +837,10 @@ proc apply::main {} {
     note "router violations $router, antenna violations $antennas"
 
     # REFILL AND WRITE
-    filler_placement $fill_masters
+    # The start's own fill masters fill the rows again.
+    if {[dict size $fill_masters]} {
+        filler_placement [lsort [dict keys $fill_masters]]
+    }
     set rules [dict get $request metal_fill_rules]
     if {$metal_fill && $rules ne ""} {
         density_fill -rules $rules
