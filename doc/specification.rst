@@ -223,6 +223,8 @@ Every other line is one edit, in the order applied. Each edit has ``op``, ``roun
      - ``instance``, ``master``, ``net``, ``pin``, ``site``
      - ``instance`` does not exist and the site is free or fill; written by the tool after each round's antenna repair, so that a replay recreates the same diodes
 
+A ``clone`` gives the new instance the master of ``instance`` and the nets of its inputs (a tie cell has none), and moves the listed loads to its output on ``new_net``.
+
 When a top-level port is among an ``insert_buffer``'s loads, the port keeps the net of its own name: the driver and the loads not listed move to ``new_net``, and the new cell drives the port's net. Otherwise the written netlist would drive the port from both sides of the cell. The planner and the timers still see the port on ``new_net``, so apply keeps a map from their net names to the database's for the rest of the round: ``net`` stands for the database net ``new_net`` and ``new_net`` for the port's net. A second cell in front of the same port (a hold chain) therefore names the first cell's ``new_net`` as its ``net``. The map is cleared where the round number changes and at each ``diode`` edit, since the next round is planned on the database's names and diodes are recorded with them. The precondition check replays the list the same way.
 
 Apply checks the header digest first and then every precondition of a round before it changes anything, so a list replayed on the wrong database fails cleanly with nothing written. Names and sites are fixed in the list, so a replay on the start gives the same netlist and placement.
@@ -248,7 +250,23 @@ Planning
 
 Electrical fixes come first, since every delay follows the slews; setup comes next; hold comes last, because hold spends the setup margin that remains. Wherever the planner compares WNS it counts it clamped at zero: a scenario whose setup slack is positive may lose margin down to zero plus the setup guard band, and a scenario that fails setup may not get worse. A net that an edit creates must stay within 80% of its Liberty slew and capacitance limits at every corner, since its wire is only estimated until the next extraction; a net that an edit changes must stay within 90% or get no worse.
 
-Electrical. A net over a slew, capacitance or fanout limit at any corner gets a larger driver of the same footprint family first. Otherwise its physical loads are split into clusters by place, each behind a buffer near its centroid. Clock nets that are not dont-touch are repaired the same way (driver resize first), and the change in clock latency is checked in every scenario before the edit is kept. A slew violation at a macro input pin that a larger driver does not clear gets a small buffer beside the pin.
+Electrical. A net over a slew, capacitance or fanout limit at any corner gets a larger driver of the same footprint family first. Otherwise its physical loads are split into clusters by place, each behind a buffer near its centroid. Clock nets that are not dont-touch are repaired the same way (driver resize first), and the change in clock latency is checked in every scenario before the edit is kept. A slew violation at a macro input pin that a larger driver does not clear gets a small buffer beside the pin. A net driven by a tie cell is never resized or buffered but split among copies of its tie cell, as below.
+
+Tie nets. A tie cell is a cell whose Liberty output has a constant function (in the kit, ``sg13g2_tiehi`` and ``sg13g2_tielo``). When its net is over a slew, capacitance or fanout limit at any corner, the net's physical loads are divided into clusters by place, and each cluster but the one that keeps the original cell gets a ``clone`` of the tie cell (the same master) driving that cluster on a new net. The rule is exact:
+
+* A tie cell or net that is dont-touch or named in an SDC is not split (``dont_touch``). A tie net on a clock pin (an SRAM's unused BIST clock) is split all the same, since it carries no clock. Output ports stay on the original net, so that a port keeps its own net name. A load on a dont-touch cell moves like any other, since a new cell may drive a dont-touch cell's input. A net with no load but ports is reported ``no_candidate``.
+* The clusters start as one, holding the original tie cell and every load. The cluster with the most members that is over a bound is cut in two, and this repeats until every cluster is within its bounds and there are at least as many clusters as the largest ratio of a reported value to its limit on the net, rounded up (further cuts take the cluster with the most members). A cut sorts the members along the longer side of their bounding box (x when the sides are equal) and puts the first half, rounded down, in one cluster. A load's place is its cell's centre, or the pin itself on a macro. The original tie cell counts as one member at its centre, together with the ports, which have no place in the design dump.
+* The cluster that holds the original tie cell must keep a load, so a cut that would leave the cell alone takes one more member, and a cluster of the cell and one load is not cut. A cluster of one load is not cut either, even when it is over a bound.
+* A cluster is within its bounds when all of these hold:
+
+  * it holds no more loads than 75% of the tie output's ``max_fanout``, rounded down (6 with the kit's default of 8);
+  * its estimated capacitance, the pins' Liberty capacitance (10 fF for an output port) plus 0.2 fF per um of wire over the half-perimeter of its members, is within 80% of the tie output's ``max_capacitance`` at every corner (0.24 pF with the kit's default of 0.3 pF);
+  * its estimated slew is within 80% of the smallest ``max_transition`` of its pins and of the tie output at every corner. The estimate is 2.2 r L (c L / 2 + C), the 10 to 90% rise behind a wire of length L, the half-perimeter, with every pin at its far end (r = 2 ohm per um, c = 0.2 fF per um, C the pins' capacitance). An SRAM input, whose tightest limit is 0.38 ns at the fast corner, allows 0.30 ns.
+
+  A new cluster's half-perimeter is that of its loads, since its copy is meant to sit at their centroid. The half-perimeter of the cluster that keeps the original cell includes the cell.
+* Each copy is placed by the site map near its cluster's centroid like any new cell, and all copies of one net count against the area budget together. When a copy finds no site or the area does not fit, the net gets no copy and is reported (``no_room`` or ``area_budget``). When no cut is possible (the tie cell and one load), the net is also reported ``no_candidate``.
+
+A tie net's split is kept without a what-if trial. The net carries no timing, so no setup or hold figure can move, and a trial would tell nothing that the estimate does not, because the timers model a new net as a lumped load without resistance while the original net keeps its extracted Elmore delays until the next extraction. The edits still go to every timer and to the planner's netlist, and the timers' summary after the last copy becomes the planner's state, so later candidates are judged against the new netlist. A tie net is split at most once per round, and the next round's extraction shows what is left. Note that the timers report a tie net by the slew at its loads alone, since OpenSTA checks no capacitance or fanout limit at a constant driver. That slew comes from the wire, because a tie cell has no timing arc and drives with no slew of its own.
 
 Setup. Candidates on the failing paths of the slow corner, cheapest first: removing buffers and delay cells whose removal does not cause hold, slew or capacitance faults; upsizing a driver within its family; and putting non-critical physical loads behind a buffer. A candidate is kept only if no mode's slow-corner TNS gets worse by more than the noise floor, no scenario's WNS gets worse, no hold or electrical violation appears, and the area budget holds. Targets are taken first from the mode that is furthest from its 80% mark. Last comes useful skew: the clock pins of failing flip-flops that share a clock leaf net and fail by similar amounts are moved behind one buffer or delay cell near them, the smallest that covers their need tried first and shorter ones after it (never for macros, dont-touch or SDC-named objects, or flip-flops fed from an input port). One skew cell adds at most 350 ps at the slow corner, and the move must keep the port-skew rule below. Besides the rules above, the move is kept only if every path those flip-flops launch keeps the setup guard band at the slow and typical corners in every mode, and if hold is lost only at their own inputs and at the fast corner by no more than two of the shortest delay cells, which the hold phase then repairs in the same round.
 

@@ -347,6 +347,18 @@ class RoundContext:
                    instance=instance, new_net=new_net, site=[int(site[0]), int(site[1]), site[2]])
         return new_net
 
+    def add_clone(self, candidate, instance, loads, near, gain_ps):
+        master = self.netlist.master_of(instance)
+        site = self.reserve_site(candidate, master, near)
+        if site is None:
+            return None
+        clone, new_net = self.new_names()
+        candidate.area_um2 += self.area(master)
+        candidate.objects.update([instance, clone, new_net] + list(loads))
+        self._edit("clone", candidate, gain_ps, {"master": master}, instance=instance, new_instance=clone,
+                   new_net=new_net, loads=list(loads), site=[int(site[0]), int(site[1]), site[2]])
+        return new_net
+
     def add_removal(self, candidate, instance, input_net, output_net, gain_ps):
         master = self.netlist.master_of(instance)
         candidate.area_um2 -= self.area(master)
@@ -430,7 +442,7 @@ class RoundContext:
         candidate.after = None
         self.abandon(candidate)
 
-    def trial(self, candidate, judge):
+    def trial(self, candidate, judge, margin=True):
         if not candidate.edits:
             self.abandon(candidate)
             return Trial(False, "no_candidate")
@@ -439,7 +451,7 @@ class RoundContext:
             self.record(candidate, refused)
             return Trial(False, refused)
         before, after = self.state, candidate.after
-        reason = judge(before, after) or self.net_margin(candidate)
+        reason = judge(before, after) or (self.net_margin(candidate) if margin else None)
         self.record(candidate, reason, before, after)
         if reason is not None:
             self.withdraw(candidate)
@@ -447,6 +459,12 @@ class RoundContext:
         self._commit(candidate)
         self.state = after
         return Trial(True, None, before, after)
+
+    def keep_untimed(self, candidate):
+        # For edits on a net that carries no timing, such as a tie cell's:
+        # the timers take the edits and their summary becomes the state, but
+        # nothing is judged. The site map and the area budget still apply.
+        return self.trial(candidate, lambda before, after: None, margin=False)
 
     def note(self, target, why, reason, **figures):
         self.trials.append(dict({"target": target, "why": why, "kept": False, "reason": reason}, **figures))
@@ -471,6 +489,9 @@ class RoundContext:
                 width, height = self.size(edit["master"])
                 input_pin, output_pin = self.buffer_pins(edit["master"])
                 self.netlist.apply(edit, input_pin, output_pin, width, height)
+            elif edit["op"] == "clone":
+                width, height = self.size(self.netlist.master_of(edit["instance"]))
+                self.netlist.apply(edit, width=width, height=height)
             else:
                 self.netlist.apply(edit)
             self.edits.append(edit)

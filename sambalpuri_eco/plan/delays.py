@@ -5,7 +5,10 @@ from pathlib import Path
 
 INPUT_SLEW_NS = 0.06
 WIRE_PF_PER_UM = 0.0002
+WIRE_OHM_PER_UM = 2.0  # Metal2 and Metal3 in the platform's layer RC
 DEFAULT_PIN_PF = 0.003
+# 10-90% rise of an RC step response, in Elmore delays
+SLEW_PER_ELMORE = 2.2
 
 # Used only for a master that no Liberty file of the corner describes; the
 # timers' confirmations rescale every corner anyway.
@@ -128,6 +131,13 @@ def read_cell_delays(paths, masters):
             if tables[0] and tables[1]:
                 found[master] = tables
     return found
+
+
+def wire_slew_ns(length_um, pins_pf):
+    # A wire of this length with every pin at its far end, driven with no
+    # slew of its own: the slew at a tie cell's loads.
+    elmore_ns = WIRE_OHM_PER_UM * length_um * (WIRE_PF_PER_UM * length_um / 2 + pins_pf) * 0.001
+    return SLEW_PER_ELMORE * elmore_ns
 
 
 def role_default(role, master):

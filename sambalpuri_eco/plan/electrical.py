@@ -1,7 +1,8 @@
 import math
+from dataclasses import dataclass
 
-from .context import EPSILON_NS, Candidate, centroid
-from .delays import WIRE_PF_PER_UM
+from .context import EPSILON_NS, NEW_NET_SHARE, Candidate, centroid
+from .delays import WIRE_PF_PER_UM, wire_slew_ns
 from .netlist import PORT
 
 # Targets for a repaired net, as shares of its Liberty limits, so that the
@@ -14,6 +15,7 @@ RESIZE_TRIES = 2
 MACRO_PIN_SIZES = 2
 PASSES = 3
 REASON_ORDER = ("setup_trade", "port_skew", "area_budget", "no_room", "dont_touch", "no_candidate")
+CONSTANTS = ("0", "1", "1'b0", "1'b1")
 
 
 def pick_reason(reasons):
@@ -68,22 +70,18 @@ def plan_electrical(context, phase_deadline):
             context.leave(item["kind"], scenario, item["pin"], pick_reason(found), figures=figures_of(item))
 
 
-def constant_net(context, net):
-    # A tie cell's net carries no timing, and a split of a net with hundreds
-    # of loads costs a what-if trial per buffer on every timer, so such nets
-    # are left to be reported.
+def tie_driver(context, net):
     driver = context.netlist.driver(net)
     if not driver or "/" not in driver:
-        return False
-    instance, pin = driver.rsplit("/", 1)
-    cell = context.library.cells.get(context.netlist.master_of(instance))
-    if cell is None:
-        return False
-    output = cell.pins.get(pin)
-    function = getattr(output, "function", None) if output is not None else None
-    if isinstance(output, dict):
-        function = output.get("function")
-    return function is not None and function.strip() in ("0", "1", "1'b0", "1'b1")
+        return None
+    instance, pin = context.netlist.split(driver)
+    if instance == PORT:
+        return None
+    output = context.master_pins(context.netlist.master_of(instance)).get(pin)
+    function = output.get("function") if output else None
+    if function is None or function.strip() not in CONSTANTS:
+        return None
+    return instance, pin
 
 
 def repair_net(context, net, entry, tried, reasons):
@@ -95,8 +93,10 @@ def repair_net(context, net, entry, tried, reasons):
     if blocker:
         reasons.extend([blocker, "final"])
         return
-    if constant_net(context, net):
-        reasons.extend(["no_candidate", "final"])
+    tie = tie_driver(context, net)
+    if tie is not None:
+        reason = split_tie_net(context, net, tie, target, entry)
+        reasons.extend([reason, "final"] if reason else ["final"])
         return
     clock = context.netlist.is_clock(net)
     need = excess(entry)
@@ -316,27 +316,130 @@ def buffer_for(context, load_pf):
 
 
 def bisect_clusters(items, largest, cap_room, wanted):
-    groups = [sorted(items, key=lambda item: item[0])]
-
     def too_big(group):
         if len(group) > largest:
             return True
         return cap_room is not None and sum(item[2] for item in group) > cap_room and len(group) > 1
 
+    groups = cut_clusters(sorted(items, key=lambda item: item[0]), lambda group: len(group) > 1, too_big, wanted,
+                          lambda item: item[1], lambda item: item[0])
+    return sorted(groups, key=lambda group: group[0][0])
+
+
+def cut_clusters(items, splittable, too_big, wanted, point, name, half_of=None):
+    # The largest cluster over its bounds is cut in two along the longer side
+    # of its box, then the largest of all until there are as many as wanted.
+    groups = [items]
     while True:
-        splittable = [group for group in groups if len(group) > 1]
-        oversized = [group for group in splittable if too_big(group)]
+        candidates = [group for group in groups if splittable(group)]
+        oversized = [group for group in candidates if too_big(group)]
         if oversized:
             group = max(oversized, key=len)
-        elif len(groups) < wanted and splittable:
-            group = max(splittable, key=len)
+        elif len(groups) < wanted and candidates:
+            group = max(candidates, key=len)
         else:
             break
         groups.remove(group)
-        xs = [item[1][0] for item in group]
-        ys = [item[1][1] for item in group]
+        xs = [point(item)[0] for item in group]
+        ys = [point(item)[1] for item in group]
         axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
-        ordered = sorted(group, key=lambda item: (item[1][axis], item[0]))
-        half = len(ordered) // 2
+        ordered = sorted(group, key=lambda item: (point(item)[axis], name(item)))
+        half = len(ordered) // 2 if half_of is None else half_of(ordered)
         groups.extend([ordered[:half], ordered[half:]])
-    return sorted(groups, key=lambda group: group[0][0])
+    return groups
+
+
+# TIE NETS
+# A tie cell's net carries no timing, so its split is kept without a what-if
+# trial. Output ports stay on the original net, which keeps the port's name.
+@dataclass(frozen=True, eq=False)
+class TieItem:
+    loads: tuple
+    point: tuple
+    pins_pf: float
+    extent: tuple
+
+
+def split_tie_net(context, net, tie, target, entry):
+    # A tie net on an unused BIST clock pin of an SRAM counts as a clock net by
+    # its pins, but it carries no clock.
+    instance, output = tie
+    blocker = context.cell_blocker(instance, allow_clock=True, protect_named=True)
+    if blocker:
+        return blocker
+    if context.protection.named(net):
+        return "dont_touch"
+    loads = context.netlist.loads(net)
+    ports = [load for load in loads if context.netlist.split(load)[0] == PORT]
+    movable = [load for load in loads if load not in ports]
+    if not movable:
+        return "no_candidate"
+
+    # the tie cell with its ports, then each other load
+    origin = context.netlist.center(instance)
+    anchor = TieItem(tuple(ports), origin, sum(context.pin_pf(port) for port in ports), (origin,))
+    items = [anchor]
+    for load, point in zip(movable, context.points(movable, net)):
+        items.append(TieItem((load,), point, context.pin_pf(load), (point,)))
+
+    fits = tie_bound(context, context.netlist.master_of(instance), output, loads)
+    need = excess(entry)
+    wanted = max(1, math.ceil(max(need.get(kind, 0.0) for kind in ("slew", "cap", "fanout"))))
+    groups = tie_clusters(items, anchor, fits, wanted)
+
+    # one copy of the tie cell for every cluster but the one holding it
+    candidate = Candidate(target, "split_tie")
+    for group in groups:
+        if any(item is anchor for item in group):
+            continue
+        group_loads = [load for item in group for load in item.loads]
+        if context.add_clone(candidate, instance, group_loads, centroid([item.point for item in group]), 0.0) is None:
+            context.abandon(candidate)
+            return "no_room"
+    return context.keep_untimed(candidate).reason
+
+
+def tie_bound(context, master, output, loads):
+    corners = [corner.name for corner in context.config.corners]
+    cells = [context.corner_library(corner).cells.get(master) for corner in corners]
+    fanouts = [cell.pins[output].max_fanout for cell in cells if cell and output in cell.pins]
+    fanout_room = max(1, int(min([value for value in fanouts if value] or [DEFAULT_FANOUT]) * FANOUT_SHARE))
+    own = [context.master_limits(corner, master, output) for corner in corners]
+    caps = [capacitance for _, capacitance in own if capacitance]
+    cap_room = min(caps) * NEW_NET_SHARE if caps else None
+    own_slew = min([transition for transition, _ in own if transition] or [math.inf])
+    slew_limit = {}
+    for load in loads:
+        found = [context.pin_limits(corner, load)[0] for corner in corners]
+        slew_limit[load] = min([value for value in found if value] or [math.inf])
+
+    def fits(group):
+        names = [load for item in group for load in item.loads]
+        if len(names) > fanout_room:
+            return False
+        pins_pf = sum(item.pins_pf for item in group)
+        length = context.wire_um([point for item in group for point in item.extent])
+        if cap_room is not None and pins_pf + WIRE_PF_PER_UM * length > cap_room:
+            return False
+        slew_room = min([own_slew] + [slew_limit[load] for load in names]) * NEW_NET_SHARE
+        return wire_slew_ns(length, pins_pf) <= slew_room
+
+    return fits
+
+
+def tie_clusters(items, anchor, fits, wanted):
+    # The cluster that keeps the original tie cell must keep a load of its
+    # own, or the cell would be left driving nothing.
+    lone = not anchor.loads
+
+    def splittable(group):
+        return len(group) > 2 or (len(group) == 2 and not (lone and any(item is anchor for item in group)))
+
+    def half_of(ordered):
+        half = len(ordered) // 2
+        return 2 if lone and ordered[0] is anchor and half == 1 else half
+
+    groups = cut_clusters(sorted(items, key=lambda item: (item.loads, item.point)), splittable,
+                          lambda group: not fits(group), wanted, lambda item: item.point, lambda item: item.loads,
+                          half_of)
+    return sorted(groups, key=lambda group: min(item.loads for item in group))

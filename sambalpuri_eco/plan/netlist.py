@@ -157,6 +157,28 @@ class Netlist:
             self.pin_net[(instance, input_pin)] = net
             self.pin_net[(instance, output_pin)] = new_net
             self.changed_driver[new_net] = self.join(instance, output_pin)
+        elif op == "clone":
+            instance, clone, new_net = edit["instance"], edit["new_instance"], edit["new_net"]
+            master = self.master_of(instance)
+            x, y, _ = edit["site"]
+            self.added[clone] = {"master": master, "bbox": [x, y, x + width, y + height]}
+            pins = self.cells.pins(master)
+            output = next(pin for pin, entry in pins.items() if entry["direction"] == "output")
+            net = self.pin_net[(instance, output)]
+            if self.is_clock(net):
+                self.added_clock_nets.add(new_net)
+            self.added_nets.add(new_net)
+            self._set_pins(new_net, [])
+            for pin, entry in pins.items():
+                source = self.pin_net.get((instance, pin))
+                if entry["direction"] == "input" and source is not None:
+                    self._set_pins(source, self.pins(source) + [(clone, pin)])
+                    self.pin_net[(clone, pin)] = source
+            for load in edit["loads"]:
+                self._move_pin(self.split(load), net, new_net)
+            self._set_pins(new_net, [(clone, output)] + self.pins(new_net))
+            self.pin_net[(clone, output)] = new_net
+            self.changed_driver[new_net] = self.join(clone, output)
         elif op == "remove_buffer":
             instance = edit["instance"]
             source, target = edit["pre"]["input_net"], edit["pre"]["output_net"]
