@@ -383,7 +383,7 @@ Four tables follow:
      - its edits were in a rejected round
      - look at that round's log in ``rounds/N/``
    * - ``no_candidate``
-     - no move of the tool applies (a tie net, a path inside a macro). A planner ground outside this table is kept in the figures as ``planner_reason``.
+     - no move of the tool applies (a path inside a macro, a tie net whose only loads are ports or one load). A planner ground outside this table is kept in the figures as ``planner_reason``.
      - fix it in the flow
 
 On the reduced FFT block the run stopped with ``nothing_left`` after one round and left 14 setup endpoints (``setup_trade``, -0.073 ns at worst) while every bar was met. On the full block it stopped with ``round_limit`` after a third round was rejected, leaving one hold violation as ``regressed``.
@@ -589,6 +589,6 @@ Limits
 * The flow must fill with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone (``FILL_CELLS``), as the FFT block's flow does. The planner takes every cell of class ``CORE SPACER`` for fill, while apply removes only those two masters and other spacers named ``*fill*``. With the platform's default list, which adds ``sg13g2_decap_4`` and ``sg13g2_decap_8``, the first round places a cell on a decap and fails: on the reduced FFT block refilled that way, ``fix`` stopped with ``a round failed (change list: line 11: insert_buffer: the sites at (302880, 264600) are taken by FILLER_65_594)`` and wrote the start as its result.
 * The timers leave out ``set_clock_latency`` on pins and loads on supply ports, as signoff does. The OpenSTA judge reads the SDC as written, so an SDC with either can give the judge other figures than the tool.
 * During planning the slew and capacitance counts are updated only around the edited nets. Each round is judged by a whole count after extraction.
-* Nets driven by a tie cell are not repaired (``no_candidate``).
+* A net driven by a tie cell is repaired only by copies of the tie cell near clusters of its loads, sized by the planner's own wire estimate and kept without a timing trial. A tie cell with a single load that is still over its limit is reported (``no_candidate``).
 
 The Known issues section of the README lists what the FFT runs left open, among them the port skew after useful skew, the round rank that keeps the earlier round on a tie, and the checks that were not run.
