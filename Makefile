@@ -4,7 +4,7 @@ PYTHON  ?= python3
 ECO_DIR  = build/eco/fft-$(BLOCK)
 PERIOD   = $(shell sed -n 's/^FFT_PERIOD_NS *?*= *//p' blocks/fft/flow/$(BLOCK).mk)
 
-.PHONY: start baseline result judge test bench unit faults manifest check-manifest eco-config crossings row-fill
+.PHONY: start baseline result judge bars test bench unit faults manifest check-manifest eco-config crossings row-fill
 
 # STOCK FLOW
 # The start database of a block: synthesis to the routed, filled layout.
@@ -29,6 +29,12 @@ result:
 # and parasitics.
 judge:
 	scripts/judge.sh $(BLOCK) $(VARIANT) $(PERIOD) $(CHECKS)
+
+# BARS
+# The specification's bars, from the judge's and signoff's reports on the
+# start, the baseline and the result, and the tool's own report.
+bars:
+	$(PYTHON) scripts/bars.py --block $(BLOCK)
 
 # ROW FILL
 # Standard-cell area over the rows left free by macros and their 40 um halos.
@@ -56,8 +62,8 @@ faults:
 crossings:
 	scripts/check_crossings.sh $(BLOCK) $(PERIOD)
 
-# The command that CI runs: unit tests, the smoke bench, the reduced start
-# through the stock flow, the tool end to end on it, the judge and the
-# planted faults.
+# The command that CI runs: unit tests and the smoke bench beside the
+# reduced start's stock flow, then the tool end to end on it, the judge, the
+# planted faults and the bars.
 test:
 	scripts/ci_test.sh
