@@ -6,16 +6,20 @@ log=build/ci
 mkdir -p "$log"
 period=$(sed -n 's/^FFT_PERIOD_NS *?*= *//p' blocks/fft/flow/ci.mk)
 rm -f "$log"/*.status
+begin=$SECONDS
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
+  local at
   if "$@" > "$log/$name.log" 2>&1; then
-    echo "PASS $name ($(( SECONDS - start )) s)"
+    at=$(( SECONDS - begin ))
+    echo "PASS $name ($(( SECONDS - start )) s, done at $(( at / 60 )):$(printf %02d $(( at % 60 ))))"
     echo pass > "$log/$name.status"
   else
-    echo "FAIL $name ($(( SECONDS - start )) s); last lines of $log/$name.log:"
+    at=$(( SECONDS - begin ))
+    echo "FAIL $name ($(( SECONDS - start )) s, done at $(( at / 60 )):$(printf %02d $(( at % 60 )))); last lines of $log/$name.log:"
     tail -n 25 "$log/$name.log"
     echo fail > "$log/$name.status"
   fi
@@ -25,32 +29,52 @@ count() {
   grep -l "^$1$" "$log"/*.status 2>/dev/null | wc -l
 }
 
+# Steps off the critical path run at a lower priority, so that the flow and
+# the fix keep the cores on a shared machine.
+aside() {
+  nice -n 5 "$@"
+}
+
+# The judge's six OpenSTA runs are single-threaded and independent.
+export JUDGE_JOBS=6
+
 # SOURCES
 step manifest make check-manifest
-step unit python3 -m pytest -q -p no:cacheprovider tests
-step bench blocks/fft/tb/run_bench.sh ci
+
+# BESIDE THE FLOW
+# The unit tests and the smoke bench do not need the reduced start.
+step unit aside python3 -m pytest -q -p no:cacheprovider tests &
+step bench aside blocks/fft/tb/run_bench.sh ci &
 
 # REDUCED START
 step start make start BLOCK=ci
 if [[ $(cat "$log/start.status") != pass ]]; then
+  wait
   echo "the reduced start did not build; the remaining steps need it"
   echo "$(count pass) passed, $(count fail) failed"
   exit 1
 fi
 
 # TOOL AND JUDGE
-# The baseline, the fix, the start's judgement and the planted faults do not
-# depend on one another, so they run side by side.
+# The critical path is the fix, its judgement and the bars. The baseline
+# and its judgement, the start's judgement, the crossing hold check and the
+# planted faults run beside it.
 step eco-config make eco-config BLOCK=ci ECO_ROUNDS=2
-step baseline make baseline BLOCK=ci &
 step result make result BLOCK=ci &
-step judge-start make judge BLOCK=ci VARIANT=start &
-step crossings scripts/check_crossings.sh ci "$period" &
-step faults python3 scripts/faults.py run --jobs 4 &
+result=$!
+{
+  step baseline make baseline BLOCK=ci
+  step judge-baseline make judge BLOCK=ci VARIANT=baseline
+} &
+step judge-start aside make judge BLOCK=ci VARIANT=start &
+step crossings aside scripts/check_crossings.sh ci "$period" &
+step faults aside python3 scripts/faults.py run --jobs 4 &
+wait "$result"
+step judge-result make judge BLOCK=ci VARIANT=result
 wait
-step judge-baseline make judge BLOCK=ci VARIANT=baseline &
-step judge-result make judge BLOCK=ci VARIANT=result &
-wait
+
+# BARS
+step bars make bars BLOCK=ci
 
 echo "$(count pass) passed, $(count fail) failed"
 [[ $(count fail) -eq 0 ]]

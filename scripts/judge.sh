@@ -34,4 +34,4 @@ grep -E "^(PASS|FAIL|N/A) |^SIGNOFF|^figures" "build/signoff-$name.log"
 
 # OPENSTA COUNTS
 python3 judge/judge.py --signoff-dir "build/signoff/$name" --config judge/fft.toml \
-  --var FFT_PERIOD_NS="$period" --out "build/judge/$name"
+  --var FFT_PERIOD_NS="$period" --jobs "${JUDGE_JOBS:-2}" --out "build/judge/$name"
