@@ -328,6 +328,47 @@ Every bar is measured after extraction, in a fresh process, by other tools: sign
    * - logic
      - the final netlist equal to the synthesized one; only sizes, buffers, cloned gates and swaps of like pins differ from the start
 
+Bars verdict
+~~~~~~~~~~~~
+
+``make bars BLOCK=ci|full`` (``scripts/bars.py``) decides every bar of a block from files that other tools wrote, and prints one table with a row for each bar and place: the start's, the baseline's and the result's figures and the verdict ``met``, ``not met`` or ``not run``. Below the table it lists each item found worse and then a last line with the count of bars met. For each variant (start, baseline, result) it reads:
+
+* the judge's ``build/judge/fft-BLOCK-VARIANT/judge.json``;
+* signoff's ``build/signoff/fft-BLOCK-VARIANT/report.json``;
+* signoff's DRC report ``build/signoff/fft-BLOCK-VARIANT-drc/report.json``, where a DRC run was made;
+
+and the tool's own ``build/eco/fft-BLOCK/result/report.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bar
+     - met when, on the result
+   * - hold
+     - in each mode and corner the judge's hold count is at most the number of hold violations that the tool's report gives with reason ``unfixable_hold`` in that scenario
+   * - slew and capacitance
+     - in each mode and corner the judge's slew and capacitance counts are 0
+   * - setup TNS
+     - in each mode the judge's TNS at corner ``slow`` is at most 20% of the start's in size (80% recovered); where the start has no negative TNS, the result has none either
+   * - setup WNS
+     - in each mode and corner the judge's WNS, clamped at zero as the planner counts it, is no lower than the start's
+   * - area
+     - signoff's ``cell_area_um2`` is at most 3% over the start's
+   * - router and antenna
+     - signoff's ``router_violations`` figure, and the figure of item ``nets`` of the ``antenna`` check, are no larger than the baseline's
+   * - logic
+     - signoff's ``equiv`` and ``frozen`` checks pass
+   * - every other check
+     - every other check of signoff's report is no worse than the baseline's, item by item
+   * - DRC
+     - the ``drc`` check of the DRC report is no worse than the start's, item by item
+
+Items are matched by name. A failing item of the result is worse than its reference (the baseline's item, or the start's for DRC) when the reference has no such item, when the reference passes it, or when both fail with different texts and the result's figure is worse. The figure is the leading number of the item's text, with the unit that follows it (``1.4472 ns`` in ``1.4472 ns (at most 0.5), ...``). A larger figure is worse, except that a figure whose unit is followed directly by ``(at least N)`` is a slack, and there a smaller one is worse. A passing item, or one that fails with the same text as its reference, is no worse.
+
+A variant without a DRC report is shown as ``not run``, and the baseline's DRC report is shown but not judged. Where the start or the result has no DRC report, the DRC verdict is ``not run``. On a block that has a DRC deck configuration (``signoff/fft-BLOCK-decks.toml``, so far the full-size block only) this counts as a missed bar. The reduced block has no deck configuration and CI makes no DRC run on it, so its row reads ``not run, no bar here`` and counts neither way.
+
+The exit status is 0 when every bar is met, and 1 when a bar is not met or, where DRC is a bar, not run. It is 2, with one line ``bars: error: FILE: FAULT`` on standard error and no table, when a file cannot be found or read, a figure, a check or a report section is missing, the judge did not complete every run, the three judges cover different modes and corners or have no corner ``slow``, a check or item has an unknown status, a check that is compared has status ``error`` (it could not run), an item of the reference is missing from the result, or a comparison needs a figure that an item's text does not lead with or figures in two different units.
+
 Budgets
 -------
 

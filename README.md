@@ -32,13 +32,13 @@ Bad or unsupported input ends the run with one line, `sambalpuri-eco: error: FIL
 `.ci/run` installs what the project adds and runs `make test`, which is `scripts/ci_test.sh`:
 
 1. the frozen-source manifest of the FFT block;
-2. the unit tests, `python3 -m pytest tests` (handwritten netlists, Liberty, LEF and DEF in `tests/cases/`; the OpenROAD ones build their databases on the fly);
-3. the FFT smoke bench in Verilator, reduced configuration;
-4. the reduced FFT block through the stock flow (`make start BLOCK=ci`);
-5. side by side: the no-edit baseline, `fix` with two rounds, signoff and the OpenSTA judge on the start, the crossing hold check, and the planted faults;
-6. signoff and the OpenSTA judge on the result.
+2. the reduced FFT block through the stock flow (`make start BLOCK=ci`), and beside it the unit tests, `python3 -m pytest tests` (handwritten netlists, Liberty, LEF and DEF in `tests/cases/`; the OpenROAD ones build their databases on the fly), and the FFT smoke bench in Verilator, reduced configuration;
+3. `fix` with two rounds, then signoff and the OpenSTA judge on the result; beside them the no-edit baseline and its judgement, the judgement of the start, the crossing hold check and the planted faults;
+4. `make bars BLOCK=ci`, every bar of the specification on the start, baseline and result.
 
-Full-size runs are make targets outside CI: `make start BLOCK=full`, `make baseline BLOCK=full`, `make result BLOCK=full`, `make judge BLOCK=full VARIANT=start|baseline|result` and `make row-fill BLOCK=full`. `make eco-config BLOCK=full ECO_TIME=75` sets the time limit that the recorded run used. `build/` is meant to be a link to a folder under `/var/cache`; every stage reruns when the content of its inputs changes.
+The critical path is the flow, the fix, the result's judgement and the bars. The steps beside it run at a lower priority (`nice -n 5`), and the judge runs its six OpenSTA timers at once. Each step's log is in `build/ci/`, and its time and the time from the start of the run are printed as it ends.
+
+Full-size runs are make targets outside CI: `make start BLOCK=full`, `make baseline BLOCK=full`, `make result BLOCK=full`, `make judge BLOCK=full VARIANT=start|baseline|result`, `make bars BLOCK=full` and `make row-fill BLOCK=full`. `make eco-config BLOCK=full ECO_TIME=75` sets the time limit that the recorded run used. `build/` is meant to be a link to a folder under `/var/cache`; every stage reruns when the content of its inputs changes.
 
 ## Status
 
