@@ -15,7 +15,7 @@ CHECK_STATUS = {"pass", "fail", "n/a", "error"}
 ITEM_STATUS = {"pass", "fail", "n/a", "error"}
 LOGIC_CHECKS = ("equiv", "frozen")
 OWN_BAR_CHECKS = LOGIC_CHECKS + ("antenna",)
-FIGURE = re.compile(r"\s*(?P<value>-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)(?![\w.])\s*(?P<unit>[A-Za-z%]*)"
+FIGURE = re.compile(r"\s*(?P<value>-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)\s*(?P<unit>[A-Za-z%]*)"
                     r"\s*(?P<bound>\(at (?:least|most)\b)?")
 
 
@@ -51,6 +51,8 @@ def read_judge(path):
         mode, corner = entry(run, "mode", path, str), entry(run, "corner", path, str)
         figures = entry(run, "figures", path)
         where = f"{path} ({mode}/{corner})"
+        if (mode, corner) in scenarios:
+            raise BarsError(f"{where}: timed twice")
         scenarios[(mode, corner)] = {key: entry(figures, key, where, (int, float)) for key in JUDGE_FIELDS}
     if not scenarios:
         raise BarsError(f"{path}: no runs")
