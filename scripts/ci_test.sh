@@ -47,7 +47,8 @@ step unit aside python3 -m pytest -q -p no:cacheprovider tests &
 step bench aside blocks/fft/tb/run_bench.sh ci &
 
 # REDUCED START
-step start make start BLOCK=ci
+# Placement at 4 cores, routing at all of them.
+step start env PLACE_CORES=4 make start BLOCK=ci
 if [[ $(cat "$log/start.status") != pass ]]; then
   wait
   echo "the reduced start did not build; the remaining steps need it"

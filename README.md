@@ -36,7 +36,7 @@ Bad or unsupported input ends the run with one line, `sambalpuri-eco: error: FIL
 3. `fix` with two rounds, then signoff and the OpenSTA judge on the result; beside them the no-edit baseline and its judgement, the judgement of the start, the crossing hold check and the planted faults;
 4. `make bars BLOCK=ci`, every bar of the specification on the start, baseline and result.
 
-The critical path is the flow, the fix, the result's judgement and the bars. The steps beside it run at a lower priority (`nice -n 5`), and the judge runs its six OpenSTA timers at once. Each step's log is in `build/ci/`, and its time and the time from the start of the run are printed as it ends.
+The critical path is the flow, the fix, the result's judgement and the bars. The flow places the block on 4 cores (`PLACE_CORES=4`, the same layout as on all cores, in a fraction of the time on a shared machine) and routes it on all of them. The steps beside the critical path run at a lower priority (`nice -n 5`), and the judge runs its six OpenSTA timers at once. Each step's log is in `build/ci/`, and its time and the time from the start of the run are printed as it ends.
 
 Full-size runs are make targets outside CI: `make start BLOCK=full`, `make baseline BLOCK=full`, `make result BLOCK=full`, `make judge BLOCK=full VARIANT=start|baseline|result`, `make bars BLOCK=full` and `make row-fill BLOCK=full`. `make eco-config BLOCK=full ECO_TIME=75` sets the time limit that the recorded run used. `build/` is meant to be a link to a folder under `/var/cache`; every stage reruns when the content of its inputs changes.
 
