@@ -80,3 +80,31 @@ fail port_skew/test/typ_1p20V_25C/hclk: 0.50059 ns (at most 0.5), u_host.transfe
 ```
 
 The host register sits on the early `hclk` tree and was within 0.5 ns of the mean at the typical corner by less than a picosecond. The useful-skew cells on datapath port registers raise the mean arrival of all port registers, and that pushed it over. The skew move holds each moved register within its cap but does not count the shift of the mean for the others; this is listed in the README's known issues.
+
+## `make test` at commit acbcdac (bars in CI, placement on 4 cores)
+
+`make test` now runs the unit tests and the smoke bench beside the reduced flow, the baseline and its judgement beside the fix, and ends with `make bars BLOCK=ci`, so the critical path is the flow, the fix, the result's judgement and the bars. It was run from a clean clone with an empty `build/` at `nice -n 5`, once at commit 2a4d688 (before the placement change) and once at acbcdac, on the machine shared with other layout runs. Times in seconds:
+
+| step | 2a4d688 | acbcdac |
+|---|---|---|
+| manifest | 0 | 0 |
+| bench, beside the flow | 27 | 49 |
+| unit tests, beside the flow | 314 | 320 |
+| reduced flow (`start`) | 1,035 | 964 |
+| eco-config | 1 | 3 |
+| crossings | 2 | 3 |
+| faults | 146 | 223 |
+| judge of the start | 190 | 308 |
+| baseline | 359 | 610 |
+| fix (`result`) | 391 | 625 |
+| judge of the baseline | 164 | 239 |
+| judge of the result | 168 | 239 |
+| bars | 1 | 1 |
+| whole run | 1,596 (26.6 min) | 1,832 (30.5 min) |
+| load average (1 min): at the start, over the run | 0.8, 6 to 36 | 22, 9 to 46 |
+
+In both runs 12 steps passed and `bars` failed on the one bar that the known port-skew issue breaks: the clocks check, where `port_skew/test/typ_1p20V_25C/hclk` fails (0.50059 ns against 0.5) and `port_skew/test/slow_1p08V_125C/hclk` grew from 0.78025 to 0.7858 ns. Every other bar is met. The judge's figures, signoff's figures and every signoff item were the same in both runs and the same as in the run at 77ba398 above, and the two flows' final DEF files are byte-identical. We found no figure that moves from run to run.
+
+Global placement of the reduced block spent most of its time waiting on its own threads: on all 15 cores it took 152 s (656 s of CPU) in the first run and 248 s (747 s of CPU) in the run at 77ba398, against 37 to 43 s (61 to 64 s of CPU) on 4 cores. The whole flow on 4 cores gives a final DEF, netlist and SPEF identical to the flow on 15 cores (compared apart from the SPEF's date), so CI now sets `PLACE_CORES=4` for the stages up to placement and routes on all cores. The detailed router needs the cores: it used the same CPU time (about 25 min) on 4 and on 15.
+
+In the second run the fix took 625 s against 296 s in the run at 77ba398, and its single-threaded database dump 28 s against 10 s: the load average rose from 15 to 44 while it ran, partly from the baseline's reroute beside it, which is the same work as the fix's. The twenty-minute aim was not reached on this machine. Without the unit tests on the critical path and with placement on 4 cores, the critical path of the earlier near-idle run (flow 861 s, fix 403 s, judge 91 s) would come to about 20 minutes, but no run on an idle machine was made. The round limit stays at two: the fix stops after one round (nothing left), so a lower limit would change no figure now, and a second round is spent only when it is needed.
