@@ -16,6 +16,8 @@ SIGNAL_PINS = {
     "adder": {"A": "INPUT", "B": "INPUT", "CI": "INPUT", "CO": "OUTPUT", "S": "OUTPUT"},
     "ram": {"CLK": "INPUT", "D": "INPUT", "Q": "OUTPUT"},
     "diode": {"A": "INPUT"},
+    "tiehi": {"L_HI": "OUTPUT"},
+    "tielo": {"L_LO": "OUTPUT"},
     "fill": {},
 }
 
@@ -37,6 +39,8 @@ MASTERS = {
     "sg13g2_mux2_2": (11, "mux2"),
     "sg13g2_dfrbpq_1": (27, "flop"),
     "sg13g2_antennanp": (3, "diode"),
+    "sg13g2_tiehi": (4, "tiehi"),
+    "sg13g2_tielo": (4, "tielo"),
     "sg13g2_fill_1": (1, "fill"),
     "sg13g2_fill_2": (2, "fill"),
     "eco_fa_1": (10, "adder"),

@@ -220,7 +220,8 @@ class FakeTimers:
 
         for name, master in state.masters.items():
             kind = pin_kind(master)
-            if kind in ("fill", "diode"):
+            # a tie cell has no arc
+            if kind in ("fill", "diode", "tiehi", "tielo"):
                 continue
             pins = SIGNAL_PINS[kind]
             outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
