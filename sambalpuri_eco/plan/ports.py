@@ -198,3 +198,90 @@ def walk(nets, step):
             continue
         seen.add(net)
         todo.extend(step(net))
+
+
+# EARLY GROUPS
+def clock_chain(context, pin):
+    """The clock nets from a register's clock pin up to the source, with each
+    net's driver, through single-input cells only."""
+    netlist = context.netlist
+    chain = []
+    net = netlist.net_of(pin)
+    seen = set()
+    while net and net not in seen:
+        seen.add(net)
+        driver = netlist.driver(net)
+        chain.append((net, driver))
+        if not driver:
+            break
+        instance, _ = netlist.split(driver)
+        if instance == PORT:
+            break
+        cell = context.library.cells.get(netlist.master_of(instance))
+        if cell is None or len(cell.inputs) != 1 or cell.sequential:
+            break
+        net = netlist.net_of(f"{instance}/{cell.inputs[0]}")
+    return chain
+
+
+def early_group(context, ports):
+    """Port registers that sit over the limit before the mean in the start,
+    and the clock net whose subtree holds them and no other port register."""
+    early = set()
+    for key, pins in ports.arrivals.items():
+        mean = ports.means[key]
+        bound = ports.limits[key] - ports.guard
+        for pin, latency in pins.items():
+            if context.netlist.split(pin)[0] in ports.registers and mean - latency > bound:
+                early.add(pin)
+    if not early:
+        return None
+    chains = {pin: clock_chain(context, pin) for pin in early}
+    common = None
+    for chain in chains.values():
+        nets = [net for net, _ in chain]
+        common = nets if common is None else [net for net in common if net in nets]
+    if not common:
+        return None
+
+    # the highest shared net whose subtree holds no port register that is not early
+    sinks = {}
+    for key, pins in ports.arrivals.items():
+        for pin in pins:
+            if pin not in sinks:
+                sinks[pin] = [net for net, _ in clock_chain(context, pin)]
+    for net in reversed(common):
+        below = [pin for pin, nets in sinks.items() if net in nets]
+        strangers = [pin for pin in below if context.netlist.split(pin)[0] in ports.registers and pin not in early]
+        if strangers:
+            continue
+        driver = context.netlist.driver(net)
+        instance, _ = context.netlist.split(driver) if driver else (PORT, None)
+        if instance == PORT:
+            continue
+        cell = context.library.cells.get(context.netlist.master_of(instance))
+        if cell is None or len(cell.inputs) != 1:
+            continue
+        return {"net": net, "driver": instance, "input": f"{instance}/{cell.inputs[0]}", "pins": below,
+                "early": sorted(early)}
+    return None
+
+
+def delay_window(ports, group):
+    """Per corner, the least delay that brings the farthest early register
+    inside the bound and the most that keeps the nearest one from passing
+    the mean by the bound. The group's own share of the clock moves the
+    mean with it, so a clock that the group fills sets no bound."""
+    low, high = {}, {}
+    moved = set(group["pins"])
+    for key, pins in ports.arrivals.items():
+        scenario, _ = key
+        gaps = [ports.means[key] - pins[pin] for pin in group["early"] if pin in pins]
+        share = 1.0 - sum(1 for pin in pins if pin in moved) / ports.members[key]
+        if not gaps or share < 0.05:
+            continue
+        bound = ports.limits[key] - ports.guard
+        corner = scenario.corner
+        low[corner] = max(low.get(corner, 0.0), (max(gaps) - bound) / share)
+        high[corner] = min(high.get(corner, float("inf")), (min(gaps) + bound) / share)
+    return low, high

@@ -2,7 +2,8 @@ from .context import EPSILON_NS, Candidate, centroid
 from .delays import WIRE_PF_PER_UM, DelayModel
 from .electrical import buffer_for, pick_reason
 from .netlist import PORT
-from .ports import PortSkew
+from .hold import INTERNAL_WIRE_UM, ChainBook, Insertion, add_chain
+from .ports import delay_window, early_group
 
 WAVE_ENDPOINTS = 16
 TRIES_PER_ENDPOINT = 3
@@ -48,6 +49,7 @@ def plan_setup(context, phase_deadline, start=None):
     reasons = {}
     context.phase_start = dict(context.state)
     allowance = {"left": max(0.0, context.budget.remaining()) * AREA_SHARE}
+    balance_port_registers(context, allowance)
 
     for _ in range(MAX_WAVES):
         if context.seconds_left(phase_deadline) <= 0:
@@ -514,6 +516,69 @@ def skew_judge(context, before, after, inputs, outputs, start, floor, ports, gro
 
     # port registers near the mean arrival, the mean's own shift counted
     found = ports.check(group["clock_pins"])
+    if found is None:
+        return "port_skew"
+    moved.update(found)
+    return None
+
+
+# PORT BALANCE
+def balance_port_registers(context, allowance):
+    """Delays the clock of port registers that sit over the port-skew limit
+    before their clock's mean arrival in the start, so that useful skew,
+    which moves the mean later, can keep the rule."""
+    ports = context.port_skew()
+    group = early_group(context, ports)
+    if group is None:
+        return None
+    low, high = delay_window(ports, group)
+    if not low or any(low[corner] > high[corner] for corner in low):
+        return "port_skew"
+    masters = sorted({master for master in context.config.delays + context.config.buffers if context.usable(master)})
+    if not masters:
+        return "no_candidate"
+    model = DelayModel(context.config, context.cells, masters)
+    book = ChainBook(context, model)
+
+    # the chain nearest the middle of every corner's window
+    load_pf = context.pin_pf(group["input"]) + WIRE_PF_PER_UM * INTERNAL_WIRE_UM
+    middle = {corner: (low[corner] + min(high[corner], 2 * low[corner] + 0.1)) / 2 for corner in low}
+    best = None
+    for area, _, shape, delays in book.options(load_pf):
+        if any(not low[corner] <= delays[corner] <= high[corner] for corner in low):
+            continue
+        error = sum(abs(delays[corner] - middle[corner]) / max(middle[corner], 0.01) for corner in middle)
+        if best is None or (error, area) < best[0]:
+            best = ((error, area), shape, delays)
+    if best is None:
+        return "no_candidate"
+    _, shape, delays = best
+
+    net = context.netlist.net_of(group["input"])
+    scenario = context.scenarios_of_role("slow")[0]
+    candidate = Candidate(context.target("port_skew", scenario, group["early"][0]), "port_balance")
+    near = context.netlist.location(group["input"]) or context.die_center()
+    if not add_chain(context, candidate, Insertion(net, [group["input"]], shape, delays, near), scenario.corner):
+        context.abandon(candidate)
+        return "no_room"
+    if candidate.area_um2 > allowance["left"]:
+        context.abandon(candidate)
+        return "area_budget"
+    moved = {}
+    trial = context.trial(candidate, lambda before, after: balance_judge(context, before, after, ports, group, moved))
+    if not trial.accepted:
+        return trial.reason
+    ports.keep(moved)
+    allowance["left"] -= candidate.area_um2
+    return None
+
+
+def balance_judge(context, before, after, ports, group, moved):
+    # Hold lost at the delayed registers' inputs is left to the hold phase of the same round.
+    reason = context.setup_loss(before, after) or context.new_faults(before, after, hold=False)
+    if reason:
+        return reason
+    found = ports.check(group["pins"])
     if found is None:
         return "port_skew"
     moved.update(found)
