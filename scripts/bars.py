@@ -7,6 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 VARIANTS = ("start", "baseline", "result")
 SLOW = "slow"
+NO_BAR = "not run, no bar here"
 RECOVERY = 0.80
 AREA_GROWTH = 0.03
 JUDGE_FIELDS = ("wns", "tns", "setup_count", "hold_wns", "hold_tns", "hold_count", "slew_count", "cap_count",
@@ -103,11 +104,13 @@ def read_inputs(build, block):
     inputs["unfixable"] = read_tool(build / "eco" / f"fft-{block}" / "result" / "report.json")
 
     scenarios = inputs["judge"]["start"].keys()
+    start_file = build / "judge" / f"fft-{block}-start" / "judge.json"
     for variant in VARIANTS[1:]:
         if inputs["judge"][variant].keys() != scenarios:
-            raise BarsError(f"the judge's {variant} has other modes or corners than its start")
+            path = build / "judge" / f"fft-{block}-{variant}" / "judge.json"
+            raise BarsError(f"{path}: other modes or corners than the start's judge")
     if not any(corner == SLOW for _, corner in scenarios):
-        raise BarsError(f"the judge has no corner {SLOW}")
+        raise BarsError(f"{start_file}: no corner {SLOW}")
     for mode, corner in inputs["unfixable"]:
         if (mode, corner) not in scenarios:
             raise BarsError(f"the tool reports unfixable hold in {mode}:{corner}, which the judge does not time")
@@ -122,7 +125,7 @@ def figure(item, where):
     return float(match["value"]), match["unit"], match["bound"] == "(at least"
 
 
-def item_worse(before, after, where):
+def item_worse(before, after, where, reference_where):
     """Why a failing item is worse than it was, or None."""
     if before is None:
         return "fails, not in the reference"
@@ -130,7 +133,7 @@ def item_worse(before, after, where):
         return "fails, passed in the reference"
     if before["text"] == after["text"]:
         return None
-    old, old_unit, _ = figure(before, where)
+    old, old_unit, _ = figure(before, reference_where)
     new, new_unit, at_least = figure(after, where)
     if old_unit != new_unit:
         raise BarsError(f"{where}: item {after['name']} is given in {new_unit!r} against {old_unit!r}")
@@ -158,7 +161,7 @@ def check_worse(reference, report, name):
     found = []
     for item_name, item in after.items():
         if item["status"] == "fail":
-            reason = item_worse(before.get(item_name), item, where)
+            reason = item_worse(before.get(item_name), item, where, f"{reference['path']} (check {name})")
             if reason:
                 found.append(f"{name} {item_name}: {reason} ({item['text']})")
     return found
@@ -272,7 +275,7 @@ def bars(inputs, drc_required):
         if drc[variant] is not None and "drc" not in drc[variant]["checks"]:
             raise BarsError(f"{drc[variant]['path']}: no check drc")
     if drc["start"] is None or drc["result"] is None:
-        verdict = "not run" if drc_required else "not run, no bar here"
+        verdict = "not run" if drc_required else NO_BAR
     else:
         worse = check_worse(drc["start"], drc["result"], "drc")
         notes += worse
@@ -312,7 +315,8 @@ def main(arguments=None):
         for note in notes:
             print(f"- {note}")
     missed = [f"{cells[0]} {cells[1]}" for cells in rows if cells[-1] in ("not met", "not run")]
-    print(f"\nbars fft-{options.block}: {len(rows) - len(missed)} of {len(rows)} met"
+    judged = [cells for cells in rows if cells[-1] != NO_BAR]
+    print(f"\nbars fft-{options.block}: {len(judged) - len(missed)} of {len(judged)} met"
           + (f"; missed: {', '.join(missed)}" if missed else ""))
     return 1 if missed else 0
 
