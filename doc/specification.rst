@@ -182,7 +182,7 @@ Extraction
 Calibration
 -----------
 
-``sambalpuri-eco calibrate CONFIG --signoff DIR`` compares the tool's timers with signoff's own netlist and SPEF from a signoff run folder, per scenario: WNS, the hold slack of every endpoint with hold slack under 50 ps, and the slew and load of the 100 longest nets. It writes ``calibration.json`` with the largest difference of each kind. The hold guard band is the larger of 10 ps and the largest hold difference; the setup guard band is the larger of 5 ps and the largest WNS difference.
+``sambalpuri-eco calibrate CONFIG --signoff DIR`` compares the tool's timers with signoff's own netlist and SPEF from a signoff run folder, per scenario: WNS, the hold slack of every endpoint with hold slack under 50 ps, and the slew and load of the 100 longest nets. It writes ``calibration.json`` with the largest difference of each kind and the guard bands that follow from them: the hold guard band is the larger of 10 ps and the largest hold difference, and the setup guard band the larger of 5 ps and the largest WNS difference. The command changes no configuration; the block owner sets ``limits.hold_guard_ps`` and ``limits.setup_guard_ps`` from it.
 
 Change list
 -----------
@@ -290,7 +290,7 @@ Each round ends with an extraction and a judgement of the whole block against th
 * area growth over the limit;
 * router and antenna violations above the baseline's.
 
-Rounds are ranked by these figures in that order (fewer violations first, then less setup shortfall, then smaller area, then fewer router and antenna violations). Where two rounds tie on all four, the rank goes on to the margins: the smaller remaining hold TNS summed over every scenario (a difference of 1 ps or less is a tie), then the smaller slow-corner setup TNS summed over the modes (within the TNS noise floor is a tie), then the smaller cell area (within 1 um2). A round that ties on everything ranks no better. A round is accepted when it ranks better than the best round so far; otherwise it is rejected, the change list is cut back to the best round's end, and its database is taken up again. A round is not rejected merely because WNS or area moved, while every bar is still met. The run stops when nothing is left to fix, two rounds in a row are rejected, the round limit is reached, or the next round would pass the time limit at the slowest round's pace. The outputs are those of the best round, timed from its own extraction. Each accepted round keeps its database, SPEF and change-list length under ``rounds/N/``.
+Rounds are ranked by these figures in that order (fewer violations first, then less setup shortfall, then smaller area, then fewer router and antenna violations). Where two rounds tie on all four, the rank goes on to the margins: the smaller remaining hold TNS summed over every scenario (a difference of 1 ps or less is a tie), then the smaller slow-corner setup TNS summed over the modes (within the TNS noise floor is a tie), then the smaller cell area (within 1 um2). A round that ties on everything ranks no better. A round is accepted when it ranks better than the best round so far; otherwise it is rejected, the change list is cut back to the best round's end, and its database is taken up again. A round is not rejected merely because WNS or area moved, while every bar is still met. The run stops when nothing is left to fix (every bar is met, even with setup violations left, or a round planned no edit), two rounds in a row are rejected, the round limit is reached, or the next round would pass the time limit at the slowest round's pace. The outputs are those of the best round, timed from its own extraction. Each accepted round keeps its database, SPEF and change-list length under ``rounds/N/``.
 
 Outputs
 -------
@@ -331,7 +331,7 @@ Reason codes for a violation left:
    * - ``setup_trade``
      - every candidate worsens another mode's TNS or a scenario's WNS
    * - ``round_limit``
-     - the run stopped (round or time limit) before the violation was planned
+     - the run stopped (round or time limit, two rounds rejected in a row, or a failed round) before the violation was planned
    * - ``regressed``
      - the edits for it were in a rejected round
    * - ``no_candidate``
