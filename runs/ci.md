@@ -108,3 +108,22 @@ In both runs 12 steps passed and `bars` failed on the one bar that the known por
 Global placement of the reduced block spent most of its time waiting on its own threads: on all 15 cores it took 152 s (656 s of CPU) in the first run and 248 s (747 s of CPU) in the run at 77ba398, against 37 to 43 s (61 to 64 s of CPU) on 4 cores. The whole flow on 4 cores gives a final DEF, netlist and SPEF identical to the flow on 15 cores (compared apart from the SPEF's date), so CI now sets `PLACE_CORES=4` for the stages up to placement and routes on all cores. The detailed router needs the cores: it used the same CPU time (about 25 min) on 4 and on 15.
 
 In the second run the fix took 625 s against 296 s in the run at 77ba398, and its single-threaded database dump 28 s against 10 s: the load average rose from 15 to 44 while it ran, partly from the baseline's reroute beside it, which is the same work as the fix's. The twenty-minute aim was not reached on this machine. Without the unit tests on the critical path and with placement on 4 cores, the critical path of the earlier near-idle run (flow 861 s, fix 403 s, judge 91 s) would come to about 20 minutes, but no run on an idle machine was made. The round limit stays at two: the fix stops after one round (nothing left), so a lower limit would change no figure now, and a second round is spent only when it is needed.
+
+## `make test` at commit 828c2af (port-skew rule and port balance)
+
+From a clean clone with an empty `build/`, at `nice -n 5`, while the full-size run of the same commit and other runs loaded the machine (load average about 20): 13 steps passed and none failed, in 1,541 s (25.7 min). The step times were unit tests 467 s and bench 28 s beside the reduced flow (773 s), the fix 674 s, the judge of the result 93 s and bars under a second.
+
+The tool ran two rounds on the reduced start. In round 1 the port balance put one delay cell (376 ps at the slow corner) in front of the host register tree, and useful skew was allowed again under the port-skew rule. `make bars BLOCK=ci` met all 40 bars:
+
+| bar | start | baseline | result |
+|---|---|---|---|
+| hold, six scenarios | 118 (39 per test-mode corner, 1 at func fast) | 118 | 0 |
+| slew and capacitance | 0 | 0 | 0 |
+| slow TNS, func and test | -3.192 ns | -3.193 ns | -0.075 ns (98% recovered) |
+| WNS at slow, func and test | -0.427 ns | -0.427 ns | -0.042 ns |
+| cell area | 103,074 um2 | 103,074 um2 | 104,769 um2 (+1.6%) |
+| router and antenna violations | 0 | 0 | 0 |
+| clocks | fails one item | fails one item | passes |
+| slack | fails 9 items | fails 9 items | fails 2 items |
+
+Every other signoff check passes on all three. The clocks check now passes on the result, where the baseline fails `port_skew/test/slow_1p08V_125C/hclk` (0.78 ns): the host registers that sat 0.78 ns before the test-mode mean now sit near it. The twenty-minute aim was again not reached on the loaded machine.
