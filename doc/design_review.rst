@@ -158,3 +158,8 @@ The full-size run on the frozen 9.6 ns start (tool at 77ba398, ``runs/fft-full-e
      - medium
      - ``scripts/stream_gds.sh`` merges a variant's database into a GDS as the flow does, and signoff's DRC (main rules) runs on the start, the baseline and the result.
      - DRC table in ``runs/fft-full-eco.md``
+   * - L7
+     - With the port-skew rule of L1, every useful-skew move on the FFT was refused, because test mode's 62 host registers sit 1.43 ns (0.78 ns on the reduced block) before the host clock's mean and every move shifts the mean later. The reduced block then recovered 28% of its slow TNS against the bar of 80%.
+     - high
+     - Port balance: a delay chain in front of the clock subtree that holds the early port registers and no other port register, sized per corner between the least delay that brings the farthest one inside the bound and the most that keeps the nearest one from passing the mean. A clock that the group fills sets no bound. The move is kept only under the same setup, electrical and port-skew checks as a skew move.
+     - ``test_port_balance.py``; the reduced block's TNS 28% to 98% in ``runs/port-skew.md`` and ``runs/ci.md``; full-size run in ``runs/fft-full-eco.md``
