@@ -147,7 +147,7 @@ The full-size run on the frozen 9.6 ns start (tool at 77ba398, ``runs/fft-full-e
      - A tie cell driving many spread loads was reported ``no_candidate``, leaving slew violations.
      - high
      - A net driven by a tie cell is split among copies of its tie cell: its loads are cut into clusters by place until each cluster meets 80% of its slew and capacitance limits and the fanout share by the planner's own wire and pin estimates, and every cluster but the one that keeps the original cell gets a ``clone`` near its centroid. The split passes the site map and the area budget and is kept without a what-if trial (specification, Planning, tie nets).
-     - ``test_tie_split.py`` (open)
+     - ``test_tie_split.py`` (40 loads over about 600 um, the cut rule, dont-touch, area budget, and an applied case whose tie nets are within the slew limit after extraction); the tie trial on the reduced block (signoff `frozen` and `equiv` pass with an added tie cell)
    * - L5
      - No FFT object was dont-touch, so the rule was seen only in unit tests. With the synchronizer flops marked, the old rule also barred a hold chain in front of a first stage, which test mode's crossings need.
      - medium
