@@ -15,6 +15,6 @@ Equivalence proved 805 of 805 registers and 90 of 90 macro inputs, and `frozen` 
 
 ## A start with shared tie nets
 
-The first full-size start at 9.3 ns (flow variant t9.3 of `runs/fft-full-build.md`, made with the tie repair off) has two tie nets of 367 and 1,032 loads, which gave 1,322 to 1,348 slew violations per scenario. The electrical phase planned 320 tie copies in 81 s (2,448 um2 with 17 buffers planned beside them), and the precondition replay found no fault. Applying the 320 copies alone left 1, 0 and 0 slew violations at the slow, typical and fast corners; the one left is a logic net into an SRAM pin. Router and antenna counts were 0 with one diode added. This was run at commit 7a92b10, before the rule that a new cell may drive a dont-touch cell's input; no load of those two nets is on a dont-touch cell.
+The first full-size start at 9.3 ns (flow variant t9.3 of `runs/fft-full-build.md`, made with the tie repair off) has two tie nets of 367 and 1,032 loads, which gave 1,322 to 1,348 slew violations per scenario. The electrical phase planned 320 tie copies in 81 s (2,448 um2 with 17 buffers planned beside them), and the precondition replay found no fault. Applying the 320 copies alone left 1, 0 and 0 slew violations at the slow, typical and fast corners; the one left is a logic net into an SRAM pin. Router and antenna counts were 0 with one diode added. This was run on the tie-split code before it was joined with the rule that a new cell may drive a dont-touch cell's input (commit c981b6c holds both); no load of those two nets is on a dont-touch cell.
 
 The frozen 9.6 ns start was built with the tie repair on and has no tie net over a limit, so the full-size run of `runs/fft-full-eco.md` does not exercise the split.
