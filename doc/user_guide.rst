@@ -67,7 +67,11 @@ The flow's own ``6_final.spef`` should not be given as a corner's SPEF. It comes
    * - ``run.log``
      - the progress lines, with times
    * - ``rounds/N/``
-     - each round's database, netlist, SPEF, apply log, router and antenna reports (a rejected round's database and SPEF are deleted)
+     - each round's database, netlist, DEF, SPEF, change list, apply log, router and antenna reports (a rejected round's database, netlist, DEF and SPEF are deleted)
+   * - ``rounds/N/trials.jsonl``
+     - every what-if trial of the round's planning and every hold path left without a plan, one JSON object a line (see Reading the report)
+   * - ``rounds/N/hold_margins.json``
+     - each endpoint's hold margin in ns, the most hold slack that a reroute has taken from it so far (at most 0.1), which later rounds add to its hold target
 
 Run configuration
 -----------------
@@ -224,6 +228,15 @@ Notes on the example:
    * - ``limits.tns_noise_ps``
      - 5
      - TNS change per mode that counts as no change
+   * - ``port_skew.limit_ns``, ``port_skew.limit_pct``
+     - 0.5, 3
+     - how far a port register's clock may arrive from its clock's mean arrival, the larger of a time in ns and a share of the period in %
+   * - ``port_skew.guard_ps``
+     - 20
+     - guard band that a useful-skew move keeps inside that limit
+   * - ``port_skew.exclude``
+     - empty
+     - ports (patterns) that make no port register
    * - ``run.threads``
      - every core
      - cores for the router and the timers
@@ -231,7 +244,7 @@ Notes on the example:
      - none
      - output folder, overridden by ``--out``
 
-Patterns in ``dont_touch`` and ``dont_use`` are shell patterns, so ``[`` opens a character class. A name with escaped brackets, such as ``u_ch\[1\].u_fifo``, is matched by ``u_ch*u_fifo``, not by the name itself. Each value must be a list, because a plain string is taken character by character without a warning.
+Patterns in ``dont_touch``, ``dont_use`` and ``port_skew.exclude`` are shell patterns, so ``[`` opens a character class. A name with escaped brackets, such as ``u_ch\[1\].u_fifo``, is matched by ``u_ch*u_fifo``, not by the name itself. Every name key takes a list of strings. The limits, the port-skew figures and ``spef_tolerance_pct`` must be numbers of at least 0, ``limits.max_rounds`` and ``run.threads`` whole ones (0 threads means every core), and the ``cap_scale`` entries numbers above 0. Anything else stops the run with an error that names the key.
 
 Running from the shell
 ----------------------
@@ -274,7 +287,7 @@ A first run goes in this order:
    sambalpuri-eco analyze sensor_hub.toml --out analyze
    sambalpuri-eco fix     sensor_hub.toml --out result
 
-On the reduced FFT block ``check`` took 30 s and a ``fix`` round 4.5 to 7 minutes. At 34,000 cells a round took 17 to 26 minutes, so the default hour holds two rounds. The exit status is 0 on success, 2 on bad input (one line on standard error, output folder left empty) and 1 on an internal failure.
+On the reduced FFT block ``check`` took 30 to 40 s and a ``fix`` round 4.5 to 8 minutes. At 34,000 cells a round took 17 to 26 minutes, so the default hour holds two rounds. The exit status is 0 on success, 2 on bad input (one line on standard error, output folder left empty) and 1 on an internal failure.
 
 ``calibrate`` needs a signoff run folder of the start, with ``layout/final.v`` and one SPEF per corner under ``parasitics/`` (found by corner name, or by ``slow``, ``typ`` and ``fast`` at the front of the file name). It writes the largest differences per scenario and the guard bands they call for, ``hold_guard_ps`` and ``setup_guard_ps``. They are not applied by themselves, so we copy them into ``[limits]`` when they are above the defaults.
 
@@ -303,13 +316,13 @@ and run the stage with the flow's usual command line:
      - none (required)
      - the run configuration
    * - ``ECO_OUT``
-     - ``$(RESULTS_DIR)/eco``
+     - ``eco`` in the results folder, as an absolute path
      - output folder, given to ``fix`` as ``--out``
    * - ``SAMBALPURI_ECO``
      - ``sambalpuri-eco``
      - the command to run
 
-The target depends on ``finish``, so it first brings the flow up to date. Its recipe writes ``6_eco_input.v`` from ``6_final.odb`` into the results folder, since the flow's ``6_final.v`` leaves out the antenna diodes (see Inputs and outputs). It then sets ``ECO_ODB`` and ``ECO_NETLIST`` to the absolute paths of the two files, and the flow exports its own variables (``RESULTS_DIR``, ``FLOW_HOME`` and the rest), so the configuration can name its files through them:
+The target depends on ``finish``, so make first brings the flow up to date. The recipe stops with exit status 2 when ``ECO_CONFIG`` is not set or ``6_final.odb`` is missing. It then writes ``6_eco_input.v`` from ``6_final.odb`` into the results folder with the flow's own ``openroad``, since the flow's ``6_final.v`` leaves out the antenna diodes (see Inputs and outputs), and runs ``fix`` with ``ECO_ODB`` and ``ECO_NETLIST`` set to the absolute paths of these two files. The flow's own variables (``RESULTS_DIR``, ``FLOW_HOME`` and the rest) are exported as well, so the configuration can name its files through them:
 
 .. code-block:: toml
 
@@ -319,9 +332,11 @@ The target depends on ``finish``, so it first brings the flow up to date. Its re
    top = "sensor_hub"
    metal_fill_rules = "$FLOW_HOME/platforms/ihp-sg13g2/fill.json"
 
-The outputs go to ``ECO_OUT``, and the flow's ``6_final`` files are left as they were. A second run needs ``make ... clean_eco`` first, since the tool never writes into a folder that holds files. A path from a flow variable other than these two must be absolute, because the configuration expands a relative path from its own folder; with the flow's default ``WORK_HOME`` of ``.``, ``RESULTS_DIR`` is relative.
+The outputs go to ``ECO_OUT``. A second run needs ``make ... clean_eco`` first, since the tool never writes into a folder that holds files. A path taken from any other flow variable must be absolute, because the configuration expands a relative path from its own folder, and with the flow's default ``WORK_HOME`` of ``.`` the ``RESULTS_DIR`` is relative.
 
-The rest of ``stage.toml`` is as in the example above. We ran the stage on a copy of the reduced FFT flow (with ``-o finish``, since the copy's sources were newer than its results), with the netlist written by hand as the recipe now does: ``fix`` took 7.5 minutes and gave the same 155 edits, WNS and area as the recorded run, and ``6_final.odb`` was left unchanged.
+A dry run (``make -n ... eco``) lists the flow's GDS merge (``do-gds-merged`` and a copy to ``6_final.gds``) ahead of the netlist and the tool, even on a flow that is up to date. The merge rule of the flow depends on a phony check, so every run of ``finish``, and therefore of ``eco``, merges the GDS again and rewrites ``6_final.gds``. The database that the tool reads, ``6_final.odb``, is left as it was.
+
+The rest of ``stage.toml`` is as in the example above. We ran the stage on a copy of the reduced FFT flow, with block sources older than its results and ``max_rounds = 1``. The make took 7 minutes, of which the GDS merge took 6 s and ``fix`` the rest (one round of 150 edits). ``6_final.odb`` was left unchanged, and ``6_final.gds`` was written again by the merge.
 
 ``sambalpuri_eco/tcl/sambalpuri_eco.tcl`` defines ``sambalpuri_eco_fix CONFIG OUT`` for a hook script inside an OpenROAD session. It runs ``sambalpuri-eco fix CONFIG --out OUT`` (or the command in ``SAMBALPURI_ECO``), returns the path of ``OUT/design.odb``, and raises a Tcl error when the command fails or writes no database. It reads the database that ``CONFIG`` names, not the session's, so a hook must write the session's database there first. In the flow, ``POST_FINAL_REPORT_TCL`` is sourced after ``6_final.odb`` has been written, so a hook there can write the netlist with ``write_verilog`` and then call the procedure. We checked the procedure in a plain ``openroad`` session, not inside a flow run.
 
@@ -376,6 +391,9 @@ Four tables follow:
    * - ``setup_trade``
      - every candidate costs another mode's TNS or a scenario's WNS
      - leave it, or accept a setup loss elsewhere by hand
+   * - ``port_skew``
+     - a useful-skew move for this setup endpoint would take a port register past the port-skew limit, and no other move was kept (this reason goes before the others)
+     - check ``port_skew.exclude`` (see Port skew), or recover the path in the flow
    * - ``round_limit``
      - the run stopped before the violation was planned (also after two rejected rounds or a failed round)
      - run again with more rounds or time
@@ -386,7 +404,20 @@ Four tables follow:
      - no move of the tool applies (a path inside a macro, a tie net whose only loads are ports or one load). A planner ground outside this table is kept in the figures as ``planner_reason``.
      - fix it in the flow
 
-On the reduced FFT block the run stopped with ``nothing_left`` after one round and left 14 setup endpoints (``setup_trade``, -0.073 ns at worst) while every bar was met. On the full block it stopped with ``round_limit`` after a third round was rejected, leaving one hold violation as ``regressed``.
+The reasons that the planner gives come from the last round that was planned. Its ``rounds/N/trials.jsonl`` shows how each one was reached, with one line per what-if trial: ``target`` (the violation served, ``KIND:MODE:CORNER:PIN``), ``why`` (the move, as in the change list's ``reason``), ``cells`` (the masters placed, or the op), ``kept``, ``reason`` (the ground of a refusal) and ``change``, the change of WNS, TNS, hold WNS and hold TNS in ns for each scenario. A hold path or chain that got no trial has a line without ``change``, with its proof figures where it is ``unfixable_hold``. To see why a violation was left we search the file for its pin, whose backslashes JSON writes doubled, and read the refused trials. For a move refused as ``setup_trade``, ``change`` shows which scenario lost. A useful-skew cell refused as ``port_skew`` can show a TNS gain, since the rule stopped it and not the timing. Endpoints on one path share their candidates, and each candidate is tried once, under the endpoint that it was built for, so an endpoint without lines of its own shares a path with one that has them.
+
+The status, bars and reasons of the FFT runs are in the Status section of the README, and the runs themselves are recorded in ``runs/``.
+
+Port skew
+---------
+
+Signoff's ``clocks`` check holds every port register near its clock's mean arrival in each mode and corner. A port register is a flip-flop joined to a port by logic alone, from an input port to one of its data inputs or from its output to an output port. The tool keeps the same rule with the figures of ``[port_skew]``. Their defaults, 0.5 ns or 3% of the period, whichever is larger, are signoff's for a block with macros. A block without macros is held by signoff to 0.3 ns or 2%, and its configuration should say so.
+
+Useful skew moves clock pins, so each skew cell is checked against the rule before it is kept. The timers give the new arrivals of the delayed registers, the clock's mean moves by their share of its flip-flops, and every port register of that clock must stay within the limit less ``guard_ps``. A register that was already further out at the start may keep its distance but not grow it. Where most registers are port registers, as in the FFT, whose datapath enables come from the ``in_valid`` port, this leaves useful skew little room.
+
+Port registers that arrive well before the mean at the start shut useful skew out of their clock altogether, because every skew cell makes the mean later. Before its setup moves, each round therefore tries a port balance. The planner finds the highest clock net that feeds every such early register and no other port register, and puts a chain of delay cells in front of that net's driver, long enough to bring the early registers inside the limit and short enough not to carry them past the mean. The chain is kept only if no slow-corner TNS or WNS gets worse, no slew or capacitance violation appears and the port-skew rule holds. The hold that it costs at the delayed registers is left to the hold phase of the same round. It shows in the change list as ``insert_buffer`` edits with reason ``port_balance``. On the FFT it delays the host registers, which sit on the early side of the host clock in test mode.
+
+The tool finds port registers in the netlist alone, without clock pins, asynchronous set and reset pins and clock ports. Signoff counts a register behind an input port only through a timed path, so an input that the SDC cuts with a false path or ``set_max_delay`` (an asynchronous input behind a synchronizer, for example) makes port registers for the tool that signoff does not hold to the rule. We list such ports under ``port_skew.exclude``, together with any other port whose paths should make no port register, such as an asynchronous reset that also reaches data inputs through logic. Otherwise their registers hold back useful skew for nothing.
 
 Change lists
 ------------
@@ -404,30 +435,30 @@ Every other line is one edit in the order applied, with ``op``, ``round``, ``tar
 
    * - op
      - fields
-     - ``reason`` values seen
+     - ``reason`` values that the tool writes
    * - ``insert_buffer``
      - ``net``, ``loads``, ``master``, ``instance``, ``new_net``, ``site``
-     - ``hold_delay``, ``useful skew``, ``split_loads``, ``isolate_loads``, ``macro_pin_buffer``
+     - ``hold_delay``, ``useful skew``, ``port_balance`` (target ``port_skew:MODE:CORNER:PIN``), ``split_loads``, ``isolate_loads``, ``macro_pin_buffer``
    * - ``remove_buffer``
      - ``instance``
      - ``remove_buffer``
    * - ``resize``
      - ``instance``, ``master``
-     - ``upsize``
+     - ``upsize``, ``resize_driver``
    * - ``clone``
      - ``instance``, ``new_instance``, ``new_net``, ``loads``, ``site``
-     -
+     - ``split_tie``
    * - ``move``
      - ``instance``, ``site``
-     -
+     - none (the planner makes no move, but a hand-edited list can)
    * - ``swap_pins``
      - ``instance``, ``pins``
-     -
+     - none (as for ``move``)
    * - ``diode``
      - ``instance``, ``master``, ``net``, ``pin``, ``site``
      - ``antenna`` (target ``antenna:::NET``)
 
-The ``reason`` of an edit names the move and is not one of the report's reason codes. The full block's list holds 710 edits: 485 hold delays, 76 buffer removals, 72 useful-skew cells, 43 diodes and the rest for setup and electrical repair.
+The ``reason`` of an edit names the move and is not one of the report's reason codes.
 
 A list replays on the database whose digest it carries:
 
@@ -447,22 +478,33 @@ We judge every result against two others: the start (the flow's ``6_final.odb``)
    sambalpuri-eco make-changes sensor_hub.toml --out empty.jsonl
    sambalpuri-eco apply sensor_hub.toml --changes empty.jsonl --out baseline
 
-The tool's own report is not the verdict. Each of start, baseline and result is judged in a fresh process by signoff and by the OpenSTA script ``judge/judge.py``, which times signoff's own netlist (``layout/final.v``) and SPEF (``parasitics/*.spef``) with one ``sta`` process per mode and corner. For the FFT block ``scripts/judge.sh BLOCK VARIANT PERIOD`` runs both, and for our block the steps are:
+The tool's own report is not the verdict. Each of start, baseline and result is judged in a fresh process by signoff and by the OpenSTA script ``judge/judge.py``, which times signoff's own netlist (``layout/final.v``) and SPEF (``parasitics/*.spef``) with one ``sta`` process per mode and corner. For the FFT block ``scripts/judge.sh BLOCK VARIANT PERIOD`` runs both, and for the reduced block's result it comes to:
 
 .. code-block:: sh
 
-   signoff run signoff/sensor_hub.toml -D variant=result
+   signoff run signoff/fft-ci.toml -D variant=result -D period=7.6 \
+     --only slack,electrical,clocks,parasitics,corners,sdc,constrained,exceptions,placement,macros,grid,routing,antenna,equiv,structure,crossings,frozen,size
+   python3 judge/judge.py --signoff-dir build/signoff/fft-ci-result --config judge/fft.toml \
+     --var FFT_PERIOD_NS=7.6 --out build/judge/fft-ci-result
+
+Both tools need the block's period. The FFT's signoff configuration takes it from ``[vars] period``, whose default is 10 ns, so a plain ``signoff run signoff/fft-ci.toml -D variant=start`` times the reduced block at 10 ns instead of its 7.6 ns (``FFT_PERIOD_NS`` in ``blocks/fft/flow/ci.mk``). The ``--only`` list is the set of checks that the judgement uses. Without it signoff runs every check of a block, which adds lock, design, bench, coverage, mutants, gatesim, rtl, power, ir, drc, lvs, rebuilt, levels, goals, faults and record. LVS fails as installed (see the Known issues section of the README), and DRC on the full-size block takes most of an hour, so we run DRC on its own (``--only drc`` with an ``--out`` of its own, since each run empties its folder first).
+
+Our block's signoff configuration sets ``HUB_PERIOD_NS`` in each mode's ``vars``, so it needs no ``-D period``, and the steps are:
+
+.. code-block:: sh
+
+   signoff run signoff/sensor_hub.toml -D variant=result --only CHECKS
    python3 judge/judge.py --signoff-dir build/signoff/sensor_hub-result --config judge/sensor_hub.toml \
      --out build/judge/sensor_hub-result
 
-The signoff configuration (named ``sensor_hub-$variant``) gives the database of each variant: the flow's ``6_final.odb``, ``baseline/design.odb`` and ``result/design.odb``, as ``signoff/variants/`` does for the FFT block. ``signoff help block`` describes the rest of it. The judge's configuration follows ``judge/fft.toml``: ``top``, ``netlist`` (inside the signoff folder), ``macros`` (a pattern of macro masters), ``[vars]``, one ``[[mode]]`` with ``sdc`` per mode and one ``[[corner]]`` with ``spef``, ``liberty`` and ``macro_liberty`` (``{macro}`` stands for the master) per corner. Its relative paths count from the sambalpuri-eco checkout, not from the working folder, so a block outside it needs absolute paths or ``$PDK_ROOT`` and ``$FLOW_HOME``. A variable that differs between modes, such as ``HUB_PERIOD_NS``, goes in each mode's ``vars``, since ``--var`` sets it for every mode. ``judge.json`` and ``judge.md`` give WNS, TNS, hold and electrical counts per mode and corner, and the command exits 1 unless every run completed.
+with CHECKS the list above. The signoff configuration (named ``sensor_hub-$variant``) gives the database of each variant: the flow's ``6_final.odb``, ``baseline/design.odb`` and ``result/design.odb``, as ``signoff/variants/`` does for the FFT block. ``signoff help block`` describes the rest of it. The judge's configuration follows ``judge/fft.toml``: ``top``, ``netlist`` (inside the signoff folder), ``macros`` (a pattern of macro masters), ``[vars]``, one ``[[mode]]`` with ``sdc`` per mode and one ``[[corner]]`` with ``spef``, ``liberty`` and ``macro_liberty`` (``{macro}`` stands for the master) per corner. Its relative paths count from the sambalpuri-eco checkout, not from the working folder, so a block outside it needs absolute paths or ``$PDK_ROOT`` and ``$FLOW_HOME``. A variable that differs between modes, such as ``HUB_PERIOD_NS``, goes in each mode's ``vars``, since ``--var`` sets it for every mode. ``judge.json`` and ``judge.md`` give WNS, TNS, hold and electrical counts per mode and corner, and the command exits 1 unless every run completed.
 
 The bars are the specification's: no hold violation left apart from ``unfixable_hold``, no slew or capacitance violation, 80% of the slow-corner TNS recovered in every mode, no scenario's WNS worse than the start, at most 3% more standard-cell area, and every other signoff check no worse than the baseline.
 
 Error messages
 --------------
 
-Bad input ends the run before anything is written, with one line on standard error and exit status 2:
+Bad input ends the run with one line on standard error and exit status 2, and the output folder is left empty. A folder that did not exist is created empty, even when the configuration is at fault, if ``--out`` names it or the file can still be read for ``output.dir``:
 
 .. code-block:: text
 
@@ -485,8 +527,6 @@ A few internal failures come from the setup and not from the tool:
      - ``fix`` wrote the best round so far, and ``run.log`` holds the traceback
    * - ``the placement check failed after the edits; see LOG``
      - ``apply`` could not legalize the replayed edits
-   * - a Python traceback ending in ``ValueError``
-     - ``run.threads`` or a ``cap_scale`` value is not a number (these two are not checked on loading)
 
 .. list-table:: Configuration and output folder
    :header-rows: 1
@@ -507,8 +547,16 @@ A few internal failures come from the setup and not from the tool:
      - a ``$NAME`` in a path
    * - ``Liberty file does not exist``, ``SPEF does not exist``, ``SDC file does not exist``, ``database does not exist``, ``netlist does not exist``, ``extraction rules does not exist``, ``metal fill rules does not exist``, ``technology LEF does not exist``
      - a named file is missing (FILE is that file)
-   * - ``'limits.KEY' must be a number``
-     - a limit
+   * - ``'limits.KEY' must be a number of at least 0``, ``'extraction.spef_tolerance_pct' must be a number of at least 0``
+     - a limit or the SPEF tolerance is negative or not a number, or ``max_rounds`` is not a whole number
+   * - ``'port_skew.KEY' must be a number of at least 0``, ``'port_skew.exclude' must be a list of port names``
+     - the ``[port_skew]`` table
+   * - ``'run.threads' must be a whole number of at least 0``
+     - ``run.threads``
+   * - ``'extraction.cap_scale' must map max, nom, min to numbers above 0``
+     - a ``cap_scale`` entry with another name, or a value that is not a number above 0
+   * - ``'dont_use' must be a list of names``, and the same for ``'buffers'``, ``'delays'``, ``'nets'`` and ``'cells'``
+     - a name list of ``cells`` or ``dont_touch`` that is a plain string or holds something else than strings (the message leaves out the table's name)
    * - ``no output folder: give --out or set output.dir``, ``the output folder is a file``, ``the output folder is not empty``, ``the output folder is an input's folder``
      - the output folder
    * - ``exists already; the change list is never written over``, ``its folder does not exist``
@@ -585,10 +633,11 @@ A few internal failures come from the setup and not from the tool:
 Limits
 ------
 
-* The tool handles flat IHP SG13G2 blocks. Macros, clock-tree cells and dont-touch objects are never edited, apart from the electrical repair of clock nets and useful skew on clock leaf nets, and one useful-skew cell adds at most 350 ps.
-* The flow must fill with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone (``FILL_CELLS``), as the FFT block's flow does. The planner takes every cell of class ``CORE SPACER`` for fill, while apply removes only those two masters and other spacers named ``*fill*``. With the platform's default list, which adds ``sg13g2_decap_4`` and ``sg13g2_decap_8``, the first round places a cell on a decap and fails: on the reduced FFT block refilled that way, ``fix`` stopped with ``a round failed (change list: line 11: insert_buffer: the sites at (302880, 264600) are taken by FILLER_65_594)`` and wrote the start as its result.
+* The tool handles flat IHP SG13G2 blocks. Macros, clock-tree cells and dont-touch objects are never edited, apart from the electrical repair of clock nets, useful skew on clock leaf nets and the port-balance chain in front of a clock-tree cell. One useful-skew cell adds at most 350 ps.
+* Apply takes every cell of class ``CORE SPACER`` for fill, decaps included, as the planner does. It removes them all before the edits and fills the rows again with the masters that the start used, so a decap comes back only where the refill puts one. We refilled the reduced FFT start with the platform's default ``FILL_CELLS``, which adds ``sg13g2_decap_4`` and ``sg13g2_decap_8`` to the two fill cells of the FFT flow. One round of ``fix`` on it made the same 150 edits as on the flow's own start, and the result held 7,308 decaps against the start's 7,441. A block that needs a given amount of decap should count it after the run.
 * The timers leave out ``set_clock_latency`` on pins and loads on supply ports, as signoff does. The OpenSTA judge reads the SDC as written, so an SDC with either can give the judge other figures than the tool.
 * During planning the slew and capacitance counts are updated only around the edited nets. Each round is judged by a whole count after extraction.
 * A net driven by a tie cell is repaired only by copies of the tie cell near clusters of its loads, sized by the planner's own wire estimate and kept without a timing trial. A tie cell with a single load that is still over its limit is reported (``no_candidate``).
+* Some output is left untidy. A relative path of the configuration is shown from the configuration's real folder, so a file under a linked ``build/`` folder is named by the link's target in an error. The ``analyze`` report keeps the start WNS and start TNS columns, filled with ``-``. A ``design.top`` that differs from the database's top is reported against the database, not the configuration.
 
-The Known issues section of the README lists what the FFT runs left open, among them the port skew after useful skew, the round rank that keeps the earlier round on a tie, and the checks that were not run.
+The Known issues section of the README lists what the FFT runs left open and the checks that were not run.
