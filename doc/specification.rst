@@ -310,6 +310,8 @@ Outputs
      - every violation left, with its reason code and figures, and the round log
    * - ``rounds.json``
      - per round and scenario: WNS, TNS, hold and electrical counts, area, edits, time, accepted or rejected
+   * - ``rounds/N/round.json``, ``rounds/N/trials.jsonl``, ``rounds/N/hold_margins.json``
+     - each round's figures and score; one line per what-if trial (target, cells, reason, change of WNS, TNS, hold WNS and hold TNS per scenario) and per hold path that got no plan; the endpoints' hold margins after the round's extraction. An accepted round also keeps its database, SPEF and change list there
 
 Reason codes for a violation left:
 
@@ -325,7 +327,7 @@ Reason codes for a violation left:
    * - ``dont_touch``
      - every candidate touches a dont-touch, macro or SDC-named object
    * - ``port_skew``
-     - every useful-skew move would take a port register past the port-skew limit
+     - a useful-skew move for the endpoint was refused because it would take a port register past the port-skew limit; this reason is given ahead of the others, since the move was the planner's last resort
    * - ``area_budget``
      - the area budget is spent
    * - ``setup_trade``
