@@ -547,7 +547,7 @@ A few internal failures come from the setup and not from the tool:
      - a ``$NAME`` in a path
    * - ``Liberty file does not exist``, ``SPEF does not exist``, ``SDC file does not exist``, ``database does not exist``, ``netlist does not exist``, ``extraction rules does not exist``, ``metal fill rules does not exist``, ``technology LEF does not exist``
      - a named file is missing (FILE is that file)
-   * - ``'limits.KEY' must be a number of at least 0``, ``'extraction.spef_tolerance_pct' must be a number of at least 0``
+   * - ``'limits.KEY' must be a number of at least 0``, ``'limits.max_rounds' must be a whole number of at least 0``, ``'extraction.spef_tolerance_pct' must be a number of at least 0``
      - a limit or the SPEF tolerance is negative or not a number, or ``max_rounds`` is not a whole number
    * - ``'port_skew.KEY' must be a number of at least 0``, ``'port_skew.exclude' must be a list of port names``
      - the ``[port_skew]`` table
@@ -555,8 +555,8 @@ A few internal failures come from the setup and not from the tool:
      - ``run.threads``
    * - ``'extraction.cap_scale' must map max, nom, min to numbers above 0``
      - a ``cap_scale`` entry with another name, or a value that is not a number above 0
-   * - ``'dont_use' must be a list of names``, and the same for ``'buffers'``, ``'delays'``, ``'nets'`` and ``'cells'``
-     - a name list of ``cells`` or ``dont_touch`` that is a plain string or holds something else than strings (the message leaves out the table's name)
+   * - ``'cells.dont_use' must be a list of names``, and the same for ``'cells.buffers'``, ``'cells.delays'``, ``'dont_touch.nets'`` and ``'dont_touch.cells'``
+     - a name list that is a plain string or holds something else than strings
    * - ``no output folder: give --out or set output.dir``, ``the output folder is a file``, ``the output folder is not empty``, ``the output folder is an input's folder``
      - the output folder
    * - ``exists already; the change list is never written over``, ``its folder does not exist``

@@ -234,18 +234,16 @@ def load_config(path, out_override=None):
         config.tech_lef = existing(expand(extraction["tech_lef"], base, path), path, "technology LEF")
 
     def names(table, key, default):
-        value = table.get(key, default)
+        value = section(table).get(key, default)
         if not isinstance(value, list) or not all(isinstance(item, str) for item in value):
-            raise InputError(path, f"'{key}' must be a list of names")
+            raise InputError(path, f"'{table}.{key}' must be a list of names")
         return list(value)
 
-    touch = section("dont_touch")
-    config.dont_touch_nets = names(touch, "nets", [])
-    config.dont_touch_cells = names(touch, "cells", [])
-    cells = section("cells")
-    config.buffers = names(cells, "buffers", config.buffers)
-    config.delays = names(cells, "delays", config.delays)
-    config.dont_use = names(cells, "dont_use", [])
+    config.dont_touch_nets = names("dont_touch", "nets", [])
+    config.dont_touch_cells = names("dont_touch", "cells", [])
+    config.buffers = names("cells", "buffers", config.buffers)
+    config.delays = names("cells", "delays", config.delays)
+    config.dont_use = names("cells", "dont_use", [])
 
     limits = section("limits")
     for key in SECTIONS["limits"]:
@@ -254,7 +252,8 @@ def load_config(path, out_override=None):
             value = limits[key]
             if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) \
                     or value < 0 or (kind is int and value != int(value)):
-                raise InputError(path, f"'limits.{key}' must be a number of at least 0")
+                whole = "a whole number" if kind is int else "a number"
+                raise InputError(path, f"'limits.{key}' must be {whole} of at least 0")
             setattr(config, key, kind(value))
     skew = section("port_skew")
     for key, name in (("limit_ns", "port_skew_ns"), ("limit_pct", "port_skew_pct"), ("guard_ps", "port_skew_guard_ps")):
