@@ -154,9 +154,9 @@ class ClockTimers(FakeTimers):
                 total += PIN_PF[role][(self.state.masters[owner], terminal)]
         return total
 
-    def clock_latency(self, pin, role):
+    def tree_buffers(self, pin):
+        """The buffers from a clock pin up to the source, each with the net it drives."""
         state = self.state
-        latency = 0.0
         net = state.net_of(pin)
         seen = set()
         while net is not None and net not in seen:
@@ -165,12 +165,16 @@ class ClockTimers(FakeTimers):
             if driver is None or "/" not in driver:
                 break
             owner = driver.split("/")[0]
-            master = state.masters[owner]
-            if pin_kind(master) != "buffer":
+            if pin_kind(state.masters[owner]) != "buffer":
                 break
-            intrinsic, slope = DRIVE[master][role]
-            latency += intrinsic + slope * self.load_pf(net, role)
+            yield owner, net
             net = state.connections.get((owner, "A"))
+
+    def clock_latency(self, pin, role):
+        latency = 0.0
+        for owner, net in self.tree_buffers(pin):
+            intrinsic, slope = DRIVE[self.state.masters[owner]][role]
+            latency += intrinsic + slope * self.load_pf(net, role)
         return latency
 
     def cap_violations(self, scenario):
