@@ -272,7 +272,7 @@ Setup. Candidates on the failing paths of the slow corner, cheapest first: remov
 
 Port skew. A port register is a flip-flop joined to a port by a purely combinational path: from an input port to one of its data inputs, or from its output to an output port. Clock pins, asynchronous set and reset pins, clock ports and the ports under ``port_skew.exclude`` make none. A clock's mean arrival, per mode and corner, is the mean over every flip-flop that it clocks (macros, clock gates and flip-flops that drive a clock aside) of the clock pin's arrival, taken midway between the early and the late arrival, less the clock edge's time. The limit is the larger of ``port_skew.limit_ns`` and ``port_skew.limit_pct`` of the clock's period (500 ps for the FFT at 9.6 ns). A useful-skew move is asked of the timers for the new arrivals of the registers it moves, and the clock's mean is shifted by their sum of changes over the clock's flip-flop count. The move is kept only if, in every mode and corner, every port register of the clock stays within the limit less ``port_skew.guard_ps`` from the shifted mean, or, where it was already further out in the start, no further than it was there. A block whose port registers already miss the rule on the early side gets no useful skew on that clock, since every move shifts the mean later. The FFT is such a block: in test mode the host clock drives the datapath through the clock mux, and its 62 host registers arrive 1.43 ns before the mean at the slow corner.
 
-Port balance. Before the setup waves, the planner looks for the port registers that sit further than the limit less the guard band before their clock's mean in any mode and corner. It climbs each one's clock tree through single-input cells and takes the highest clock net whose subtree holds all of them and no other port register, and whose driver is a cell. A chain of delay cells is placed in front of that driver's input, chosen from the hold phase's chains so that its estimated delay at each corner lies between the least that brings the farthest early register inside the bound and the most that keeps the nearest one from passing the mean by the bound, nearest the middle. The group's own share of a clock moves that clock's mean with it, so a clock that the group fills (the host clock in function mode, where the host registers are alone) sets no bound. The chain is kept only if no mode's slow TNS and no scenario's WNS gets worse, no slew or capacitance violation appears and the port-skew rule holds on the timers' new arrivals. Hold lost at the delayed registers' inputs is left to the hold phase of the same round. On the FFT start the move puts three delay cells (about 1.1 ns at the slow corner, by the estimate) in front of the host clock tree, and test-mode hold TNS falls by 122 ns at the slow corner, since the host's paths into the datapath are most of the start's hold violations.
+Port balance. Before the setup waves, the planner looks for the port registers that sit further than the limit less the guard band before their clock's mean in any mode and corner. It climbs each one's clock tree through single-input cells and takes the highest clock net whose subtree holds all of them and no other port register, and whose driver is a cell. A chain of delay cells is placed in front of that driver's input, chosen from the hold phase's chains so that its estimated delay at each corner lies between the least that brings the farthest early register inside the bound and the most that keeps the nearest one from passing the mean by the bound, nearest the middle. The group's own share of a clock moves that clock's mean with it, so a clock of whose flip-flops the group holds 95% or more (the host clock in function mode, where the host registers are alone) sets no bound. No chain is placed on a dont-touch net. The chain is kept only if no mode's slow TNS and no scenario's WNS gets worse, no slew or capacitance violation appears and the port-skew rule holds on the timers' new arrivals. Hold lost at the delayed registers' inputs is left to the hold phase of the same round. On the FFT start the move puts three delay cells (about 1.1 ns at the slow corner, by the estimate) in front of the host clock tree, and test-mode hold TNS falls by 122 ns at the slow corner, since the host's paths into the datapath are most of the start's hold violations.
 
 Hold. Each endpoint that fails hold in any scenario needs delay. The insertion points are the net branches along the failing hold path, from the launch register to the endpoint, including side inputs. A branch is split over its own physical loads only. The needed delay may be spread over several points of one path; a distribution qualifies when, at each point, the slow and typical setup slack in every mode covers the slow delay placed there plus the setup guard band. Chains are built from the buffers and delay cells, and the chain at each point must cover the need at every corner in every mode, because an SRAM's hold requirement grows faster from fast to slow than a delay cell does. A chain that drives a macro pin, or a pin whose slew limit is tighter than a delay cell's input, ends in the smallest buffer that meets 80% of that limit, placed beside the pin; a sharper slew would raise an SRAM's hold requirement. The choice is confirmed by the timers. The incremental route of a round can change the wire of a net that no edit touched, because every net with a pin near a new cell is routed again, and a hold path through such a net can lose more than the guard band (a 480 um net of the FFT lost 22 fF and 44 ps at the fast corner, which turned +24 ps into -20 ps at an SRAM enable pin). At the end of planning the tool therefore records every endpoint's hold slack under the guard band plus 100 ps as the timers see it, and after the round's extraction it compares the two. An endpoint's hold margin is the largest loss seen so far, at most 100 ps, and later rounds plan that endpoint to the guard band plus its margin. The margins are written to ``rounds/N/hold_margins.json``. A violation is reported as unfixable only when no distribution qualifies; its proof gives the needed delay per corner, the best qualifying chain's slow delay, and the best setup slack over every insertion point per mode.
 

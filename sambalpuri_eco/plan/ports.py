@@ -3,6 +3,10 @@ import fnmatch
 from .netlist import PORT
 
 
+# A group holding this much of a clock or more moves the clock's mean with it.
+FILLED_SHARE = 0.05
+
+
 class PortSkew:
     """Clock arrivals of the port registers against each clock's mean arrival.
 
@@ -278,7 +282,7 @@ def delay_window(ports, group):
         scenario, _ = key
         gaps = [ports.means[key] - pins[pin] for pin in group["early"] if pin in pins]
         share = 1.0 - sum(1 for pin in pins if pin in moved) / ports.members[key]
-        if not gaps or share < 0.05:
+        if not gaps or share <= FILLED_SHARE + 1e-9:
             continue
         bound = ports.limits[key] - ports.guard
         corner = scenario.corner

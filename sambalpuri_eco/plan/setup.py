@@ -555,6 +555,9 @@ def balance_port_registers(context, allowance):
     _, shape, delays = best
 
     net = context.netlist.net_of(group["input"])
+    blocker = context.net_blocker(net, allow_clock=True) if net else "no_candidate"
+    if blocker:
+        return blocker
     scenario = context.scenarios_of_role("slow")[0]
     candidate = Candidate(context.target("port_skew", scenario, group["early"][0]), "port_balance")
     near = context.netlist.location(group["input"]) or context.die_center()
