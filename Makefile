@@ -4,7 +4,7 @@ PYTHON  ?= python3
 ECO_DIR  = build/eco/fft-$(BLOCK)
 PERIOD   = $(shell sed -n 's/^FFT_PERIOD_NS *?*= *//p' blocks/fft/flow/$(BLOCK).mk)
 
-.PHONY: start baseline result judge bars test bench unit faults manifest check-manifest eco-config crossings row-fill
+.PHONY: drc start baseline result judge bars test bench unit faults manifest check-manifest eco-config crossings row-fill
 
 # STOCK FLOW
 # The start database of a block: synthesis to the routed, filled layout.
@@ -35,6 +35,14 @@ judge:
 # start, the baseline and the result, and the tool's own report.
 bars:
 	$(PYTHON) scripts/bars.py --block $(BLOCK)
+
+# DRC
+# The kit's main rules on one variant. A tool output gets its GDS merged from
+# its database first; the start has the flow's own.
+drc:
+	$(if $(filter start,$(VARIANT)),,scripts/stream_gds.sh $(BLOCK) $(VARIANT))
+	signoff run signoff/fft-$(BLOCK)-decks.toml -D variant=$(VARIANT)$(if $(filter start,$(VARIANT)),,-drc) \
+	  -D period=$(PERIOD) --only drc -j 3 --out build/signoff/fft-$(BLOCK)-$(VARIANT)-drc
 
 # ROW FILL
 # Standard-cell area over the rows left free by macros and their 40 um halos.

@@ -151,3 +151,54 @@ fail port_skew/test/slow_1p08V_125C/hclk: 1.4472 ns (at most 0.5), u_host.transf
 ```
 
 Bars: slew and capacitance met, TNS recovered 95.6% in each mode (bar 80%), WNS better in every mode, area +1.7% (bar 3%), router and antenna 0. Not met: one hold violation is left at test fast (-0.020 ns, into an SRAM's A_MEN), and signoff's `clocks` check is worse than on the baseline. The useful-skew cells on stage 7's multiplier output registers (port registers, since their enable comes from `in_valid`) hold each cell to 350 ps, but a register that already sat late moved past 0.5 ns from the mean, and the moved registers shifted the mean of the test-mode `hclk` registers too. Not run on the result: the kit's DRC and LVS, power and IR drop.
+
+## Third attempt: port-skew rule, port balance, hold margins (commit 828c2af)
+
+`make eco-config BLOCK=full ECO_TIME=90 ECO_ROUNDS=4`, then `make result BLOCK=full`, run from a detached checkout of 828c2af with `PYTHONPATH` set to it (the reasons are in `runs/port-skew.md`, with the two full-size runs that failed before this one). The start, baseline and their judgement are those of the run above; the baseline's DRC was run in this attempt. Changed since the run at 77ba398: the port-skew rule of useful skew and the port balance, hold margins learned from each round's reroute, clock nets left out of the neighbourhood reroute, the rank of rounds on the margins, trial records, and dont-touch on the FFT's synchronizers, clock mux and divided-clock buffer.
+
+| round | edits | worst WNS | slow TNS per mode | hold | slew, cap, fanout | area um2 | seconds | decision |
+|---|---|---|---|---|---|---|---|---|
+| 0 | | -0.892 | -48.142 | 367 | 22 | 413,016 | | start |
+| 1 | 461 | -0.223 | -7.531 | 30 | 0 | 416,343 (+0.8%) | 1,902 | accepted |
+| 2 | 83 | -0.153 | -1.197 | 1 | 0 | 417,076 (+1.0%) | 906 | accepted |
+| 3 | 23 | -0.052 | -0.190 | 1 | 0 | 417,156 (+1.0%) | 1,086 | rejected |
+
+Round 1 planned 420 edits in 4.5 minutes and applied them with 41 antenna diodes; its first move was the port balance, three delay cells in front of `clkbuf_regs_1_hclk`, and 43 useful-skew cells then passed the port-skew rule. The host clock now reaches the host registers 1.08 ns later at the slow corner (signoff: `u_host.transfer_data[5]` at 1.837 ns against 0.757 ns in the start). Round 3 cut TNS further but left the one hold violation at -0.024 ns against round 2's -0.002 ns, so on the tie of the bars it ranked below round 2 on hold TNS (23.9 ps against 2.0 ps) and was rejected. The run then stopped on its 90-minute limit after 67 minutes, since the slowest round had taken 32 minutes, and wrote round 2.
+
+`make judge BLOCK=full VARIANT=result`, the OpenSTA judge on signoff's netlist and SPEF, equal to the tool's round-2 figures:
+
+| mode | corner | WNS | TNS | setup | hold WNS | hold TNS | hold | slew | cap | fanout |
+|---|---|---|---|---|---|---|---|---|---|---|
+| func | slow | -0.153 | -1.197 | 21 | 0.117 | 0 | 0 | 0 | 0 | 0 |
+| test | slow | -0.153 | -1.197 | 21 | 0.117 | 0 | 0 | 0 | 0 | 0 |
+| func | typ | 3.243 | 0 | 0 | 0.067 | 0 | 0 | 0 | 0 | 0 |
+| test | typ | 3.238 | 0 | 0 | 0.067 | 0 | 0 | 0 | 0 | 0 |
+| func | fast | 4.685 | 0 | 0 | 0.017 | 0 | 0 | 0 | 0 | 0 |
+| test | fast | 4.682 | 0 | 0 | -0.002 | -0.002 | 1 | 0 | 0 | 0 |
+
+signoff on the result passes 17 checks and fails `slack` only (21 setup endpoints and the one hold endpoint). The `clocks` check passes, where the start and the baseline fail three test-mode items:
+
+```
+fail hold/test/fast_1p32V_m40C: -0.001967 ns (at least 0), u_host.transfer_data[2]$_DFFE_PP_/Q to g_stage[5].g_mul.u_mul.u_table.g_sram.u_ram.genblk1.g_256x16.u_macro/A_DIN[2]; 1 of 2577 endpoints miss
+pass port_skew/test/slow_1p08V_125C/hclk 0.47821 ns (at most 0.5), g_stage[5].g_mul.u_mul.out_re[5]$_DFFE_PN0P_/CLK at 2.67, mean 2.192; 0 of 2126 port registers over
+pass port_skew/func/slow_1p08V_125C/clk 0.46725 ns (at most 0.5), g_stage[5].g_mul.u_mul.out_re[5]$_DFFE_PN0P_/CLK at 2.47, mean 2.003; 0 of 2064 port registers over
+```
+
+### Dont-touch
+
+`python3 scripts/dont_touch_edits.py build/eco/fft-full/eco.toml build/eco/fft-full/result/changes.jsonl`: `544 edits read, 0 touch a dont-touch object (6 cell and 2 net patterns)`. Sixteen hold-delay edits drive the D input of a synchronizer's first stage (`u_sync_run`, `u_sync_request` and the eight bits of `u_sync_frames`), which the dont-touch rule allows; none buffers the net between two stages, and no synchronizer flop, the clock mux or the divided clock's buffer is resized, moved or removed. The script reads the names that an edit spells out, so a clone whose driven net is dont-touch would pass it unseen; the result holds no clone.
+
+### The last hold violation
+
+The endpoint left is another SRAM data pin, not the `A_MEN` pin of the run above, which round 1 fixed. Round 2's reroute took 27 ps from it (its margin in `rounds/2/hold_margins.json`, which holds 168 endpoints, largest 100 ps), and round 3 planned it to the guard band plus that margin with a `buf_1` beside the pin. The timers saw the endpoint pass after the edit (test-mode fast hold WNS from -2 ps to +9.5 ps), but after round 3's reroute it was at -24 ps: a buffer beside an SRAM input sharpens the slew at the pin and its new net is only estimated until extraction, and the estimate at SRAM pins was off by more than the margin. A fourth round did not fit the time limit. The endpoint is reported `regressed`, not `unfixable_hold`, since setup at the pin has room.
+
+| bar | start | baseline | result | met |
+|---|---|---|---|---|
+| hold, every mode and corner | 367 | 367 | 1 (test fast, -0.002 ns) | no |
+| slew and capacitance | 10 | 10 | 0 | yes |
+| slow TNS, func and test | -48.142 ns | -48.221 ns | -1.197 ns (97.5% recovered) | yes |
+| WNS, every mode and corner | -0.892 ns (slow) | -0.894 ns | -0.153 ns (slow) | yes |
+| cell area (`cell_area_um2`) | 413,250 um2 | 413,250 um2 | 417,588 um2 (+1.0%) | yes |
+| router and antenna | 0 | 0 | 0 | yes |
+| other checks against the baseline | | | clocks and electrical now pass, slack fails fewer items, the rest pass | yes |
+| DRC against the start | | | see below | |
