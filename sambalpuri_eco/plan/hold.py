@@ -21,6 +21,10 @@ TIGHT_LOAD_FACTOR = 1.5
 NEED_MARGIN = 1.03
 # Largest reroute loss that an endpoint's margin takes on.
 MARGIN_LIMIT_NS = 0.1
+# An SRAM input's hold moved by 27 to 44 ps from one round's reroute to the
+# next on the full FFT, and a buffer beside the pin changes its slew, so a
+# macro pin is planned with at least this margin.
+MACRO_PIN_MARGIN_NS = 0.03
 GIVE_UP = ("no_room", "area_budget", "dont_touch")
 
 
@@ -159,12 +163,12 @@ def plan_hold(context, phase_deadline):
             break
         # endpoints short of the guard band
         book = ChainBook(context, model)
-        report = context.timers.endpoints("hold", guard + max(margins.values(), default=0.0))
+        report = context.timers.endpoints("hold", guard + max(max(margins.values(), default=0.0), MACRO_PIN_MARGIN_NS))
         slack = {}
         for scenario, items in report.items():
             for pin, value in items:
                 # an endpoint that lost hold to an earlier round's reroute is planned with that loss on top
-                value -= margins.get(pin, 0.0)
+                value -= endpoint_margin(context, pin)
                 if value < guard:
                     slack.setdefault(pin, {})[scenario] = value
         pins = sorted(pin for pin in slack if pin not in given_up)
@@ -194,6 +198,13 @@ def plan_hold(context, phase_deadline):
             context.leave("hold", scenario, pin, "unfixable_hold", slack_ns=value, figures=proofs[pin])
         elif pin in outcome:
             context.leave("hold", scenario, pin, pick_reason(outcome[pin]), slack_ns=value)
+
+
+def endpoint_margin(context, pin):
+    margin = context.hold_margins.get(pin, 0.0)
+    if context.netlist.is_macro_pin(pin):
+        margin = max(margin, MACRO_PIN_MARGIN_NS)
+    return margin
 
 
 def forecast(context):
@@ -571,7 +582,7 @@ def confirm(context, model, plans, slack):
                     pair = now.get(scenario, {}).get(pin)
                     if pair is None or pair[1] is None:
                         continue
-                    observed.append(pair[1] - value - context.hold_margins.get(pin, 0.0))
+                    observed.append(pair[1] - value - endpoint_margin(context, pin))
             if observed:
                 observed.sort()
                 model.learn(corner, plan.delay(corner), observed[len(observed) // 2])
