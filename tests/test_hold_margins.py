@@ -3,7 +3,7 @@ from types import SimpleNamespace
 
 import pytest
 
-from layouts import Layout
+from layouts import SITE_WIDTH, Layout
 from sambalpuri_eco.config import Scenario
 from sambalpuri_eco.fix import FixRun, RunLog
 from sambalpuri_eco.library import Library
@@ -172,41 +172,109 @@ def test_premise_of_the_sram_loss(kit, tmp_path):
     assert rerouted.hold_slack("mem/D")["func:slow"] > 0.010 + 0.044
 
 
+def replayed(layout, edits):
+    """The layout with a round's inserted buffers in place, as the next round finds it."""
+    for edit in edits:
+        assert edit["op"] == "insert_buffer", edit
+        x, y, _ = edit["site"]
+        row = next(index for index, record in enumerate(layout.rows) if record["origin"][1] == y)
+        layout.add(edit["instance"], edit["master"], row, (x - layout.rows[row]["origin"][0]) // SITE_WIDTH)
+        source, drain = FakeTimers.buffer_pins(edit["master"])
+        pins = layout.nets[edit["net"]]["pins"]
+        kept = [[owner, pin] for owner, pin in pins if f"{owner}/{pin}" not in edit["loads"]]
+        layout.nets[edit["net"]]["pins"] = kept + [[edit["instance"], source]]
+        layout.net(edit["new_net"], f"{edit['instance']}/{drain}", *edit["loads"])
+    return layout
+
+
+# rX and rY are clocked 102 ps late, which puts both D pins at the SRAM pin's +24 ps of fast hold slack.
+FLOPS_AT_24_MODES = {"func": ModeTiming(period=1.0, latency={"rX/CLK": 0.102, "rY/CLK": 0.102})}
+
+
 def test_sram_loss_is_learned_and_the_next_round_plans_past_it(kit, library, tmp_path):
     config = planner_config(tmp_path, kit, out_dir=tmp_path / "out")
     assert config.hold_guard_ps == 10.0
 
-    # round 1: above the guard band, nothing to do
+    # round 1: +24 ps is above the guard band but short of the 30 ps macro pin floor on top of it
     first = Planning(ram_layout(tight_output=False), config, library, PLANNED_MODES)
-    assert first.edits == []
-    assert first.result.hold_forecast["mem/D"] == pytest.approx({"func:fast": 0.024})
+    assert [edit for edit in first.inserted() if "mem/D" in edit["loads"]], f"no hold chain for mem/D: {first.edits}"
+    planned = first.timers.hold_slack("mem/D")
+    for scenario, value in planned.items():
+        assert value >= 0.010 + 0.030 - 1e-6, f"mem/D planned short of guard band plus 30 ps at {scenario}: {value}"
+    assert first.result.hold_forecast["mem/D"] == pytest.approx({"func:fast": planned["func:fast"]})
 
-    # the round's extraction
+    # a flip-flop D pin at the same +24 ps has no floor
+    flops = Planning(twin_layout(), config, library, FLOPS_AT_24_MODES)
+    assert flops.timers.hold_slack("rX/D")["func:fast"] == pytest.approx(0.024)
+    assert flops.edits == []
+
+    # the round's extraction, with the reroute's 44 ps loss
     run = FixRun(config, RunLog(), tools=SimpleNamespace())
     run.hold_forecast = first.result.hold_forecast
     directory = tmp_path / "out" / "rounds" / "1"
     directory.mkdir(parents=True)
-    run.learn_hold_margins(FakeTimers(ram_layout(tight_output=False), config, REROUTED_MODES), directory)
+    extracted = FakeTimers(replayed(ram_layout(tight_output=False), first.edits), config, REROUTED_MODES)
+    start = extracted.hold_slack("mem/D")["func:fast"]
+    assert start == pytest.approx(planned["func:fast"] - 0.044)
+    run.learn_hold_margins(extracted, directory)
     assert run.hold_margins == pytest.approx({"mem/D": 0.044})
     assert json.loads((directory / "hold_margins.json").read_text()) == {"mem/D": 0.044}
 
-    # round 2: 10 ps guard band, 44 ps margin and the 20 ps now failing
-    second = Planning(ram_layout(tight_output=False), config, library, REROUTED_MODES,
+    # round 2: the learned 44 ps is larger than the floor and wins
+    second = Planning(replayed(ram_layout(tight_output=False), first.edits), config, library, REROUTED_MODES,
                       hold_margins=run.hold_margins)
     chain = [edit for edit in second.inserted() if "mem/D" in edit["loads"]]
     assert chain, f"no hold chain for mem/D: {second.edits}"
-    assert sum(edit["gain_ps"] for edit in chain) >= 10 + 44 + 20
-    after = second.timers.hold_slack("mem/D")
-    assert after["func:fast"] - (-0.020) >= 0.074 - 1e-6
-    for scenario, value in after.items():
-        assert value >= 0.054 - 1e-6, f"mem/D left under guard band plus margin at {scenario}: {value}"
+    assert sum(edit["gain_ps"] for edit in chain) >= 1000 * (0.010 + 0.044 - start) - 1e-6
+    for scenario, value in second.timers.hold_slack("mem/D").items():
+        assert value >= 0.010 + 0.044 - 1e-6, f"mem/D left under guard band plus 44 ps at {scenario}: {value}"
 
 
-def test_sram_without_its_margin_is_planned_to_the_guard_band_only(kit, library, tmp_path):
-    planning = Planning(ram_layout(tight_output=False), planner_config(tmp_path, kit), library, REROUTED_MODES)
+# mem/D at +48 ps of fast hold slack lies between the guard band plus the 30 ps floor (40 ps) and the
+# guard band plus the FFT's 44 ps loss (54 ps).
+SRAM_AT_48_MODES = sram_modes(-0.112)
 
-    fast = planning.timers.hold_slack("mem/D")["func:fast"]
-    assert 0.010 <= fast < 0.054, f"mem/D at {fast} ns"
+
+def test_sram_without_its_margin_is_planned_to_the_floor_only(kit, library, tmp_path):
+    config = planner_config(tmp_path, kit)
+    timers = FakeTimers(ram_layout(tight_output=False), config, SRAM_AT_48_MODES)
+    assert timers.hold_slack("mem/D") == pytest.approx({"func:slow": 0.150, "func:fast": 0.048})
+
+    # the floor alone is met
+    bare = Planning(ram_layout(tight_output=False), config, library, SRAM_AT_48_MODES)
+    assert bare.edits == []
+    assert bare.result.hold_forecast["mem/D"] == pytest.approx({"func:fast": 0.048})
+
+    # a learned 44 ps is not
+    learned = Planning(ram_layout(tight_output=False), config, library, SRAM_AT_48_MODES,
+                       hold_margins={"mem/D": 0.044})
+    assert [edit for edit in learned.inserted() if "mem/D" in edit["loads"]], f"no hold chain: {learned.edits}"
+    for scenario, value in learned.timers.hold_slack("mem/D").items():
+        assert value >= 0.010 + 0.044 - 1e-6, f"mem/D left under guard band plus 44 ps at {scenario}: {value}"
+
+
+# mem/D and rX/D at +38 ps of fast hold slack with a learned margin of 27 ps, the smallest move of an SRAM
+# input on the FFT: above the guard band plus 27 ps (37 ps), under the guard band plus 30 ps (40 ps).
+SRAM_AT_38_MODES = sram_modes(-0.102)
+FLOPS_AT_38_MODES = {"func": ModeTiming(period=1.0, latency={"rX/CLK": 0.088, "rY/CLK": 0.088})}
+
+
+def test_macro_pin_with_a_smaller_learned_margin_is_planned_with_30_ps(kit, library, tmp_path):
+    config = planner_config(tmp_path, kit)
+    sram_timers = FakeTimers(ram_layout(tight_output=False), config, SRAM_AT_38_MODES)
+    flop_timers = FakeTimers(twin_layout(), config, FLOPS_AT_38_MODES)
+    assert sram_timers.hold_slack("mem/D")["func:fast"] == pytest.approx(0.038)
+    assert flop_timers.hold_slack("rX/D")["func:fast"] == pytest.approx(0.038)
+
+    sram = Planning(ram_layout(tight_output=False), config, library, SRAM_AT_38_MODES,
+                    hold_margins={"mem/D": 0.027})
+    assert [edit for edit in sram.inserted() if "mem/D" in edit["loads"]], f"no hold chain: {sram.edits}"
+    for scenario, value in sram.timers.hold_slack("mem/D").items():
+        assert value >= 0.010 + 0.030 - 1e-6, f"mem/D planned short of guard band plus 30 ps at {scenario}: {value}"
+
+    # a flip-flop keeps its own 27 ps
+    flops = Planning(twin_layout(), config, library, FLOPS_AT_38_MODES, hold_margins={"rX/D": 0.027})
+    assert flops.edits == []
 
 
 def test_margins_file_keeps_the_largest_loss(kit, tmp_path):
