@@ -71,7 +71,7 @@ The flow's own ``6_final.spef`` should not be given as a corner's SPEF. It comes
    * - ``rounds/N/trials.jsonl``
      - every what-if trial of the round's planning and every hold path left without a plan, one JSON object a line (see Reading the report)
    * - ``rounds/N/hold_margins.json``
-     - each endpoint's hold margin in ns, the most hold slack that a reroute has taken from it so far (at most 0.1), which later rounds add to its hold target
+     - each endpoint's hold margin in ns, the most hold slack that a reroute has taken from it so far (at most 0.1), which later rounds add to its hold target; a macro input pin is planned with at least 0.03 whatever the file holds
 
 Run configuration
 -----------------
