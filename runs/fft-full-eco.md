@@ -201,4 +201,30 @@ The endpoint left is another SRAM data pin, not the `A_MEN` pin of the run above
 | cell area (`cell_area_um2`) | 413,250 um2 | 413,250 um2 | 417,588 um2 (+1.0%) | yes |
 | router and antenna | 0 | 0 | 0 | yes |
 | other checks against the baseline | | | clocks and electrical now pass, slack fails fewer items, the rest pass | yes |
-| DRC against the start | | | see below | |
+| DRC against the start (kit's main rules) | pass, 0 markers | pass, 0 markers | pass, 0 markers | yes |
+
+### DRC
+
+`make drc BLOCK=full VARIANT=baseline|result` (the result's and baseline's GDS merged from their databases by `scripts/stream_gds.sh`, then signoff's `drc` with `signoff/fft-full-decks.toml`), beside the start's run of `runs/fft-full-start.md`. Each ran 590 rule categories of the kit's main deck; the markers were counted per category in signoff's `front`, `back` and `wells` reports.
+
+| variant | signoff `drc` | gds/wires, gds/cells | markers | time |
+|---|---|---|---|---|
+| start | pass, 3 of 3 items | pass | 0 in every category | 3,078 s |
+| baseline | pass, 3 of 3 items | pass | 0 in every category | 2,416 s |
+| result | pass, 3 of 3 items | pass | 0 in every category | 2,572 s |
+
+No rule fails on the result, so nothing in apply needed a fix. The extra rules and the density rules were not run on any variant.
+
+### Bars
+
+`make bars BLOCK=full` on the judge's and signoff's reports of start, baseline and result (40 rows, shortened here):
+
+```
+| hold                         | test/fast        | 123       | 123       | 1               | not met |
+| slow TNS, 80% recovered      | func/slow        | -48.142   | -48.221   | -1.197 (98%)    | met     |
+| cell area, +3% at most       | um2              | 413,250   | 413,250   | 417,588 (+1.0%) | met     |
+| check no worse than baseline | clocks           | fail (3)  | fail (3)  | pass            | met     |
+| DRC no worse than start      | kit deck         | pass      | pass      | pass            | met     |
+
+bars fft-full: 39 of 40 met; missed: hold test/fast
+```
