@@ -228,3 +228,15 @@ No rule fails on the result, so nothing in apply needed a fix. The extra rules a
 
 bars fft-full: 39 of 40 met; missed: hold test/fast
 ```
+
+## Fourth attempt: a hold floor at macro pins (commit 7c727f0)
+
+The third attempt's last hold miss was an SRAM input, as was the miss of the run at 77ba398, and SRAM inputs near new cells had moved by 27 to 44 ps from one round to the next. Commit 7c727f0 plans every macro input pin with a hold margin of at least 30 ps from round 1 on. `scripts/eco_config.py --block full --max-rounds 4 --time-limit 105` and `sambalpuri-eco fix`, run from a detached checkout of 7c727f0; the time limit was raised so that a fourth round could run after a 32-minute first round. Outputs were written to `result4` and moved to `build/eco/fft-full/result` for the judge, and the third attempt's to `result-828c2af`.
+
+| round | edits | worst WNS | slow TNS per mode | hold | slew, cap, fanout | area um2 | seconds | decision |
+|---|---|---|---|---|---|---|---|---|
+| 0 | | -0.892 | -48.142 | 367 | 22 | 413,016 | | start |
+| 1 | 521 | -0.216 | -7.239 | 25 | 0 | 416,893 (+0.9%) | 1,432 | accepted |
+| 2 | 80 | -0.142 | -1.410 | 0 | 0 | 417,600 (+1.1%) | 1,215 | accepted |
+
+Round 1 planned 475 edits (55 more hold cells than the third attempt, at SRAM inputs) and round 2 planned 69. After round 2 every bar was met by the tool's own figures, so the run stopped with `nothing_left` after 46 minutes. The 52 violations left are setup endpoints (44 `setup_trade`, 4 `port_skew`, 4 `no_candidate`). `scripts/dont_touch_edits.py` on its change list: `601 edits read, 0 touch a dont-touch object`.
