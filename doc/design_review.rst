@@ -136,8 +136,8 @@ The full-size run on the frozen 9.6 ns start (tool at 77ba398, ``runs/fft-full-e
    * - L2
      - The last full-size hold miss (test fast, -20 ps at stage 7's twiddle SRAM ``A_MEN``). The trial records show the endpoint at +24 ps in the timers when round 2 was planned, so it got no plan. Round 2's incremental route rerouted an untouched 480 um net of the path, which lost 22 fF and 44 ps. Round 3's buffer, planned on the timers' estimate, left -14 ps.
      - high
-     - Each round records the planned hold slack of every endpoint near the guard band, and after extraction keeps the loss as that endpoint's margin, which later rounds plan on top of the guard band (at most 100 ps). Trial records are written for every round (``rounds/N/trials.jsonl``).
-     - ``test_hold_margins.py`` (the SRAM case in numbers, a margin against no margin); full-size run in ``runs/fft-full-eco.md``
+     - Each round records the planned hold slack of every endpoint near the guard band, and after extraction keeps the loss as that endpoint's margin, which later rounds plan on top of the guard band (at most 100 ps). Trial records are written for every round (``rounds/N/trials.jsonl``). The run with this fix left another SRAM input at -2 ps after a buffer beside it lost 35 ps more than the timers saw, so every macro input pin is now planned with a margin of at least 30 ps.
+     - ``test_hold_margins.py`` (the SRAM case in numbers, a margin against no margin, the 30 ps floor at a macro pin); the third and fourth full-size attempts in ``runs/fft-full-eco.md`` (one violation of -2 ps left, then none)
    * - L3
      - Round 3 of the same run was better in WNS, TNS and hold WNS with the same bar state as round 2, and was rejected because a tie kept the earlier round.
      - medium
