@@ -127,3 +127,7 @@ The tool ran two rounds on the reduced start. In round 1 the port balance put on
 | slack | fails 9 items | fails 9 items | fails 2 items |
 
 Every other signoff check passes on all three. The clocks check now passes on the result, where the baseline fails `port_skew/test/slow_1p08V_125C/hclk` (0.78 ns): the host registers that sat 0.78 ns before the test-mode mean now sit near it. The twenty-minute aim was again not reached on the loaded machine.
+
+## `make test` at commit c623d1f (macro-pin hold floor)
+
+From a clean clone with an empty `build/`, at `nice -n 5`, beside the full-size DRC run (`-j 3`) only: 13 steps passed and none failed, in 1,261 s (21.0 min). The critical path was the reduced flow 665 s, the fix 502 s, the judge of the result 92 s and bars 1 s; the unit tests (379 s) and bench ran beside the flow. `make bars BLOCK=ci` met all 39 bars (the DRC row, which has no bar on this block, no longer counts): hold 118 to 0, slow TNS -3.192 to -0.083 ns in each mode (97%), WNS -0.427 to -0.045 ns, cell area 103,074 to 104,531 um2 (+1.4%), router and antenna 0, clocks passes against the baseline's one failing item, slack fails 2 items against 9. The twenty-minute aim was missed by one minute on a machine that was not idle.
