@@ -71,9 +71,9 @@ Start frozen at 9.6 ns (`runs/fft-full-start.md`), built by `make start BLOCK=fu
 | cell area growth at most 3% | 413,250 um2 | 413,250 um2 | 418,145 um2 (+1.2%) | yes |
 | router and antenna violations | 0 | 0 | 0 | yes |
 | other checks no worse than the baseline | | | clocks and electrical now pass, slack fails fewer items, the rest pass | yes |
-| DRC, kit's main rules, no worse than the start | pass (590 rules, 0 markers) | pass (0 markers) | DRC4 | DRC4MET |
+| DRC, kit's main rules, no worse than the start | pass (590 rules, 0 markers) | pass (0 markers) | pass (0 markers) | yes |
 
-`make bars BLOCK=full` on these reports: BARS4. The third attempt (commit 828c2af, the same record) met every bar but hold, where one SRAM input was left at -0.002 ns; the fourth adds a hold floor of 30 ps at macro pins. The first two attempts (on the replaced 9.3 ns start, and at 77ba398 on this start) are in the same record; the second met TNS with useful skew that broke signoff's port-skew rule, which the port-skew rule and the port balance fix (`runs/port-skew.md`). The commits after 7c727f0 change tests, documents and records only.
+`make bars BLOCK=full` on these reports: `bars fft-full: 40 of 40 met` (exit 0). The third attempt (commit 828c2af, the same record) met every bar but hold, where one SRAM input was left at -0.002 ns; the fourth adds a hold floor of 30 ps at macro pins. The first two attempts (on the replaced 9.3 ns start, and at 77ba398 on this start) are in the same record; the second met TNS with useful skew that broke signoff's port-skew rule, which the port-skew rule and the port balance fix (`runs/port-skew.md`). The commits after 7c727f0 change tests, documents and records only.
 
 ## Known issues
 

@@ -211,7 +211,7 @@ The endpoint left is another SRAM data pin, not the `A_MEN` pin of the run above
 |---|---|---|---|---|
 | start | pass, 3 of 3 items | pass | 0 in every category | 3,078 s |
 | baseline | pass, 3 of 3 items | pass | 0 in every category | 2,416 s |
-| result | pass, 3 of 3 items | pass | 0 in every category | 2,572 s |
+| result (third attempt, 828c2af) | pass, 3 of 3 items | pass | 0 in every category | 2,572 s |
 
 No rule fails on the result, so nothing in apply needed a fix. The extra rules and the density rules were not run on any variant.
 
@@ -240,3 +240,37 @@ The third attempt's last hold miss was an SRAM input, as was the miss of the run
 | 2 | 80 | -0.142 | -1.410 | 0 | 0 | 417,600 (+1.1%) | 1,215 | accepted |
 
 Round 1 planned 475 edits (55 more hold cells than the third attempt, at SRAM inputs) and round 2 planned 69. After round 2 every bar was met by the tool's own figures, so the run stopped with `nothing_left` after 46 minutes. The 52 violations left are setup endpoints (44 `setup_trade`, 4 `port_skew`, 4 `no_candidate`). `scripts/dont_touch_edits.py` on its change list: `601 edits read, 0 touch a dont-touch object`.
+
+`make judge BLOCK=full VARIANT=result`, equal to the tool's round-2 figures:
+
+| mode | corner | WNS | TNS | setup | hold WNS | hold TNS | hold | slew | cap | fanout |
+|---|---|---|---|---|---|---|---|---|---|---|
+| func | slow | -0.142 | -1.410 | 26 | 0.117 | 0 | 0 | 0 | 0 | 0 |
+| test | slow | -0.142 | -1.410 | 26 | 0.117 | 0 | 0 | 0 | 0 | 0 |
+| func | typ | 3.244 | 0 | 0 | 0.083 | 0 | 0 | 0 | 0 | 0 |
+| test | typ | 3.240 | 0 | 0 | 0.083 | 0 | 0 | 0 | 0 | 0 |
+| func | fast | 4.687 | 0 | 0 | 0.040 | 0 | 0 | 0 | 0 | 0 |
+| test | fast | 4.684 | 0 | 0 | 0.022 | 0 | 0 | 0 | 0 | 0 |
+
+signoff passes 17 checks and fails `slack` on setup only (26 endpoints per slow scenario, -1.41 ns in all). `clocks` passes:
+
+```
+pass port_skew/func/slow_1p08V_125C/clk 0.46786 ns (at most 0.5), g_stage[5].g_mul.u_mul.out_re[3]$_DFFE_PN0P_/CLK at 2.471, mean 2.004; 0 of 2064 port registers over
+pass port_skew/test/slow_1p08V_125C/hclk 0.47888 ns (at most 0.5), g_stage[5].g_mul.u_mul.out_re[3]$_DFFE_PN0P_/CLK at 2.671, mean 2.192; 0 of 2126 port registers over
+pass port_skew/func/slow_1p08V_125C/hclk 0.0084159 ns (at most 0.5), u_host.transfer_data[5]$_DFFE_PP_/CLK at 1.837, mean 1.845; 0 of 62 port registers over
+```
+
+| bar | start | baseline | result | met |
+|---|---|---|---|---|
+| hold, every mode and corner | 367 | 367 | 0 (worst +0.022 ns, test fast) | yes |
+| slew and capacitance | 10 | 10 | 0 | yes |
+| slow TNS, func and test | -48.142 ns | -48.221 ns | -1.410 ns (97.1% recovered) | yes |
+| WNS, every mode and corner | -0.892 ns (slow) | -0.894 ns | -0.142 ns (slow) | yes |
+| cell area (`cell_area_um2`) | 413,250 um2 | 413,250 um2 | 418,145 um2 (+1.2%) | yes |
+| router and antenna | 0 | 0 | 0 | yes |
+| other checks against the baseline | | | clocks and electrical now pass, slack fails 2 items against 9, the rest pass | yes |
+| DRC against the start (kit's main rules) | pass, 0 markers | pass, 0 markers | pass (0 markers) | yes |
+
+`make drc BLOCK=full VARIANT=result` on this result: `PASS drc 3 of 3 items passed, 2280 s`, 0 markers in all 590 categories, as on the start and baseline.
+
+`make bars BLOCK=full`: `bars fft-full: 40 of 40 met` (exit 0). Every bar of the specification is met on the full-size block by this result, judged in fresh processes by signoff and the OpenSTA judge.
