@@ -4,7 +4,7 @@ PYTHON  ?= python3
 ECO_DIR  = build/eco/fft-$(BLOCK)
 PERIOD   = $(shell sed -n 's/^FFT_PERIOD_NS *?*= *//p' blocks/fft/flow/$(BLOCK).mk)
 
-.PHONY: drc start baseline result judge bars test bench unit faults manifest check-manifest eco-config crossings row-fill
+.PHONY: release drc start baseline result judge bars test bench unit faults manifest check-manifest eco-config crossings row-fill
 
 # STOCK FLOW
 # The start database of a block: synthesis to the routed, filled layout.
@@ -29,6 +29,12 @@ result:
 # and parasitics.
 judge:
 	scripts/judge.sh $(BLOCK) $(VARIANT) $(PERIOD) $(CHECKS)
+
+# RELEASE
+# Every result of a block from committed files: start, baseline, result,
+# judges, DRC of the start and the result, and the bars.
+release:
+	scripts/release.sh $(BLOCK)
 
 # BARS
 # The specification's bars, from the judge's and signoff's reports on the

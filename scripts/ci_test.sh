@@ -8,22 +8,7 @@ period=$(sed -n 's/^FFT_PERIOD_NS *?*= *//p' blocks/fft/flow/ci.mk)
 rm -f "$log"/*.status
 begin=$SECONDS
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  local at
-  if "$@" > "$log/$name.log" 2>&1; then
-    at=$(( SECONDS - begin ))
-    echo "PASS $name ($(( SECONDS - start )) s, done at $(( at / 60 )):$(printf %02d $(( at % 60 ))))"
-    echo pass > "$log/$name.status"
-  else
-    at=$(( SECONDS - begin ))
-    echo "FAIL $name ($(( SECONDS - start )) s, done at $(( at / 60 )):$(printf %02d $(( at % 60 )))); last lines of $log/$name.log:"
-    tail -n 25 "$log/$name.log"
-    echo fail > "$log/$name.status"
-  fi
-}
+source scripts/steps.sh
 
 count() {
   grep -l "^$1$" "$log"/*.status 2>/dev/null | wc -l
