@@ -38,7 +38,7 @@ Bad or unsupported input ends the run with one line, `sambalpuri-eco: error: FIL
 
 The critical path is the flow, the fix, the result's judgement and the bars. The flow places the block on 4 cores (`PLACE_CORES=4`, the same layout as on all cores, in a fraction of the time on a shared machine) and routes it on all of them. The steps beside the critical path run at a lower priority (`nice -n 5`), and the judge runs its six OpenSTA timers at once. Each step's log is in `build/ci/`, and its time and the time from the start of the run are printed as it ends.
 
-Full-size runs are make targets outside CI: `make start BLOCK=full`, `make baseline BLOCK=full`, `make result BLOCK=full`, `make judge BLOCK=full VARIANT=start|baseline|result`, `make drc BLOCK=full VARIANT=start|baseline|result` (the kit's main DRC rules, 40 to 50 minutes each), `make bars BLOCK=full` and `make row-fill BLOCK=full`. `make eco-config BLOCK=full ECO_TIME=90 ECO_ROUNDS=4` sets the limits that the recorded run used. `build/` is meant to be a link to a folder under `/var/cache`; every stage reruns when the content of its inputs changes.
+Full-size runs are make targets outside CI: `make start BLOCK=full`, `make baseline BLOCK=full`, `make result BLOCK=full`, `make judge BLOCK=full VARIANT=start|baseline|result`, `make drc BLOCK=full VARIANT=start|baseline|result` (the kit's main DRC rules, 40 to 50 minutes each), `make bars BLOCK=full` and `make row-fill BLOCK=full`. `make eco-config BLOCK=full ECO_TIME=105 ECO_ROUNDS=4` sets the limits that the recorded runs used. `make release BLOCK=full` (`scripts/release.sh`) makes all of them in order from committed files, about four hours: the start, the baseline and the result, the judges, DRC on the start and the result, and the bars. `build/` is meant to be a link to a folder under `/var/cache`; every stage reruns when the content of its inputs changes.
 
 ## Status
 
