@@ -22,8 +22,9 @@ mark that the start database gives it. Each output pin stays on its net. Each
 input pin stays on its net or moves to a net whose drivers are all cells that
 the start does not hold, since a new cell may drive a dont-touch cell's input.
 The net that a dont-touch cell drives may gain or lose loads unless that net
-is dont-touch itself, but not to a clone: a new cell of the same master on the
-same input nets that drives a load of the cell's start output net.
+is dont-touch itself, but not to a clone: a new cell with the cell's input
+pins on the same nets (or, for a cell without inputs, of the same master) that
+drives a load of the cell's start output net.
 
 A net must keep its terminals (instance pins and ports), its driver and the
 mark that the start database gives it. Power pins and wires are not compared,
@@ -90,7 +91,7 @@ def dump(start, result, cells, nets):
         except subprocess.TimeoutExpired:
             raise Unusable(f"openroad did not read the databases within {TIME_LIMIT_S} s")
         if run.returncode != 0 or not out.is_file():
-            raise Unusable(f"openroad could not read {start} and {result}: {failure(run)}")
+            raise Unusable(f"openroad failed on {start} and {result}: {failure(run)}")
         try:
             return json.loads(out.read_text())
         except json.JSONDecodeError as error:
@@ -141,7 +142,8 @@ def cell_faults(name, before, after, result_nets):
 
 
 def clones(name, before, after, start_nets, result):
-    """New cells of the same master on the same input nets that took loads of this cell."""
+    """New cells on the same input pins and nets (or, without inputs, of the same master) that took loads of
+    this cell. A clone that was resized afterwards is still found this way."""
     inputs = [{pin: record["net"] for pin, record in cell["pins"].items() if record["direction"] == "INPUT"}
               for cell in (before, after) if cell is not None]
     loads = set()
@@ -150,10 +152,8 @@ def clones(name, before, after, start_nets, result):
             loads |= set(start_nets[record["net"]]["terminals"])
     found = []
     for other, cell in sorted(result["new_cells"].items()):
-        if cell["master"] != before["master"]:
-            continue
         nets = {pin: record["net"] for pin, record in cell["pins"].items() if record["direction"] == "INPUT"}
-        if nets not in inputs:
+        if nets not in inputs or (not nets and cell["master"] != before["master"]):
             continue
         driven = set()
         for record in cell["pins"].values():

@@ -111,10 +111,17 @@ def main(request_path, out_path):
             result_nets[name] = net_record(net, start)
 
     # NEW CELLS THAT COULD BE CLONES
+    # Of the master of a dont-touch cell, or with every input on a dont-touch cell's input net
     masters = {record["master"] for record in cells.values()}
+    inputs = {pin["net"] for record in [*cells.values(), *result_cells.values()]
+              for pin in record["pins"].values() if pin["direction"] == "INPUT" and pin["net"] is not None}
     new_cells = {}
     for inst in result.getInsts():
-        if inst.getMaster().getName() in masters and start.findInst(inst.getName()) is None:
+        if start.findInst(inst.getName()) is not None:
+            continue
+        input_nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.getIoType() == "INPUT"]
+        near = bool(input_nets) and all(net is not None and net.getName() in inputs for net in input_nets)
+        if inst.getMaster().getName() in masters or near:
             new_cells[inst.getName()] = cell_record(inst)
             add_nets(result, new_cells[inst.getName()], result_nets, start)
 

@@ -65,6 +65,7 @@ FAULTS = {
                 "cell n1: input B moved from net s to net co, driven by fa/CO from the start",
                 "net s: terminals changed (lost n1/B; gained n1/A)"],
     "cloned": ["cell rb_reg: cloned as rb_reg_copy, which drives fa/B"],
+    "cloned_larger": ["cell rb_reg: cloned as rb_reg_copy, which drives fa/B"],
     "driven_net_cloned": ["net ra: terminals changed (lost fa/A)"],
     "swapped_by_nets": ["net ra: terminals changed (lost fa/A; gained fa/B)"],
     "marked_resized": ["cell r2: master sg13g2_dfrbpq_1 became sg13g2_dfrbpq_2"],

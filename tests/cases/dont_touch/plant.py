@@ -76,8 +76,8 @@ def swapped(database, block):
     swap(block, "n1/A", "n1/B")
 
 
-def clone(database, block, flop, load):
-    inst = new_cell(database, block, f"{flop}_copy", "sg13g2_dfrbpq_1", flop)
+def clone(database, block, flop, load, master="sg13g2_dfrbpq_1"):
+    inst = new_cell(database, block, f"{flop}_copy", master, flop)
     for terminal in ("CLK", "RESET_B", "D"):
         inst.findITerm(terminal).connect(pin(block, f"{flop}/{terminal}").getNet())
     copy = odb.dbNet_create(block, f"{flop}_copy_net")
@@ -87,6 +87,10 @@ def clone(database, block, flop, load):
 
 def cloned(database, block):
     clone(database, block, "rb_reg", "fa/B")
+
+
+def cloned_larger(database, block):
+    clone(database, block, "rb_reg", "fa/B", "sg13g2_dfrbpq_2")
 
 
 def driven_net_cloned(database, block):
@@ -136,7 +140,7 @@ def driven_net_buffered(database, block):
     buffer(database, block, "eco_b1", "rb", ["fa/B"])
 
 
-VARIANTS = [resized, moved, turned, fixed, removed, buffered, swapped, cloned, driven_net_cloned, swapped_by_nets, marked_resized,
+VARIANTS = [resized, moved, turned, fixed, removed, buffered, swapped, cloned, cloned_larger, driven_net_cloned, swapped_by_nets, marked_resized,
             mark_cleared, output_moved, input_on_old_net, unchanged, fed, driven_net_buffered]
 
 
