@@ -4,7 +4,8 @@ PYTHON  ?= python3
 ECO_DIR  = build/eco/fft-$(BLOCK)
 PERIOD   = $(shell sed -n 's/^FFT_PERIOD_NS *?*= *//p' blocks/fft/flow/$(BLOCK).mk)
 
-.PHONY: release drc start baseline result judge bars test bench unit faults manifest check-manifest eco-config crossings row-fill
+.PHONY: release drc start baseline result judge bars test bench unit faults manifest check-manifest eco-config crossings row-fill \
+        dont-touch
 
 # STOCK FLOW
 # The start database of a block: synthesis to the routed, filled layout.
@@ -29,6 +30,13 @@ result:
 # and parasitics.
 judge:
 	scripts/judge.sh $(BLOCK) $(VARIANT) $(PERIOD) $(CHECKS)
+
+# DONT-TOUCH
+# Every dont-touch cell and net of the start against the same object in a
+# tool output (VARIANT=result or baseline).
+dont-touch:
+	$(PYTHON) scripts/dont_touch_check.py $(ECO_DIR)/eco.toml \
+	  build/flow/$(BLOCK)/results/ihp-sg13g2/fft_$(BLOCK)/base/6_final.odb $(ECO_DIR)/$(VARIANT)/design.odb
 
 # RELEASE
 # Every result of a block from committed files: start, baseline, result,
