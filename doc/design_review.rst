@@ -151,8 +151,8 @@ The full-size run on the frozen 9.6 ns start (tool at 77ba398, ``runs/fft-full-e
    * - L5
      - No FFT object was dont-touch, so the rule was seen only in unit tests. With the synchronizer flops marked, the old rule also barred a hold chain in front of a first stage, which test mode's crossings need.
      - medium
-     - The FFT's run configuration marks both flops of every synchronizer, the nets between them, the clock mux and the divided clock's buffer. A dont-touch cell is never resized, removed, moved, cloned or given swapped pins, but a new cell may drive one of its inputs. ``scripts/dont_touch_edits.py`` lists the edits of a change list that name a dont-touch object.
-     - ``test_dont_touch.py``; the change list of the full-size run in ``runs/fft-full-eco.md``
+     - The FFT's run configuration marks both flops of every synchronizer, the nets between them, the clock mux and the divided clock's buffer. A dont-touch cell is never resized, removed, moved, cloned or given swapped pins, but a new cell may drive one of its inputs. ``scripts/dont_touch_edits.py`` lists the edits of a change list that name a dont-touch object, and ``scripts/dont_touch_check.py`` compares every dont-touch cell and net of the start database with the result's, which also catches an edit that changes a dont-touch object without naming it.
+     - ``test_dont_touch.py``, ``test_dont_touch_check.py``; the change list and the database of the full-size run in ``runs/fft-full-eco.md``
    * - L6
      - No DRC figure existed for the baseline or the result, although no new DRC violation is a release bar.
      - medium

@@ -501,6 +501,21 @@ with CHECKS the list above. The signoff configuration (named ``sensor_hub-$varia
 
 The bars are the specification's: no hold violation left apart from ``unfixable_hold``, no slew or capacitance violation, 80% of the slow-corner TNS recovered in every mode, no scenario's WNS worse than the start, at most 3% more standard-cell area, and every other signoff check no worse than the baseline.
 
+Dont-touch objects are checked on the layouts, since a change list names only some of the objects that an edit changes. The check reads the ``[dont_touch]`` patterns of the run configuration and the marks of the start database, and compares each dont-touch object of the start with the object of the same name in the result:
+
+.. code-block:: sh
+
+   python3 scripts/dont_touch_check.py sensor_hub.toml 6_final.odb result/design.odb
+
+For the FFT block ``make dont-touch BLOCK=full VARIANT=result`` runs the same. The rules are these:
+
+* A dont-touch cell keeps its master, origin, orientation, placement status and the start database's mark, and its output pins stay on their nets.
+* An input pin of a dont-touch cell stays on its net or moves to a net driven only by cells that are new in the result, since a new cell may drive a dont-touch cell's input.
+* The net that a dont-touch cell drives may gain or lose loads unless that net is dont-touch itself. A new cell with the dont-touch cell's input pins on the same nets (for a tie cell, of the same master) that drives one of those loads is a clone and fails.
+* A dont-touch net keeps its terminals (instance pins and ports), its driver and the start database's mark.
+
+Wires and power pins are not compared. Apply reroutes every net with a pin near a new cell, dont-touch nets included, and the check counts the dont-touch nets whose wire length changed without failing them. It prints one line per change and a count line for cells and for nets. The exit status is 1 on a change and 2 when the check cannot run: an unreadable file, a pattern that matches nothing in the start, or no dont-touch object in the configuration or the database. It cannot say which edit made a change. ``scripts/dont_touch_edits.py CONFIG CHANGES`` lists the edits of a change list that name a dont-touch object, and that is where we look for the edit at fault.
+
 Error messages
 --------------
 

@@ -188,6 +188,8 @@ pass port_skew/func/slow_1p08V_125C/clk 0.46725 ns (at most 0.5), g_stage[5].g_m
 
 `python3 scripts/dont_touch_edits.py build/eco/fft-full/eco.toml build/eco/fft-full/result/changes.jsonl`: `544 edits read, 0 touch a dont-touch object (6 cell and 2 net patterns)`. Sixteen hold-delay edits drive the D input of a synchronizer's first stage (`u_sync_run`, `u_sync_request` and the eight bits of `u_sync_frames`), which the dont-touch rule allows; none buffers the net between two stages, and no synchronizer flop, the clock mux or the divided clock's buffer is resized, moved or removed. The script reads the names that an edit spells out, so a clone whose driven net is dont-touch would pass it unseen; the result holds no clone.
 
+The layout check, run later on the same databases, compares the start with the result instead of reading the change list: `python3 scripts/dont_touch_check.py build/eco/fft-full/eco.toml` with the start and `result-828c2af/design.odb` gives `33 dont-touch (6 cell patterns, 0 marked in the database), 33 unchanged, 0 changed, 10 inputs driven by new cells` for cells and `14 dont-touch (2 net patterns, 0 marked in the database), 14 unchanged, 0 changed, 2 unchanged ones with another wire length` for nets, exit status 0. The ten inputs are the first stages' D pins behind the hold chains above. The two rerouted nets (`u_sync_frames.stage1\[0\]` from 9.7 to 11.8 um, `u_sync_request.stage1\[0\]` from 7.1 to 5.0 um) start at a first stage whose D input got a hold cell a few sites away, and apply reroutes every signal net with a pin within 10 sites of a new cell.
+
 ### The last hold violation
 
 The endpoint left is another SRAM data pin, not the `A_MEN` pin of the run above, which round 1 fixed. Round 2's reroute took 27 ps from it (its margin in `rounds/2/hold_margins.json`, which holds 168 endpoints, largest 100 ps), and round 3 planned it to the guard band plus that margin with a `buf_1` beside the pin. The timers saw the endpoint pass after the edit (test-mode fast hold WNS from -2 ps to +9.5 ps), but after round 3's reroute it was at -24 ps: a buffer beside an SRAM input sharpens the slew at the pin and its new net is only estimated until extraction, and the estimate at SRAM pins was off by more than the margin. A fourth round did not fit the time limit. The endpoint is reported `regressed`, not `unfixable_hold`, since setup at the pin has room.
@@ -239,7 +241,7 @@ The third attempt's last hold miss was an SRAM input, as was the miss of the run
 | 1 | 521 | -0.216 | -7.239 | 25 | 0 | 416,893 (+0.9%) | 1,432 | accepted |
 | 2 | 80 | -0.142 | -1.410 | 0 | 0 | 417,600 (+1.1%) | 1,215 | accepted |
 
-Round 1 planned 475 edits (55 more hold cells than the third attempt, at SRAM inputs) and round 2 planned 69. After round 2 every bar was met by the tool's own figures, so the run stopped with `nothing_left` after 46 minutes. The 52 violations left are setup endpoints (44 `setup_trade`, 4 `port_skew`, 4 `no_candidate`). `scripts/dont_touch_edits.py` on its change list: `601 edits read, 0 touch a dont-touch object`.
+Round 1 planned 475 edits (55 more hold cells than the third attempt, at SRAM inputs) and round 2 planned 69. After round 2 every bar was met by the tool's own figures, so the run stopped with `nothing_left` after 46 minutes. The 52 violations left are setup endpoints (44 `setup_trade`, 4 `port_skew`, 4 `no_candidate`). `scripts/dont_touch_edits.py` on its change list: `601 edits read, 0 touch a dont-touch object`. `make dont-touch BLOCK=full VARIANT=result`, run later: 33 dont-touch cells and 14 dont-touch nets, none changed, 10 inputs driven by new cells, and 2 nets rerouted (`u_sync_frames.stage1\[7\]` and `u_sync_request.stage1\[0\]`); the baseline has the same objects unchanged with no net rerouted.
 
 `make judge BLOCK=full VARIANT=result`, equal to the tool's round-2 figures:
 
