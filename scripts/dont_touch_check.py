@@ -104,6 +104,10 @@ def place(origin):
     return f"({origin[0]}, {origin[1]})"
 
 
+def net_text(name):
+    return "no net" if name is None else f"net {name}"
+
+
 def cell_faults(name, before, after, result_nets):
     """The cell's faults, and how many of its inputs a new cell drives."""
     if after is None:
@@ -134,10 +138,10 @@ def cell_faults(name, before, after, result_nets):
                 fed += 1
                 continue
             drivers = ", ".join(record["drivers"]) or "nothing"
-            faults.append(f"cell {name}: input {pin} moved from net {old['net']} to net {new['net']}, "
+            faults.append(f"cell {name}: input {pin} moved from {net_text(old['net'])} to net {new['net']}, "
                           f"driven by {drivers} from the start")
         else:
-            faults.append(f"cell {name}: pin {pin} moved from net {old['net']} to {new['net']}")
+            faults.append(f"cell {name}: pin {pin} moved from {net_text(old['net'])} to {net_text(new['net'])}")
     return faults, fed
 
 
@@ -181,7 +185,7 @@ def net_faults(name, before, after):
     return faults
 
 
-def origin_text(objects, kind, patterns, marked):
+def marks_text(objects, kind, patterns, marked):
     return f"{len(objects)} dont-touch ({len(patterns)} {kind} patterns, {len(marked)} marked in the database)"
 
 
@@ -236,7 +240,7 @@ def main(arguments):
     for kind in ("cells", "nets"):
         changed = sum(1 for key in faults if key[0] == kind)
         count = len(before[kind])
-        line = (f"{kind}: {origin_text(before[kind], kind[:-1], objects['matches'][kind], objects['marked'][kind])}, "
+        line = (f"{kind}: {marks_text(before[kind], kind[:-1], objects['matches'][kind], objects['marked'][kind])}, "
                 f"{count - changed} unchanged, {changed} changed")
         if kind == "cells":
             line += f", {fed} inputs driven by new cells"

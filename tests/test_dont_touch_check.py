@@ -70,7 +70,7 @@ FAULTS = {
     "swapped_by_nets": ["net ra: terminals changed (lost fa/A; gained fa/B)"],
     "marked_resized": ["cell r2: master sg13g2_dfrbpq_1 became sg13g2_dfrbpq_2"],
     "mark_cleared": ["net rc: the database's dont-touch mark is cleared"],
-    "output_moved": ["cell n1: pin Y moved from net y to y_pre"],
+    "output_moved": ["cell n1: pin Y moved from net y to net y_pre"],
     "input_on_old_net": ["cell n1: input A moved from net co to net rb, driven by rb_reg/Q from the start"],
 }
 
