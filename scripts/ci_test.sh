@@ -56,6 +56,7 @@ step judge-start aside make judge BLOCK=ci VARIANT=start &
 step crossings aside scripts/check_crossings.sh ci "$period" &
 step faults aside python3 scripts/faults.py run --jobs 4 &
 wait "$result"
+step dont-touch make dont-touch BLOCK=ci VARIANT=result &
 step judge-result make judge BLOCK=ci VARIANT=result
 wait
 

@@ -4,10 +4,11 @@
 # Every result of a block from committed files, in one command: the stock
 # flow's start, the no-edit baseline, the tool's result, signoff and the
 # OpenSTA judge on all three, the kit's main DRC rules on the start and the
-# result, and the bars. Each step's log is build/release/STEP.log, and the
-# step times go to the terminal. The time limit and round limit of the fix
-# are ECO_TIME (minutes, 105) and ECO_ROUNDS (4), the settings of the
-# full-size runs in runs/fft-full-eco.md.
+# result, the layout dont-touch check of the result, and the bars. Each
+# step's log is build/release/STEP.log, and the step times go to the
+# terminal. The time limit and round limit of the fix are ECO_TIME (minutes,
+# 105) and ECO_ROUNDS (4), the settings of the full-size runs in
+# runs/fft-full-eco.md.
 #
 # Exit status: 0 when every step passed and every bar is met, 1 otherwise.
 set -euo pipefail
@@ -59,6 +60,7 @@ step result make result BLOCK="$block"
 if passed result; then
   step judge-result env JUDGE_JOBS=6 make judge BLOCK="$block" VARIANT=result &
   step drc-result make drc BLOCK="$block" VARIANT=result &
+  step dont-touch make dont-touch BLOCK="$block" VARIANT=result &
 fi
 wait
 
