@@ -46,7 +46,7 @@ Release 1.0 is commit 91ad4a7 (package version 1.0.0). Its full-size figures com
 
 ### Reduced FFT block (CI configuration)
 
-From `make test` at commit c623d1f (`runs/ci.md`): 16 points, 8-bit samples, one complex multiplier, one SRAM, 6,169 cells after synthesis and 7,450 placed. `make bars BLOCK=ci` met all 39 bars.
+From `make test` at commit b78630f on an idle machine, which gave the same start, change list and result as the run at c623d1f (`runs/ci.md`): 16 points, 8-bit samples, one complex multiplier, one SRAM, 6,169 cells after synthesis and 7,450 placed. `make bars BLOCK=ci` met all 39 bars.
 
 | target | start | result | met |
 |---|---|---|---|
@@ -73,7 +73,7 @@ Release 1.0 (`runs/release-1.0.md`). The start, rebuilt by `make start BLOCK=ful
 | other checks no worse than the baseline | | | clocks and electrical now pass, slack fails fewer items, the rest pass | yes |
 | DRC, kit's main rules, no worse than the start | pass (590 rules, 0 markers) | pass (0 markers; run before the release on the same layout) | pass (0 markers) | yes |
 
-`make bars BLOCK=full` on the release run's reports: BARS_LINE. Of the earlier attempts on this start, the third (commit 828c2af) met every bar but hold, where one SRAM input was left at -0.002 ns; the fourth added a hold floor of 30 ps at macro pins. The second (77ba398) met TNS with useful skew that broke signoff's port-skew rule, which the port-skew rule and the port balance fix (`runs/port-skew.md`). The layout dont-touch check passes on the release result (33 cells and 14 nets unchanged).
+`make bars BLOCK=full` on the release run's reports: `bars fft-full: 40 of 40 met` (exit 0). Of the earlier attempts on this start, the third (commit 828c2af) met every bar but hold, where one SRAM input was left at -0.002 ns; the fourth added a hold floor of 30 ps at macro pins. The second (77ba398) met TNS with useful skew that broke signoff's port-skew rule, which the port-skew rule and the port balance fix (`runs/port-skew.md`). The layout dont-touch check passes on the release result (33 cells and 14 nets unchanged).
 
 ## Known issues
 
@@ -94,6 +94,6 @@ Release 1.0 (`runs/release-1.0.md`). The start, rebuilt by `make start BLOCK=ful
 - **Not run.** The kit's LVS (`make lvs` fails as installed), power and IR drop (no workload bench is named in the design files), and gate-level simulation.
 - **The period lies near the window's edge.** The full-size start's WNS is -9.3% of the period, inside the 5 to 10% window. Of the runs at 9.5, 9.6 and 9.7 ns only 9.6 ns landed inside: the flow's result moves by several tenths of a nanosecond from run to run (`runs/fft-full-build.md`).
 - **Flow settings are not in the fault draw.** A fault there needs the reduced flow to run again in its own copy; the draw covers the tool and the constraints (`runs/faults.md`). Row F02 was judged equivalent by reasoning, not proved.
-- **CI time.** `make test` took 21.0 minutes at c623d1f beside one other job, and 25.7 to 30.5 minutes on the busier machine before, against the twenty-minute aim; no run on an idle machine was made (`runs/ci.md`).
+- **CI time misses the twenty-minute aim.** `make test` took 25.3 minutes on an otherwise idle machine at b78630f, and 21.0 minutes at c623d1f beside a DRC run (`runs/ci.md`). The critical path is the reduced flow (13 min), the fix with two reroutes (10.5 min) and the judge (1.5 min). The flow's macro placer alone takes 31 to 189 s for one SRAM, bound by thread creation (about 280,000 threads in the step); placing the SRAM by script would change the frozen flow files.
 - **The twiddle width is 8 bits.** It was cut from 16 to bring the full block into its cell range; the samples stay 16 bits (`runs/fft-full-build.md`).
 - **A tool edit during a run reaches the run.** The tool reads its Tcl scripts at each round's start, so full-size runs are made from a detached checkout of the commit they name (`runs/port-skew.md`).

@@ -131,3 +131,19 @@ Every other signoff check passes on all three. The clocks check now passes on th
 ## `make test` at commit c623d1f (macro-pin hold floor)
 
 From a clean clone with an empty `build/`, at `nice -n 5`, beside the full-size DRC run (`-j 3`) only: 13 steps passed and none failed, in 1,261 s (21.0 min). The critical path was the reduced flow 665 s, the fix 502 s, the judge of the result 92 s and bars 1 s; the unit tests (379 s) and bench ran beside the flow. `make bars BLOCK=ci` met all 39 bars (the DRC row, which has no bar on this block, no longer counts): hold 118 to 0, slow TNS -3.192 to -0.083 ns in each mode (97%), WNS -0.427 to -0.045 ns, cell area 103,074 to 104,531 um2 (+1.4%), router and antenna 0, clocks passes against the baseline's one failing item, slack fails 2 items against 9. The twenty-minute aim was missed by one minute on a machine that was not idle.
+
+## `make test` at commit b78630f on an idle machine
+
+`.ci/run` with an empty `HOME`, from a clean clone with an empty `build/`, with no other job on the machine (load average 0.8 at the start): 14 steps passed and none failed, in 1,519 s (25.3 min) after the package install. The reduced start, the change list and the result's DEF are identical to those of the run at c623d1f (DEF compared apart from dates and the checkout's path), and `make bars BLOCK=ci` met all 39 bars with the same figures. The new layout dont-touch step passed (33 cells and 14 nets unchanged).
+
+| step | c623d1f, beside a DRC run (s) | b78630f, idle (s) |
+|---|---|---|
+| unit tests, beside the flow | 379 | 438 |
+| reduced flow (`start`) | 665 | 790 |
+| of which the macro placer (`2_2_floorplan_macro`) | 81 | 189 |
+| baseline, beside the fix | 239 | 335 |
+| fix (`result`) | 502 | 635 |
+| judge of the result | 92 | 92 |
+| whole run | 1,261 | 1,519 |
+
+The idle run was slower than the loaded one. The judge, which is single-threaded, took the same time in both, while the multi-threaded steps took 20 to 30% longer. Most of the flow's difference is the macro placer, which places the one SRAM in 31 to 189 s from run to run with nearly all of it system time. Alone on the idle machine it took 98 s (21 s user, 87 s system), and `strace -f -c` counted 279,551 threads created (`clone3`) in that one step, so it is bound by thread creation and scales badly with whatever else runs. Each of the fix's two reroutes took a minute longer than at c623d1f on the same edits. The twenty-minute aim was not met. Placing the SRAM by a script instead of the macro placer would save one to three minutes, but it changes the flow files under the frozen-source manifest, whose digest also names the full-size start; we left the flow as it is.
