@@ -84,15 +84,15 @@ Release 1.0 (`runs/release-1.0.md`). The start, rebuilt by `make start BLOCK=ful
 - **Round rank counts excused hold.** The rank counts every hold violation, while the hold bar excuses those reported `unfixable_hold`.
 - **Electrical counts during planning are local.** After a what-if edit the timers count slew, capacitance and fanout violations again only on the changed nets and one cell downstream of them; a slew change that passes two cells or more is seen at the next whole count, at the start of the next round (doc/specification.rst, "Scenarios and timers"; `tests/test_timer_quiet.py` shows the case). Every round is judged by a whole count after extraction.
 - **Tie-net split bounds come from Liberty.** A tie net is split to 80% of its Liberty limits; a tighter SDC limit is not aimed at, and the split is all or nothing when a copy finds no site. The full-size start has no tie net over a limit, so the full run does not exercise the split (`runs/tie-split.md`).
-- **Remaining setup endpoints.** The results keep a few setup endpoints (two per slow scenario on the reduced block, 21 on the full block at -0.153 ns), so signoff's `slack` check still fails, as on the start and baseline.
+- **Remaining setup endpoints.** The results keep a few setup endpoints (two per slow scenario on the reduced block, worst -0.045 ns; 26 per slow scenario on the full block, worst -0.142 ns), so signoff's `slack` check still fails, as on the start and baseline.
 - **Useful skew is capped at 350 ps per cell.** A need beyond the cap is only partly covered.
 - **signoff misses a dropped hold exception on a crossing.** With the functional SDC's `set_false_path -hold` between `clk` and `hclk` removed, signoff's `constrained`, `exceptions` and `sdc` checks still pass (early and whole run). `scripts/check_crossings.sh` times the crossings' hold paths in OpenSTA and stands in; it is the check of planted fault F04.
 - **signoff runs share a folder per variant.** A run with other checks empties it; DRC runs therefore use `--out` of their own, on variants `*-drc` whose GDS `scripts/stream_gds.sh` merges from the tool's database as the flow does.
 - **DRC.** Only the kit's main rules were run on the full-size start, baseline and result (`signoff/fft-full-decks.toml`); the extra rules, which a release of over 10,000 cells leaves out too, and the density rules were not. DRC is not run on the reduced block in CI.
-- **Dont-touch check leaves out wires.** `scripts/dont_touch_check.py` (`make dont-touch`) compares every dont-touch cell and net of the start database with the result's by name: a cell's master, place, status, the nets of its pins and any clone of it, and a net's terminals and driver. A clone whose driven net is dont-touch, or a swap named only by its nets, therefore fails it. Wires and power pins are not compared. Apply reroutes dont-touch nets near new cells (2 of the 14 on each full-size result), and the check counts them but passes them. It cannot name the edit at fault, so `scripts/dont_touch_edits.py`, which reads the names that the change list spells out, stays for that. Both full-size results (the third and the fourth attempt) pass with 33 cells and 14 nets unchanged.
+- **Dont-touch check leaves out wires.** `scripts/dont_touch_check.py` (`make dont-touch`) compares every dont-touch cell and net of the start database with the result's by name: a cell's master, place, status, the nets of its pins and any clone of it, and a net's terminals and driver. A clone whose driven net is dont-touch, or a swap named only by its nets, therefore fails it. Wires and power pins are not compared. Apply reroutes dont-touch nets near new cells (2 of the 14 on each full-size result), and the check counts them but passes them. It cannot name the edit at fault, so `scripts/dont_touch_edits.py`, which reads the names that the change list spells out, stays for that. The full-size results of the third and fourth attempts and of release 1.0 pass with 33 cells and 14 nets unchanged, as does the reduced result in CI.
 - **The tool's dont-touch rules are looser than the layout check.** Found by reading the code against the check's rules, and seen on no FFT result: apply's antenna repair may put a diode on a dont-touch net; a buffer in front of an output port may move a dont-touch driver's output to the new net; removing a buffer that feeds a dont-touch input joins that input to an existing cell's net. The layout check fails each of these, so such a result is caught after the run, not refused during it. Names in `dont_touch` are also matched two ways: as shell patterns when the design is marked (brackets form a character class) and with literal brackets in the planner's own test, so a bracketed name is protected under both readings.
 - **Not run.** The kit's LVS (`make lvs` fails as installed), power and IR drop (no workload bench is named in the design files), and gate-level simulation.
-- **The period lies near the window's edge.** The full-size start's WNS is -9.3% of the period, inside the 5 to 10% window. Of the runs at 9.5, 9.6 and 9.7 ns only 9.6 ns landed inside: the flow's result moves by several tenths of a nanosecond from run to run (`runs/fft-full-build.md`).
+- **The period lies near the window's edge.** The full-size start's WNS is -9.3% of the period, inside the 5 to 10% window. Of the runs at 9.5, 9.6 and 9.7 ns only 9.6 ns landed inside: a small change of the period moves the worst path by several tenths of a nanosecond (`runs/fft-full-build.md`). At the same period and inputs the flow repeats exactly: the release run rebuilt the same start (`runs/release-1.0.md`).
 - **Flow settings are not in the fault draw.** A fault there needs the reduced flow to run again in its own copy; the draw covers the tool and the constraints (`runs/faults.md`). Row F02 was judged equivalent by reasoning, not proved.
 - **CI time misses the twenty-minute aim.** `make test` took 25.3 minutes on an otherwise idle machine at b78630f, and 21.0 minutes at c623d1f beside a DRC run (`runs/ci.md`). The critical path is the reduced flow (13 min), the fix with two reroutes (10.5 min) and the judge (1.5 min). The flow's macro placer alone takes 31 to 189 s for one SRAM, bound by thread creation (about 280,000 threads in the step); placing the SRAM by script would change the frozen flow files.
 - **The twiddle width is 8 bits.** It was cut from 16 to bring the full block into its cell range; the samples stay 16 bits (`runs/fft-full-build.md`).
