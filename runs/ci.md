@@ -146,4 +146,4 @@ From a clean clone with an empty `build/`, at `nice -n 5`, beside the full-size 
 | judge of the result | 92 | 92 |
 | whole run | 1,261 | 1,519 |
 
-The idle run was slower than the loaded one. The judge, which is single-threaded, took the same time in both, while the multi-threaded steps took 20 to 30% longer. Most of the flow's difference is the macro placer, which places the one SRAM in 31 to 189 s from run to run with nearly all of it system time. Alone on the idle machine it took 98 s (21 s user, 87 s system), and `strace -f -c` counted 279,551 threads created (`clone3`) in that one step, so it is bound by thread creation and scales badly with whatever else runs. Each of the fix's two reroutes took a minute longer than at c623d1f on the same edits. The twenty-minute aim was not met. Placing the SRAM by a script instead of the macro placer would save one to three minutes, but it changes the flow files under the frozen-source manifest, whose digest also names the full-size start; we left the flow as it is.
+The idle run was slower than the loaded one. The judge, which is single-threaded, took the same time in both, while the multi-threaded steps took 20 to 30% longer. Most of the flow's difference is the macro placer, which places the one SRAM in 31 to 189 s from run to run with nearly all of it system time. Alone on the idle machine it took 98 s (21 s user, 87 s system), and `strace -f -c` counted 279,551 threads created (`clone3`) in that one step, so it is bound by thread creation and scales badly with whatever else runs. With 1 and 2 cores instead of 4 it took 102 s and placed the SRAM at the same place, so the thread count does not help. Each of the fix's two reroutes took a minute longer than at c623d1f on the same edits. The twenty-minute aim was not met. Placing the SRAM by a script instead of the macro placer would save one to three minutes, but it changes the flow files under the frozen-source manifest, whose digest also names the full-size start; we left the flow as it is.
