@@ -60,12 +60,16 @@ bars:
 	$(PYTHON) scripts/bars.py --design $(DESIGN) --size $(SIZE)
 
 # DRC
-# The kit's main rules on one variant. A tool output gets its GDS merged from
-# its database first; the start has the flow's own.
+# The kit's main rules on one variant, or with DECKS=all its extra and density
+# rules too, into a folder of their own. A tool output gets its GDS merged
+# from its database first; the start has the flow's own.
+DECKS ?= main
+decks_file = signoff/$(NAME)-decks$(if $(filter all,$(DECKS)),-all).toml
 drc:
+	$(if $(filter main all,$(DECKS)),,$(error DECKS is main or all, not $(DECKS)))
 	$(if $(filter start,$(VARIANT)),,scripts/stream_gds.sh $(DESIGN) $(SIZE) $(VARIANT))
-	signoff run signoff/$(NAME)-decks.toml -D variant=$(VARIANT)$(if $(filter start,$(VARIANT)),,-drc) \
-	  -D period=$(PERIOD) --only drc -j 3 --out build/signoff/$(NAME)-$(VARIANT)-drc
+	signoff run $(decks_file) -D variant=$(VARIANT)$(if $(filter start,$(VARIANT)),,-drc) \
+	  -D period=$(PERIOD) --only drc -j 3 --out build/signoff/$(NAME)-$(VARIANT)-drc$(if $(filter all,$(DECKS)),-all)
 
 # GATE SIMULATION, POWER AND LVS
 # signoff's own checks on one variant, each in its own folder: the bench runs
