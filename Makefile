@@ -49,7 +49,7 @@ dont-touch:
 
 # RELEASE
 # Every result of a block from committed files: start, baseline, result,
-# judges, DRC of the start and the result, and the bars.
+# judges, DRC of all three, and the bars.
 release:
 	scripts/release.sh $(DESIGN) $(SIZE)
 

@@ -425,11 +425,11 @@ and the tool's own ``build/eco/fft-BLOCK/result/report.json``.
    * - every other check
      - every other check of signoff's report is no worse than the baseline's, item by item
    * - DRC
-     - the ``drc`` check of the DRC report is no worse than the start's, item by item
+     - the ``drc`` check of the DRC report is no worse than the baseline's, item by item
 
-Items are matched by name. A failing item of the result is worse than its reference (the baseline's item, or the start's for DRC) when the reference has no such item, when the reference passes it, or when both fail with different texts and the result's figure is worse. The figure is the leading number of the item's text, with the unit that follows it (``1.4472 ns`` in ``1.4472 ns (at most 0.5), ...``). A larger figure is worse, except that a figure whose unit is followed directly by ``(at least N)`` is a slack, and there a smaller one is worse. A passing item, or one that fails with the same text as its reference, is no worse.
+Items are matched by name. A failing item of the result is worse than its reference, the baseline's item, when the reference has no such item, when the reference passes it, or when both fail with different texts and the result's figure is worse. The figure is the leading number of the item's text, with the unit that follows it (``1.4472 ns`` in ``1.4472 ns (at most 0.5), ...``). A larger figure is worse, except that a figure whose unit is followed directly by ``(at least N)`` is a slack, and there a smaller one is worse. A passing item, or one that fails with the same text as its reference, is no worse.
 
-A variant without a DRC report is shown as ``not run``, and the baseline's DRC report is shown but not judged. Where the start or the result has no DRC report, the DRC verdict is ``not run``. On a block that has a DRC deck configuration (``signoff/fft-BLOCK-decks.toml``, so far the full-size block only) this counts as a missed bar. The reduced block has no deck configuration and CI makes no DRC run on it, so its row reads ``not run, no bar here`` and counts neither way.
+A variant without a DRC report is shown as ``not run``, and the start's DRC report is shown but not judged. Where the baseline or the result has no DRC report, the DRC verdict is ``not run``. On a block that has a DRC deck configuration (``signoff/fft-BLOCK-decks.toml``, so far the full-size block only) this counts as a missed bar. The reduced block has no deck configuration and CI makes no DRC run on it, so its row reads ``not run, no bar here`` and counts neither way.
 
 The exit status is 0 when every bar is met, and 1 when a bar is not met or, where DRC is a bar, not run. It is 2, with one line ``bars: error: FILE: FAULT`` on standard error and no table, when a file cannot be found or read, a figure, a check or a report section is missing, the judge did not complete every run, the three judges cover different modes and corners or have no corner ``slow``, a check or item has an unknown status, a check that is compared has status ``error`` (it could not run), an item of the reference is missing from the result, or a comparison needs a figure that an item's text does not lead with or figures in two different units.
 

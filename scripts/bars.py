@@ -277,16 +277,16 @@ def bars(inputs, drc_required):
 
     # DRC
     states = [check_state(drc[variant], "drc") for variant in VARIANTS]
-    for variant in ("start", "result"):
+    for variant in VARIANTS:
         if drc[variant] is not None and "drc" not in drc[variant]["checks"]:
             raise BarsError(f"{drc[variant]['path']}: no check drc")
-    if drc["start"] is None or drc["result"] is None:
+    if drc["baseline"] is None or drc["result"] is None:
         verdict = "not run" if drc_required else NO_BAR
     else:
-        worse = check_worse(drc["start"], drc["result"], "drc")
+        worse = check_worse(drc["baseline"], drc["result"], "drc")
         notes += worse
         verdict = met(not worse)
-    row("DRC no worse than start", "kit deck", states, verdict)
+    row("DRC no worse than baseline", "kit deck", states, verdict)
     return rows, notes
 
 
@@ -325,7 +325,7 @@ def main(arguments=None):
 
     print(table(rows))
     if notes:
-        print("\nItems worse than the baseline (DRC: than the start):")
+        print("\nItems worse than the baseline:")
         for note in notes:
             print(f"- {note}")
     missed = [f"{cells[0]} {cells[1]}" for cells in rows if cells[-1] in ("not met", "not run")]

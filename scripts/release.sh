@@ -3,10 +3,10 @@
 #
 # Every result of a design at one size from committed files, in one
 # command: the stock flow's start, the no-edit baseline, the tool's result,
-# signoff and the OpenSTA judge on all three, the kit's main DRC rules on the
-# start and the result, the layout dont-touch check of the result, and the
-# bars. Each step's log is build/release/DESIGN-SIZE/STEP.log, and the step
-# times go to the terminal. The time limit and round limit of the fix are
+# signoff and the OpenSTA judge on all three, the kit's main DRC rules on all
+# three, the layout dont-touch check of the result, and the bars. Each step's
+# log is build/release/DESIGN-SIZE/STEP.log. What goes to the terminal is kept
+# in release.out there, and the exit status in exit_status. The time limit and round limit of the fix are
 # ECO_TIME (minutes, 105) and ECO_ROUNDS (4), the settings of the full-size
 # runs in runs/fft-full-eco.md.
 #
@@ -22,6 +22,19 @@ log=build/release/$name
 # The tool runs from this checkout, whatever copy of the package is installed.
 export PYTHONPATH=$PWD${PYTHONPATH:+:$PYTHONPATH}
 mkdir -p "$log"
+
+# RECORD
+# The script runs again under tee. An exec into a process substitution would
+# not serve, because the bare wait below then waits for tee too.
+if [[ -z ${RELEASE_RECORDED:-} ]]; then
+  rm -f "$log/exit_status"
+  set +e
+  RELEASE_RECORDED=1 bash "$PWD/scripts/release.sh" "$design" "$size" 2>&1 | tee "$log/release.out"
+  status=${PIPESTATUS[0]}
+  echo "release $name: exit status $status" | tee -a "$log/release.out"
+  echo "$status" > "$log/exit_status"
+  exit "$status"
+fi
 rm -f "$log"/*.status
 begin=$SECONDS
 
@@ -53,6 +66,7 @@ step judge-start nice -n 5 make judge DESIGN="$design" SIZE="$size" VARIANT=star
 step drc-start nice -n 5 make drc DESIGN="$design" SIZE="$size" VARIANT=start &
 step baseline make baseline DESIGN="$design" SIZE="$size"
 step judge-baseline nice -n 5 make judge DESIGN="$design" SIZE="$size" VARIANT=baseline &
+step drc-baseline nice -n 5 make drc DESIGN="$design" SIZE="$size" VARIANT=baseline &
 step result make result DESIGN="$design" SIZE="$size"
 
 # THE RESULT'S CHECKS
