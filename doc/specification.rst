@@ -86,6 +86,8 @@ The configuration is a TOML file. Relative paths count from the file's folder, a
      - port names (``*`` allowed) whose paths make no port register, for example an asynchronous reset
    * - ``run.threads``
      - cores given to the router and to the timers (default: all)
+   * - ``run.stop_at_bars``
+     - stop as soon as every bar is met, with no closure rounds (default false)
    * - ``output.dir``
      - output folder, overridden by ``--out``; never an input's folder
 
@@ -296,6 +298,23 @@ Clock slew. Signoff's ``clocks`` check limits the slew at every register clock p
 
 A useful-skew cell that this check refuses is tried again in other shapes before the next cell of its list. A buffer is replaced by a larger one, and a delay cell is followed by a buffer, in both cases the smallest buffer whose estimated slew is within the limit at those corners, or the largest when none is. Last, the first cell is placed once for each half of the group, cut along the longer side of the group's box. The buffer behind a delay cell is not counted in the 350 ps of one skew cell. When every shape is refused, the endpoint keeps the reason ``clock_slew``.
 
+Closure. Once the best round meets every bar, a round goes on to every setup endpoint that still fails at a slow corner, in closure order: the endpoints whose worst path starts at a macro output first, then the rest, worst slack first. A closure round is a whole round, with electrical, setup and hold planned as in any other round, and the closure moves below come after the setup moves above and ahead of useful skew. Each candidate is kept under the setup trial (no mode's slow TNS and no scenario's WNS worse, no new hold or electrical violation, area within the budget), and one that changes a clock net or the cell that drives one is held to the clock-slew rule and, for a port register, the port-skew rule. The moves, cheapest first:
+
+* ``move``. A cell of the worst path (the capture register first, then the path's cells from the endpoint back) is placed again on free sites nearer its path neighbours. Its target point is the midpoint of the path's driver pin into the cell and the path's load pin out of it, and for the capture register the driver pin of its data input. The site search is that of a new cell, from the target point, and a site is taken only if it shortens the Manhattan distance from the path's driver pin to the cell by at least 5 um. Macros, clock-tree cells, dont-touch cells, cells named in an SDC and cells of fixed placement are never moved. Before the trial every net with a pin on the moved cell is estimated again from its new pins (the half-perimeter wire, scaled by the calibration) in place of its extracted parasitics, so the trial sees the new wire. A moved register changes its clock leaf net, so the move counts as a clock-net edit.
+* Path sizing. Where no single upsize on a path was kept, the path's slowest resizable cells (at most four) are upsized one step each within their families, as one candidate, and then two steps.
+* Driver clone and repeater. A net of the worst path with more than four physical loads gets a ``clone`` of its driver (never a register, a macro or a dont-touch cell) that takes every load but the path's own, placed near their centroid. A net whose path load lies more than 150 um from its driver gets a buffer (``insert_buffer``) in front of that load alone, placed near the midpoint of the two pins. The new nets are held to 80% of their Liberty limits, and every net that keeps or loses pins is estimated again from its pins before the trial.
+* Skew across stages. A capture register whose useful skew was refused because the paths it launches lack setup slack is delayed together with the registers at the ends of those paths that the refusal named, each behind a skew cell of the same master, as one candidate, within the 350 ps of one skew cell and the port-skew and clock-slew rules. Every endpoint that loses hold at a fast corner with the candidate in place (the delayed registers' inputs, and their other launchers' paths) gets its hold chain planned with the candidate, by the hold phase's rules and setup rule, and the cells and the chains are timed and charged for area together. A candidate whose hold cannot be repaired so is refused (``unfixable_hold`` as its trial reason).
+
+An edit in the exclusion list of the round (see Rounds and acceptance) is not planned, and its endpoint keeps the reason ``regressed`` when no other move is kept.
+
+Bound. Every setup endpoint that fails at a slow corner after the run gets a bound, computed by the tool from its last timers and the Liberty views, on its worst path in its worst slow scenario:
+
+* The least arrival is the launch clock arrival as it stands, plus the launch cell's clock-to-output and every cell's delay of the path, each with the cell at the largest size of its family with its present loads and with the input slew that the stage before gives at its largest size (a macro keeps its own delay), plus for each net of the path the delay of the shortest wire: the Elmore delay of a wire from the load pin to the nearest free site, as if the driver stood there, with the wire resistance and capacitance that the planner uses for new nets.
+* The most capture delay is the clock delay that the capture register could still take, the least of the 350 ps of one skew cell less what the tool has already put on its clock, the worst setup slack at the slow and typical corners, less the setup guard band, of the paths that the register launches, its fast-corner hold slack plus two of the shortest delay cells at the fast corner (as for useful skew), and for a port register its room under the port-skew limit. It is zero for a macro, a dont-touch register or a register fed from an input port.
+* The bound is the present required time plus the most capture delay, less the least arrival. It is the best slack that the tool's moves could give the endpoint on its own.
+
+An endpoint whose bound is negative has the reason ``out_of_reach``. Every other endpoint left is unresolved and keeps the reason that stopped the moves (``area_budget``, ``setup_trade``, ``clock_slew``, ``port_skew``, ``regressed``, ``round_limit`` or ``no_candidate``). The figures of each part and the term that limits the capture delay (``skew_cell``, ``launched_paths``, ``hold``, ``port_skew`` or ``fixed_clock``) go with the violation in the report.
+
 Hold. Each endpoint that fails hold in any scenario needs delay. The insertion points are the net branches along the failing hold path, from the launch register to the endpoint, including side inputs. A branch is split over its own physical loads only. The needed delay may be spread over several points of one path; a distribution qualifies when, at each point, the slow and typical setup slack in every mode covers the slow delay placed there plus the setup guard band. Chains are built from the buffers and delay cells, and the chain at each point must cover the need at every corner in every mode, because an SRAM's hold requirement grows faster from fast to slow than a delay cell does. A chain that drives a macro pin, or a pin whose slew limit is tighter than a delay cell's input, ends in the smallest buffer that meets 80% of that limit, placed beside the pin; a sharper slew would raise an SRAM's hold requirement. The choice is confirmed by the timers. A trial that lowers the total hold slack is refused (``no_candidate``). When it was a chain on an endpoint's own branch, the tool first reads the endpoint's hold slack with the chain in place: the planned delay of the chain plus the loss measured at the endpoint is delay that went missing, most likely a hold requirement that grew with the chain's sharper slew, which more delay overcomes. In the round's later passes that endpoint's need at each corner where it fails is raised by the largest such amount seen in the round, at most 300 ps (above the 250 ps that an SRAM's requirement moves over the slews allowed at its pins, see Budgets), so that the chain book offers a longer chain, at a macro pin delay cells ahead of the same buffer. The incremental route of a round can change the wire of a net that no edit touched, because every net with a pin near a new cell is routed again, and a hold path through such a net can lose more than the guard band (a 480 um net of the FFT lost 22 fF and 44 ps at the fast corner, which turned +24 ps into -20 ps at an SRAM enable pin). At the end of planning the tool therefore records every endpoint's hold slack under the guard band plus 100 ps as the timers see it, and after the round's extraction it compares the two. An endpoint's hold margin is the largest loss seen so far, at most 100 ps, and later rounds plan that endpoint to the guard band plus its margin. A macro input pin is planned with a margin of at least ``limits.macro_pin_hold_margin_ps`` from the first round on (the file holds the learned margins only), because a reroute moves an SRAM's hold further than a flip-flop's (see Budgets). The margins are written to ``rounds/N/hold_margins.json``. A violation is reported as unfixable only when no distribution qualifies; its proof gives the needed delay per corner, the best qualifying chain's slow delay, and the best setup slack over every insertion point per mode.
 
 Placement. The site map marks each row site as free, fill or taken. Macros with their halos and hard blockages are taken. A new cell searches outward from its target point for a free run of sites, scored by distance and by the routing use of its GCell on Metal2 and Metal3. The radius counts from the nearest row site, because a pin on an SRAM lies a halo away from any row. A macro pin's target point is the pin itself, as the design dump gives it, not the macro's centre. A chosen site is reserved at once. Past the search limit the edit is dropped and the violation reported with reason ``no_room``.
@@ -312,7 +331,11 @@ Each round ends with an extraction and a judgement of the whole block against th
 * area growth over the limit;
 * router and antenna violations above the baseline's.
 
-A round's hold violations are counted without those of the endpoints that the latest planning proved unfixable. That planning was done on the best round so far, and before a round is judged the best round is counted again with the same endpoints, so both sides of a comparison leave out the same ones. Rounds are ranked by these figures in that order (fewer violations first, then less setup shortfall, then smaller area, then fewer router and antenna violations). Where two rounds tie on all four, the rank goes on to the margins: the smaller remaining hold TNS summed over every scenario (a difference of 1 ps or less is a tie), then the smaller slow-corner setup TNS summed over the modes (within the TNS noise floor is a tie), then the smaller cell area (within 1 um2). A round that ties on everything ranks no better. A round is accepted when it ranks better than the best round so far; otherwise it is rejected, the change list is cut back to the best round's end, and its database is taken up again. A round is not rejected merely because WNS or area moved, while every bar is still met. The run stops when nothing is left to fix (every bar is met, even with setup violations left, or a round planned no edit), two rounds in a row are rejected, the round limit is reached, or the next round would pass the time limit at the slowest round's pace. The outputs are those of the best round, timed from its own extraction. Each accepted round keeps its database, SPEF and change-list length under ``rounds/N/``.
+A round's hold violations are counted without those of the endpoints that the latest planning proved unfixable. That planning was done on the best round so far, and before a round is judged the best round is counted again with the same endpoints, so both sides of a comparison leave out the same ones. Rounds are ranked by these figures in that order (fewer violations first, then less setup shortfall, then smaller area, then fewer router and antenna violations). Where two rounds tie on all four, the rank goes on to the margins: the smaller remaining hold TNS summed over every scenario (a difference of 1 ps or less is a tie), then the smaller slow-corner setup TNS summed over the modes (within the TNS noise floor is a tie), then the smaller cell area (within 1 um2). A round that ties on everything ranks no better. A round is accepted when it ranks better than the best round so far; otherwise it is rejected, the change list is cut back to the best round's end, and its database is taken up again. A round is not rejected merely because WNS or area moved, while every bar is still met. Among rounds that both meet every bar, the rank is closure's: the smaller slow-corner setup TNS summed over the modes wins, beyond the TNS noise floor, then fewer failing setup endpoints at the slow corners, summed over the modes, and a round that wins neither is rejected. With ``run.stop_at_bars`` the rank of such rounds is the margins' order above, and a round that meets every bar after a round that did is accepted.
+
+The run stops when nothing is left to fix, two rounds in a row are rejected, the round limit is reached, or the next round would pass the time limit at the slowest round's pace. Nothing is left when a round planned no edit, or when every bar is met and no setup endpoint fails at a slow corner (with ``run.stop_at_bars``, when every bar is met). The report names the rule that stopped the run (``nothing_left``, ``rejected_twice``, ``round_limit``, ``time_limit`` or ``failed``).
+
+After a rejected round, its regressed paths are the worst paths, in the rejected round's timers, of every endpoint that fails there and whose slack is lower than in the best round by more than 1 ps (setup at the slow corners, hold in every scenario). An edit's reroute region is the box of its new or moved cell grown by 10 sites, the nets whose wires apply destroys around it. Every edit of the rejected round whose region holds a pin of a net of a regressed path, or that changes such a net, goes to the exclusion list, and the next round plans no edit on the same objects (the same ``op`` with the same ``instance``, or the same ``net`` and loads). The list lasts for the run. Hold in the next round is planned with every margin learned so far, those of rejected rounds included, so a reroute loss at an endpoint that no edit touched is repaired there. The outputs are those of the best round, timed from its own extraction. Each accepted round keeps its database, SPEF and change-list length under ``rounds/N/``.
 
 Outputs
 -------
@@ -334,6 +357,10 @@ Outputs
      - per round and scenario: WNS, TNS, hold and electrical counts, area, edits, time, accepted or rejected
    * - ``rounds/N/round.json``, ``rounds/N/trials.jsonl``, ``rounds/N/hold_margins.json``
      - each round's figures and score; one line per what-if trial (target, cells, reason, change of WNS, TNS, hold WNS and hold TNS per scenario) and per hold path that got no plan; the endpoints' hold margins after the round's extraction. An accepted round also keeps its database, SPEF and change list there
+   * - ``rounds/N/excluded.json``
+     - after a rejected round, the exclusion list so far: each edit left out of later plans, with the regressed net that put it there
+
+A setup violation left at a slow corner carries its bound in ``report.json`` as ``bound``, with the figures in ns: ``launch_clock``, ``launch``, ``cells``, ``wires``, ``least_arrival``, ``required``, ``capture_delay``, ``slack``, and ``limit``, the term that limits the capture delay. Its ``group`` is the capture instance's name with every bus index (``[N]`` or ``_N_``) taken out, and ``report.md`` gives one row per group and scenario with the endpoint count, the worst slack, the worst bound and the count of endpoints out of reach.
 
 Reason codes for a violation left:
 
@@ -364,6 +391,8 @@ Reason codes for a violation left:
      - the edits for it were in a rejected round
    * - ``no_candidate``
      - no move of the tool's applies (for example a path inside a macro)
+   * - ``out_of_reach``
+     - a setup endpoint whose bound (see Closure under Planning) is negative: no move of the tool's can make it meet; the bound's figures are given
 
 Bars
 ----

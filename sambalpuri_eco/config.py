@@ -73,6 +73,7 @@ class Config:
     port_skew_guard_ps: float = 20.0
     port_skew_exclude: list = field(default_factory=list)
     threads: int = 0
+    stop_at_bars: bool = False
     out_dir: Path | None = None
 
     @property
@@ -98,7 +99,7 @@ SECTIONS = {
     "limits": {"area_growth_pct", "hold_guard_ps", "setup_guard_ps", "macro_pin_hold_margin_ps", "clock_slew_ps",
                "search_radius_um", "search_limit_um", "max_rounds", "time_limit_min", "tns_noise_ps"},
     "port_skew": {"limit_ns", "limit_pct", "guard_ps", "exclude"},
-    "run": {"threads"},
+    "run": {"threads", "stop_at_bars"},
     "output": {"dir"},
 }
 CORNER_KEYS = {"name", "role", "rc", "liberty", "spef"}
@@ -272,6 +273,10 @@ def load_config(path, out_override=None):
     if isinstance(threads, bool) or not isinstance(threads, int) or threads < 0:
         raise InputError(path, "'run.threads' must be a whole number of at least 0")
     config.threads = threads or os.cpu_count() or 1
+    stop_at_bars = section("run").get("stop_at_bars", False)
+    if not isinstance(stop_at_bars, bool):
+        raise InputError(path, "'run.stop_at_bars' must be true or false")
+    config.stop_at_bars = stop_at_bars
 
     out = out_override or section("output").get("dir")
     if out is not None:

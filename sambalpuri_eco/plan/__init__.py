@@ -28,14 +28,15 @@ class PlanResult:
 
 
 def plan_round(design, library, timers, config, sites, budget, round_index, protected,
-               time_budget_s=None, start=None, libraries=None, port_reference=None, hold_margins=None):
+               time_budget_s=None, start=None, libraries=None, port_reference=None, hold_margins=None,
+               closure=False, excluded=()):
     if time_budget_s is None:
         time_budget_s = config.time_limit_min * 60.0 * PLANNING_SHARE
     begin = time.monotonic()
     deadline = begin + time_budget_s
     budget.open_round(round_index, config.max_rounds)
     context = RoundContext(design, library, timers, config, sites, budget, round_index, protected, deadline,
-                           libraries, port_reference, hold_margins)
+                           libraries, port_reference, hold_margins, closure, excluded)
 
     if port_reference is None:
         # the start's port-register distances, which later rounds are held to

@@ -49,7 +49,7 @@ class Trial:
 
 class RoundContext:
     def __init__(self, design, library, timers, config, sites, budget, round_index, protected, deadline,
-                 libraries=None, port_reference=None, hold_margins=None):
+                 libraries=None, port_reference=None, hold_margins=None, closure=False, excluded=()):
         self.design = design
         self.library = library
         self.libraries = dict(libraries or {})
@@ -71,6 +71,8 @@ class RoundContext:
         self.port_reference = port_reference
         self.ports = None
         self.hold_margins = dict(hold_margins or {})
+        self.closure = closure  # the best round meets every bar
+        self.excluded = list(excluded)  # edits of rejected rounds near a regressed path
         self.timed_out = []
         self.pending = 0
         self.counter = 0
