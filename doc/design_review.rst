@@ -203,3 +203,43 @@ One reviewer read the requirements and the plan's part on the second release (th
      - medium
      - The budget counts the held-out runs and the reruns on kept starts, then the release runs; tool runs go one at a time unless their measured peaks fit together. ``scripts/peak_memory.sh`` measures each run's peak over the whole process tree.
      - step times and peak memory in ``runs/ldpc-full-heldout.md`` (3.7 GB), ``runs/ldpc-full-rerun-1.md`` (3.8 GB) and ``runs/fft2-full-heldout.md`` (4.9 GB): two tool runs fit in 48 GB together; the three release 2.0 runs went side by side, and the summed resident memory of each, sampled every 5 s, peaked at 6.4, 13.9 and 19.0 GB, during their stock flows (``runs/release-2.0-ldpc.md`` and the others)
+
+Third release
+-------------
+
+One reviewer read the requirements and the plan's part on setup closure, with no part in writing it, and looked for faults in ordinary operation, at limits and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - After the bars are met, a closure round that moves a multiplier register reroutes every net with a pin near it. A hold endpoint at +3 ps that no edit touched falls to -1 ps, the round is rejected, and planning again gives the same edits and the same loss, so the second rejection ends the run with no gain.
+     - high
+     - A closure round is a whole round, in which hold plans with every margin learned so far, those of rejected rounds included, and the edits whose reroute region held a net of a regressed path go to an exclusion list that later plans leave out (specification, Rounds and acceptance).
+     - open: a rounds unit test and the closure runs' round logs
+   * - T2
+     - Delaying the next stage behind a capture register costs hold at those registers from launchers that are not delayed (a stage's control counter, host registers through the test clock mux), so the trial refuses the candidate, and relaxing the trial leaves chains untimed and unpriced.
+     - high
+     - The hold chains that a skew-across-stages candidate needs are planned with it under the hold phase's setup rule, and cells and chains are timed and charged for area as one candidate. A candidate whose hold cannot be repaired so is refused (specification, Planning, Closure).
+     - open: a unit test on a handwritten two-stage case with a second launcher
+   * - T3
+     - The per-round estimate left no room for closure rounds in the hour, the closure area counted the quarter held back for the last round, and a run ended by elapsed time gives different netlists on a busy machine.
+     - medium
+     - The budget uses release 2.0's measured rounds, closure area is stated net of the quarter, and a release run stops on its round limit, with the record saying which limit stopped it.
+     - open: each release record's round times, stop reason and area
+   * - T4
+     - A bound made of clock-to-output, setup time and one wire is far below the period on the FFT's multiplier paths, so every endpoint would be reported reachable.
+     - medium
+     - The bound counts every cell of the path at the largest size of its family with its present loads and each net's shortest wire, and an endpoint whose bound is not negative is reported unresolved with the reason that stopped the moves (specification, Planning, Bound).
+     - open: unit tests on a macro-to-register path against a hand-worked figure and on a logic path reported unresolved
+   * - T5
+     - A register moved toward its macro keeps the extracted wires of its nets in the what-if timers, which predict no gain, and its clock leaf is rerouted outside the skew rules.
+     - medium
+     - Every net with a moved or removed pin is estimated again from its new pins before the trial, and a register move is a clock-net edit under the clock-slew and skew rules (specification, Planning, Closure).
+     - open: a unit test on a handwritten move whose predicted gain follows the new wire and whose clock-slew check runs
