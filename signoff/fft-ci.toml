@@ -4,7 +4,7 @@ design = "blocks/fft/design-ci.json"
 
 [vars]
 variant = "start"
-period = "10.0"
+period = "7.6"   # FFT_PERIOD_NS in blocks/fft/flow/ci.mk
 
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ design = "blocks/fft/design-full.json"
 
 [vars]
 variant = "start"
-period = "10.0"
+period = "9.6"   # FFT_PERIOD_NS in blocks/fft/flow/full.mk
 
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ design = "blocks/fft2/design-ci.json"
 
 [vars]
 variant = "start"
-period = "10.0"
+period = "6.6"   # FFT_PERIOD_NS in blocks/fft2/flow/ci.mk
 
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ design = "blocks/fft2/design-full.json"
 
 [vars]
 variant = "start"
-period = "10.0"
+period = "9.0"   # FFT_PERIOD_NS in blocks/fft2/flow/full.mk
 
 [[mode]]
 name = "func"

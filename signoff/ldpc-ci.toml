@@ -4,7 +4,7 @@ design = "blocks/ldpc/design-ci.json"
 
 [vars]
 variant = "start"
-period = "10.0"
+period = "6.0"   # LDPC_PERIOD_NS in blocks/ldpc/flow/ci.mk
 
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ design = "blocks/ldpc/design-full.json"
 
 [vars]
 variant = "start"
-period = "10.0"
+period = "5.6"   # LDPC_PERIOD_NS in blocks/ldpc/flow/full.mk
 
 [[mode]]
 name = "func"
