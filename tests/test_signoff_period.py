@@ -1,4 +1,5 @@
 import importlib.util
+import json
 import re
 import shutil
 import tomllib
@@ -77,6 +78,23 @@ def period_faults(root):
         elif not same_period(value, period):
             faults.append(f"{path}: [vars] period is {value!r}, the flow's is {period} ns")
 
+        # THE DESIGN FILE'S TARGET
+        # period_ns is the bench's clock and is left alone.
+        design_file = root / str(data.get("design"))
+        try:
+            clocks = json.loads(design_file.read_text())["clocks"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            faults.append(f"{path}: design file {design_file} gives no clocks ({error})")
+            continue
+        if not isinstance(clocks, list) or not clocks:
+            faults.append(f"{design_file}: no clocks")
+            continue
+        for clock in clocks:
+            target = clock.get("target_ns") if isinstance(clock, dict) else None
+            if not same_period(target, period):
+                port = clock.get("port") if isinstance(clock, dict) else clock
+                faults.append(f"{design_file}: clock {port} target_ns is {target!r}, the flow's period is {period} ns")
+
     # NO OTHER FILE SETS IT
     # Included files add up in signoff, so a second setting would be a clash
     # or a second place to keep in step.
@@ -133,6 +151,16 @@ def test_period_set_elsewhere(tmp_path):
         file.write('\n[vars]\nperiod = "7.6"\n')
     faults = period_faults(root)
     assert len(faults) == 1 and "fft-ci-start.toml: sets [vars] period" in faults[0], faults
+
+
+def test_wrong_target(tmp_path):
+    root = project_copy(tmp_path)
+    design = json.loads((ROOT / "blocks" / "fft" / "design-full.json").read_text())
+    design["clocks"][1]["target_ns"] = 10.0
+    (root / "fft-full.json").write_text(json.dumps(design))
+    replace(root / "signoff" / "fft-full.toml", 'design = "blocks/fft/design-full.json"', 'design = "fft-full.json"')
+    faults = period_faults(root)
+    assert len(faults) == 1 and "clock hclk target_ns is 10.0, the flow's period is 9.6 ns" in faults[0], faults
 
 
 def test_missing_configuration(tmp_path):
