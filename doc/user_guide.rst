@@ -494,12 +494,16 @@ The tool's own report is not the verdict. Each of start, baseline and result is 
 
 .. code-block:: sh
 
-   signoff run signoff/fft-ci.toml -D variant=result -D period=7.6 \
+   signoff run signoff/fft-ci.toml -D variant=result \
      --only slack,electrical,clocks,parasitics,corners,sdc,constrained,exceptions,placement,macros,grid,routing,antenna,equiv,structure,crossings,frozen,size
    python3 judge/judge.py --signoff-dir build/signoff/fft-ci-result --config judge/fft.toml \
      --var FFT_PERIOD_NS=7.6 --out build/judge/fft-ci-result
 
-Both tools need the block's period. The FFT's signoff configuration takes it from ``[vars] period``, whose default is 10 ns, so a plain ``signoff run signoff/fft-ci.toml -D variant=start`` times the reduced block at 10 ns instead of its 7.6 ns (``FFT_PERIOD_NS`` in ``blocks/fft/flow/ci.mk``). The ``--only`` list is the set of checks that the judgement uses. Without it signoff runs every check of a block, which adds lock, design, bench, coverage, mutants, gatesim, rtl, power, ir, drc, lvs, rebuilt, levels, goals, faults and record. LVS fails as installed (see the Known issues section of the README), and DRC on the full-size block takes most of an hour, so we run DRC on its own (``--only drc`` with an ``--out`` of its own, since each run empties its folder first).
+Both tools need the block's period. The judge's configuration leaves it empty for ``--var`` to give. Each signoff configuration of a project block sets ``[vars] period`` to the period that its start was built at, the description's ``flow.period_file`` (7.6 ns for the reduced FFT, ``FFT_PERIOD_NS`` in ``blocks/fft/flow/ci.mk``), so a run by hand times the block as ``make judge`` does. ``-D period`` overrides it for a study at another period. ``tests/test_signoff_period.py`` fails when a configuration's period differs from ``scripts/block.py --size SIZE DESIGN period``, so a new flow period needs a new ``[vars] period`` in the same commit.
+
+The design files give every clock the same period as ``target_ns``, and signoff's ``sdc`` check fails (item ``target/PORT``) when no mode's SDC clocks the port at that period or faster. A run at a longer period than the start's therefore fails ``sdc`` instead of passing ``slack`` on a slower clock. Their ``period_ns`` stays at 10 ns, because signoff takes it as the bench's clock and not as the period being signed off. It adds the first clock's ``period_ns`` as ``+period_ns`` to every run of the bench, coverage, mutants and gatesim, and its ``bench`` check wants some run to toggle each clock at its ``period_ns`` within 1%. The FFT bench runs ``hclk`` at ``+hclk_ratio`` times the ``clk`` period, so both clocks would have to move together. The bench and gate-level results on record were taken at 10 ns, and a new value would need them run again. Power is the one check that needs the signed-off period in simulation. The ``[power]`` workload of each configuration names ``+period_ns=$period`` itself, and since a bench reads the first matching plusarg, that value wins over the design file's.
+
+The ``--only`` list is the set of checks that the judgement uses. Without it signoff runs every check of a block, which adds lock, design, bench, coverage, mutants, gatesim, rtl, power, ir, drc, lvs, rebuilt, levels, goals, faults and record. LVS fails as installed (see the Known issues section of the README), and DRC on the full-size block takes most of an hour, so we run DRC on its own (``--only drc`` with an ``--out`` of its own, since each run empties its folder first).
 
 Our block's signoff configuration sets ``HUB_PERIOD_NS`` in each mode's ``vars``, so it needs no ``-D period``, and the steps are:
 
@@ -556,7 +560,7 @@ A block named DESIGN needs these files:
    * - ``blocks/DESIGN/frozen.sha256``
      - the manifest of the frozen start (see Freezing the start)
    * - ``blocks/DESIGN/design-SIZE.json``, ``signoff/DESIGN-SIZE.toml``, ``signoff/DESIGN-SIZE.limits.toml``
-     - signoff's design file, configuration and limits of one size
+     - signoff's design file, configuration and limits of one size. The configuration's ``[vars] period`` and every clock's ``target_ns`` in the design file are the size's flow period, and no other signoff file sets the period.
    * - ``signoff/variants/DESIGN-SIZE-VARIANT.toml``
      - the database that signoff judges for ``start``, ``baseline`` and ``result``
    * - ``signoff/DESIGN-SIZE-decks.toml``
