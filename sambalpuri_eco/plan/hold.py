@@ -149,7 +149,6 @@ def plan_hold(context, phase_deadline):
         return
     model = DelayModel(context.config, context.cells, masters)
     guard = context.config.hold_guard_ps / 1000.0
-    margins = context.hold_margins
     context.phase_start = dict(context.state)
     outcome = {}
     proofs = {}
@@ -163,15 +162,7 @@ def plan_hold(context, phase_deadline):
             break
         # endpoints short of the guard band
         book = ChainBook(context, model)
-        report = context.timers.endpoints("hold", guard + max(max(margins.values(), default=0.0),
-                                                              macro_pin_margin(context)))
-        slack = {}
-        for scenario, items in report.items():
-            for pin, value in items:
-                # an endpoint that lost hold to an earlier round's reroute is planned with that loss on top
-                value -= endpoint_margin(context, pin)
-                if value < guard:
-                    slack.setdefault(pin, {})[scenario] = value
+        slack = shortfalls(context, guard)
         pins = sorted(pin for pin in slack if pin not in given_up)
         if not pins:
             break
@@ -201,6 +192,22 @@ def plan_hold(context, phase_deadline):
             context.leave("hold", scenario, pin, "unfixable_hold", slack_ns=value, figures=proofs[pin])
         elif pin in outcome:
             context.leave("hold", scenario, pin, pick_reason(outcome[pin]), slack_ns=value)
+
+
+def shortfalls(context, guard):
+    """Hold slack per endpoint and scenario where it is under the guard band,
+    each endpoint's margin taken off."""
+    margins = context.hold_margins
+    report = context.timers.endpoints("hold", guard + max(max(margins.values(), default=0.0),
+                                                          macro_pin_margin(context)))
+    slack = {}
+    for scenario, items in report.items():
+        for pin, value in items:
+            # an endpoint that lost hold to an earlier round's reroute is planned with that loss on top
+            value -= endpoint_margin(context, pin)
+            if value < guard:
+                slack.setdefault(pin, {})[scenario] = value
+    return slack
 
 
 def macro_pin_margin(context):
@@ -335,7 +342,7 @@ def branch_plan(context, book, net, members, slack, setup, guard, short=None):
 
 
 # PATH BRANCHES
-def path_plans(context, book, pins, slack, guard, outcome, proofs, given_up, phase_deadline):
+def path_plans(context, book, pins, slack, guard, outcome, proofs, given_up, phase_deadline, noted=True):
     paths = {}
     for pin in pins:
         if context.seconds_left(phase_deadline) <= 0:
@@ -355,7 +362,7 @@ def path_plans(context, book, pins, slack, guard, outcome, proofs, given_up, pha
             given_up.add(pin)
             continue
         plan, proof = distribute(context, book, pin, found, slack[pin], figures, guard, claimed)
-        if plan is None:
+        if plan is None and noted:
             context.note(context.target("hold", worst_scenario(slack[pin]), pin), "hold_path",
                          "unfixable_hold" if proof is not None else "contested", proof=proof,
                          points=len(found))
@@ -454,11 +461,16 @@ def point_load(context, point):
     return load_pf(context, [point.pin], context.points([point.pin], point.net))
 
 
-def spread(context, book, plan, guard):
-    target = context.target("hold", plan.scenario, plan.endpoints[0])
-    candidate = Candidate(target, "hold_delay")
+def spread(context, book, plan, guard, candidate=None, moved=None):
+    # A candidate handed in may already hold staged chains, which have moved
+    # the loads in moved off their nets in the timers though not yet in the
+    # planner's netlist.
+    if candidate is None:
+        candidate = Candidate(context.target("hold", plan.scenario, plan.endpoints[0]), "hold_delay")
+    moved = set() if moved is None else moved
     remaining = dict(plan.need)
-    points = [point for point in plan.points if context.netlist.net_of(point.pin) == point.net]
+    points = [point for point in plan.points
+              if context.netlist.net_of(point.pin) == point.net and point.pin not in moved]
     figures = context.timers.slacks(pins_of(points))
 
     while points and not covered(remaining):
@@ -474,7 +486,7 @@ def spread(context, book, plan, guard):
         loads = [point.pin]
         slow_delay = book.slow_delay(delays)
         for load in point.side:
-            if context.netlist.net_of(load) != point.net:
+            if context.netlist.net_of(load) != point.net or load in moved:
                 continue
             holds = [slacks[load][1] for slacks in figures.values()
                      if slacks.get(load) and slacks[load][1] is not None]
@@ -489,6 +501,7 @@ def spread(context, book, plan, guard):
         refused = context.stage(candidate)
         if refused:
             return refused
+        moved.update(loads)
         take(remaining, delays)
         if points and not covered(remaining):
             figures = context.timers.slacks(pins_of(points))
