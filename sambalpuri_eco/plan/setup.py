@@ -348,12 +348,16 @@ def plan_skew(context, phase_deadline, allowance, reasons):
     if not groups:
         return
     ports = context.port_skew()
+    across = None
+    if context.closure:
+        from .stage_skew import StageSkew
+        across = StageSkew(context, model, phase_deadline)
 
     for group in groups:
         if context.seconds_left(phase_deadline) <= 0:
             context.timed_out.append("setup")
             break
-        reason = try_skew(context, model, masters, group, worst, allowance, ports)
+        reason = try_skew(context, model, masters, group, worst, allowance, ports, across)
         if reason:
             for pin in group["pins"]:
                 reasons.setdefault(pin, []).append(reason)
@@ -440,7 +444,7 @@ def register_pins(context, instances, direction):
     return found
 
 
-def try_skew(context, model, masters, group, worst, allowance, ports):
+def try_skew(context, model, masters, group, worst, allowance, ports, across=None):
     net = group["net"]
     if any(context.netlist.net_of(pin) != net for pin in group["clock_pins"]):
         return "no_candidate"
@@ -480,8 +484,12 @@ def try_skew(context, model, masters, group, worst, allowance, ports):
                 context.abandon(candidate)
                 return "area_budget"
             moved = {}
-            trial = context.trial(candidate, lambda before, after: skew_judge(
-                context, before, after, inputs, outputs, start, floor, ports, group, moved))
+
+            def judge(before, after):
+                return skew_judge(context, before, after, inputs, outputs, start, floor, ports, group, moved)
+            if across is not None and number == 0:
+                judge = across.watch(judge, group)
+            trial = context.trial(candidate, judge)
             if trial.accepted:
                 ports.keep(moved)
                 allowance["left"] -= candidate.area_um2
@@ -490,6 +498,13 @@ def try_skew(context, model, masters, group, worst, allowance, ports):
                     edit["gain_ps"] = round(gain_ps * 1000 / len(candidate.edits), 1)
                 return None
             reasons.append(trial.reason)
+
+            # skew across stages, with the launched registers that the refusal named
+            if across is not None and across.named:
+                reason = across.attempt(group, master, target, scenario, allowance, ports)
+                if reason is None:
+                    return None
+                reasons.append(reason)
             if number == 0 and trial.reason != "clock_slew":
                 break
     return pick_reason(reasons)
