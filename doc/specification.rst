@@ -303,7 +303,7 @@ Closure. Once the best round meets every bar, a round goes on to every setup end
 * ``move``. A cell of the worst path (the capture register first, then the path's cells from the endpoint back) is placed again on free sites nearer its path neighbours. Its target point is the midpoint of the path's driver pin into the cell and the path's load pin out of it, and for the capture register the driver pin of its data input. The site search is that of a new cell, from the target point, and a site is taken only if it shortens the Manhattan distance from the path's driver pin to the cell by at least 5 um. Macros, clock-tree cells, dont-touch cells, cells named in an SDC and cells of fixed placement are never moved. Before the trial every net with a pin on the moved cell is estimated again from its new pins (the half-perimeter wire, scaled by the calibration) in place of its extracted parasitics, so the trial sees the new wire. A moved register changes its clock leaf net, so the move counts as a clock-net edit.
 * Path sizing. Where no single upsize on a path was kept, the path's slowest resizable cells (at most four) are upsized one step each within their families, as one candidate, and then two steps.
 * Driver clone and repeater. A net of the worst path with more than four physical loads gets a ``clone`` of its driver (never a register, a macro or a dont-touch cell) that takes every load but the path's own, placed near their centroid. A net whose path load lies more than 150 um from its driver gets a buffer (``insert_buffer``) in front of that load alone, placed near the midpoint of the two pins. The new nets are held to 80% of their Liberty limits, and every net that keeps or loses pins is estimated again from its pins before the trial.
-* Skew across stages. A capture register whose useful skew was refused because the paths it launches lack setup slack is delayed together with the registers at the ends of those paths that the refusal named, each behind a skew cell of the same master, as one candidate, within the 350 ps of one skew cell and the port-skew and clock-slew rules. Every endpoint that loses hold at a fast corner with the candidate in place (the delayed registers' inputs, and their other launchers' paths) gets its hold chain planned with the candidate, by the hold phase's rules and setup rule, and the cells and the chains are timed and charged for area together. A candidate whose hold cannot be repaired so is refused (``unfixable_hold`` as its trial reason).
+* Skew across stages. This move starts from a refusal of useful skew, so it is made within useful skew, right after the refused cell. When a cell tried alone for a whole group of capture registers is refused as a setup trade and, with that cell in the timers, a path that the group launches misses the setup guard band, the refusal names that path's endpoint. The named endpoints are the timing endpoints reached from the group's outputs through combinational cells whose worst path starts at a group register in some slow or typical scenario where their slack is under the guard band. The group and the registers of the named endpoints (at most 16 registers besides the group, each one allowed useful skew) are delayed as one candidate. On every clock leaf net, one cell of the refused cell's master takes the delayed registers' clock pins there, and no cell's estimated slow-corner delay may exceed the 350 ps of one skew cell. With the cells in the timers, every endpoint whose hold slack at a fast corner is under the hold guard band plus its margin and lower than before the cells needs delay, typically the delayed registers' inputs on the paths from their other launchers. Its chain is planned as in the hold phase, on its own branch first and otherwise spread along its hold path, under the hold phase's setup rule with the cells in place. The cells and the chains are then timed and charged for area as one candidate under the setup trial, in which hold may get no worse: no scenario's hold violation count may rise, and the hold TNS summed over the scenarios may not fall. The port-skew rule applies to every delayed register and the clock-slew rule to every cell. The candidate is refused with ``unfixable_hold`` as its trial reason when an endpoint gets no qualifying chain, or when the timers show hold worse with the chains in place. A group gets one such candidate at most, from its first refusal that names an endpoint, and a round times three at most.
 
 An edit in the exclusion list of the round (see Rounds and acceptance) is not planned, and its endpoint keeps the reason ``regressed`` when no other move is kept.
 
