@@ -350,6 +350,7 @@ def plan_skew(context, phase_deadline, allowance, reasons):
     ports = context.port_skew()
     across = None
     if context.closure:
+        # Imported here because stage_skew builds on this module's skew cells.
         from .stage_skew import StageSkew
         across = StageSkew(context, model, phase_deadline)
 
