@@ -30,6 +30,7 @@ class Score:
     hold_tns_ps: float = 0.0  # margins, compared only on a tie of the bars
     setup_tns_ps: float = 0.0
     area_um2: float = 0.0
+    setup_count: int = 0  # failing setup endpoints at the slow corners, summed over the modes
 
     @property
     def bars_met(self):
@@ -39,7 +40,7 @@ class Score:
         return {"violations": self.violations, "shortfall_ps": round(self.shortfall_ps, 3),
                 "area_over_um2": round(self.area_over_um2, 3), "route_excess": self.route_excess,
                 "bars_met": self.bars_met, "hold_tns_ps": round(self.hold_tns_ps, 3),
-                "setup_tns_ps": round(self.setup_tns_ps, 3), "detail": self.detail}
+                "setup_tns_ps": round(self.setup_tns_ps, 3), "setup_count": self.setup_count, "detail": self.detail}
 
 
 @dataclass
@@ -121,6 +122,7 @@ class RoundController:
         # setup shortfall
         tns_short = {}
         setup_tns = 0.0
+        setup_count = 0
         for mode in self.config.modes:
             for corner in self.config.corners_of_role("slow"):
                 name = f"{mode.name}:{corner.name}"
@@ -129,6 +131,7 @@ class RoundController:
                 allowed = -negative(start[name]["tns"]) * (1.0 - RECOVERY)
                 remaining = -negative(summaries[name]["tns"])
                 setup_tns += remaining * 1000.0
+                setup_count += int(summaries[name].get("setup_count") or 0)
                 tns_short[name] = round(max(0.0, remaining - allowed) * 1000.0, 3)
         wns_short = {}
         for name, summary in summaries.items():
@@ -151,7 +154,7 @@ class RoundController:
             "placement_ok": figures.placement_ok,
         }
         return Score(hold + electrical, sum(tns_short.values()) + sum(wns_short.values()), area_over, route_excess,
-                     detail, hold_tns, setup_tns, figures.area_um2)
+                     detail, hold_tns, setup_tns, figures.area_um2, setup_count)
 
     def bars_tie(self, first, second):
         return (first.violations == second.violations
@@ -176,6 +179,17 @@ class RoundController:
             return first.setup_tns_ps < second.setup_tns_ps
         return first.area_um2 < second.area_um2 - AREA_NOISE_UM2
 
+    def closure_rank(self, first, second):
+        """Closure's verdict on a round against the best when both meet every
+        bar: (accepted, what decided it)."""
+        if abs(first.setup_tns_ps - second.setup_tns_ps) > self.noise_ps:
+            return first.setup_tns_ps < second.setup_tns_ps, "slow setup TNS"
+        return first.setup_count < second.setup_count, "failing slow setup endpoints"
+
+    def closing(self):
+        # Closure rounds go on past the bars unless the run keeps release 2.0's stop.
+        return self.best.score.bars_met and not self.config.stop_at_bars
+
     @staticmethod
     def scenario_name(key):
         return key if isinstance(key, str) else key.name
@@ -194,7 +208,11 @@ class RoundController:
         score = self.score(figures)
         record = Round(index, figures, score, edits, seconds, len(self.changes), directory, odb, dict(spefs),
                        targets=list(targets))
-        if self.better(score, self.best.score):
+        if score.bars_met and self.closing():
+            record.accepted, decided = self.closure_rank(score, self.best.score)
+            verdict = "ranks better" if record.accepted else "ranks no better"
+            record.note = "%s than round %d on %s" % (verdict, self.best.index, decided)
+        elif self.better(score, self.best.score):
             record.accepted = True
             record.note = "ranks better than round %d" % self.best.index
             if self.bars_tie(score, self.best.score):
@@ -254,7 +272,7 @@ class RoundController:
     def stop_reason(self):
         if self.nothing_planned:
             return "nothing_left"
-        if self.best.score.bars_met:
+        if self.best.score.bars_met and (self.config.stop_at_bars or self.best.score.setup_count == 0):
             return "nothing_left"
         if self.rejections_in_row >= 2:
             return "rejected_twice"
