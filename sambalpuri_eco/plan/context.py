@@ -73,6 +73,7 @@ class RoundContext:
         self.hold_margins = dict(hold_margins or {})
         self.closure = closure  # the best round meets every bar
         self.excluded = list(excluded)  # edits of rejected rounds near a regressed path
+        self.excluded_keys = {key for edit in self.excluded for key in exclusion_keys(edit)}
         self.timed_out = []
         self.pending = 0
         self.counter = 0
@@ -510,9 +511,15 @@ class RoundContext:
                                              "limit_ns": limit}}
 
     # TRIALS
+    def excluded_edit(self, edit):
+        return bool(self.excluded_keys) and not self.excluded_keys.isdisjoint(exclusion_keys(edit))
+
     def stage(self, candidate):
         # Sends only the edits the timers have not seen, so a candidate can
         # grow while its first edits are already stacked.
+        if any(self.excluded_edit(edit) for edit in candidate.edits[candidate.sent:]):
+            self.withdraw(candidate)
+            return "regressed"
         if not self.budget.can_spend(candidate.area_um2):
             self.withdraw(candidate)
             return "area_budget"
@@ -665,6 +672,16 @@ class RoundContext:
         if figures:
             entry["figures"] = figures
         self.unresolved[target] = entry
+
+
+def exclusion_keys(edit):
+    # An excluded edit matches on its op and instance, or on its op, net and loads.
+    keys = []
+    if edit.get("instance"):
+        keys.append((edit["op"], "instance", edit["instance"]))
+    if edit.get("net"):
+        keys.append((edit["op"], "net", edit["net"], frozenset(edit.get("loads") or ())))
+    return keys
 
 
 def centroid(points):
