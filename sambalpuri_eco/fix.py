@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from .changes import ChangeList, check_digest, check_preconditions, edit_fault, failing_edits, write_empty
-from .design import Design, compare_netlist, read_netlist
+from .design import PORT, Design, compare_netlist, read_netlist
 from .errors import InputError, ToolError
 from .library import Library
 from .plan.hold import MARGIN_LIMIT_NS, group_report, learn_margins
@@ -263,6 +263,138 @@ def apply_round(config, tools, edits, directory):
     }
 
 
+# EXCLUSION
+# After a rejected round, the edits whose reroute reached a net of a path that regressed.
+
+REGRESSION_NS = 0.001
+REGRESSED_ENDPOINTS = 200
+REROUTE_SITES = 10
+PLACED_CELL = {"insert_buffer": "instance", "clone": "new_instance", "move": "instance", "resize": "instance"}
+
+
+def endpoint_slacks(config, timers, limit_ns):
+    """{(check, scenario name): {pin: slack}} under the limit, setup at the slow corners and hold everywhere."""
+    slow = {corner.name for corner in config.corners_of_role("slow")}
+    found = {}
+    for check in ("setup", "hold"):
+        for scenario, items in timers.endpoints(check, limit_ns).items():
+            if check == "hold" or scenario.corner in slow:
+                found[(check, scenario.name)] = dict(items)
+    return found
+
+
+def regressions(config, reference, timers):
+    """Endpoints that fail in the timers and lost more than 1 ps against the
+    reference, most lost first, as (loss, check, scenario name, pin)."""
+    # The reference lists every endpoint under 1 ps, so an endpoint that it
+    # leaves out and that fails now has lost more than that.
+    worst = {}
+    for (check, name), items in endpoint_slacks(config, timers, 0.0).items():
+        before = reference.get((check, name), {})
+        for pin, slack in items.items():
+            loss = before.get(pin, REGRESSION_NS) - slack
+            if loss > REGRESSION_NS and loss > worst.get((check, pin), (0.0, None))[0]:
+                worst[(check, pin)] = (loss, name)
+    found = sorted(((loss, check, name, pin) for (check, pin), (loss, name) in worst.items()),
+                   key=lambda item: (-item[0], item[1], item[3]))
+    return found[:REGRESSED_ENDPOINTS]
+
+
+def regressed_nets(timers, regressed):
+    """{net: (loss, check, endpoint)} over the worst paths of the regressed endpoints."""
+    scenarios = {scenario.name: scenario for scenario in timers.scenarios}
+    nets = {}
+    for loss, check, name, pin in regressed:
+        for point in timers.path(scenarios[name], pin, check):
+            if point.get("net"):
+                nets.setdefault(point["net"], (loss, check, pin))
+    return nets
+
+
+def reroute_region(edit, design):
+    """The box of the edit's new or moved cell grown by ten sites, as apply
+    takes the wires of the nets around it; None for an edit that places no cell."""
+    instance = design.instances.get(edit.get(PLACED_CELL.get(edit["op"], ""), ""))
+    if instance is None:
+        return None
+    if edit.get("site"):
+        master = design.masters[instance.master]
+        x, y = int(edit["site"][0]), int(edit["site"][1])
+        box = (x, y, x + int(master["width"]), y + int(master.get("height") or design.site["height"]))
+    else:
+        box = instance.bbox
+    reach = REROUTE_SITES * int(design.site["width"])
+    return (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
+
+
+def changed_nets(edit, design, best_design):
+    pre = edit.get("pre") or {}
+    nets = {edit.get("net"), edit.get("new_net"), pre.get("input_net"), pre.get("output_net")}
+    for load in edit.get("loads") or ():
+        for source in (best_design, design):
+            nets.add(source.net_of(*source.split_pin(load)))
+    nets.discard(None)
+    return nets
+
+
+class PinGrid:
+    """Pins of the regressed nets filed by place. A cell pin stands for its
+    cell's box, since the dump places only macro pins."""
+
+    def __init__(self, design, nets):
+        self.step = 20 * design.dbu
+        self.cells = {}
+        for name in nets:
+            record = design.nets.get(name)
+            # Apply keeps a clock net's wires unless an edit changed its pins.
+            if record is None or record.type == "CLOCK" or design.is_clock_net(name):
+                continue
+            for owner, pin in record.pins:
+                if owner == PORT:
+                    continue
+                point = design.macro_pins.get((owner, pin))
+                instance = design.instances.get(owner)
+                if point is not None:
+                    box = (point[0], point[1], point[0], point[1])
+                elif instance is not None and not instance.is_macro:
+                    box = instance.bbox
+                else:
+                    continue
+                for key in self.keys(box):
+                    self.cells.setdefault(key, []).append((box, name))
+
+    def keys(self, box):
+        for i in range(int(box[0]) // self.step, int(box[2]) // self.step + 1):
+            for j in range(int(box[1]) // self.step, int(box[3]) // self.step + 1):
+                yield i, j
+
+    def nets_in(self, region):
+        found = set()
+        for key in self.keys(region):
+            for box, net in self.cells.get(key, ()):
+                if box[0] <= region[2] and box[2] >= region[0] and box[1] <= region[3] and box[3] >= region[1]:
+                    found.add(net)
+        return found
+
+
+def exclusions(edits, nets, design, best_design):
+    """Each edit whose reroute region holds a pin of a regressed net, or
+    that changes one, with the most regressed of those nets."""
+    grid = PinGrid(design, nets)
+    found = []
+    for edit in edits:
+        region = reroute_region(edit, design)
+        hit = (grid.nets_in(region) if region else set()) | (changed_nets(edit, design, best_design) & set(nets))
+        if not hit:
+            continue
+        net = max(sorted(hit), key=lambda name: nets[name][0])
+        loss, check, endpoint = nets[net]
+        entry = {key: edit[key] for key in ("round", "op", "target", "instance", "net", "loads") if key in edit}
+        entry.update(regressed_net=net, endpoint=endpoint, check=check, loss_ps=round(loss * 1000.0, 1))
+        found.append(entry)
+    return found
+
+
 # FIX
 
 class FixRun:
@@ -279,6 +411,7 @@ class FixRun:
         self.port_reference = None
         self.hold_margins = {}
         self.hold_forecast = {}
+        self.excluded = []
 
     def run(self):
         inputs = check_inputs(self.config, self.tools, self.rounds_dir / "0", self.log)
@@ -348,12 +481,14 @@ class FixRun:
 
         # PLAN
         timers = self.planning_timers()
+        reference = endpoint_slacks(config, timers, REGRESSION_NS)
         spent = max(0.0, best.figures.area_um2 - self.controller.start.area_um2)
         budget = tools.plan.AreaBudget(self.controller.start.area_um2 * config.area_growth_pct / 100.0, spent)
         sitemap = tools.sites.SiteMap(design, config)
         plan = tools.plan.plan_round(design, self.inputs.library, timers, config, sitemap, budget, index,
                                      self.inputs.protected, start=start_summaries, libraries=self.inputs.libraries,
-                                     port_reference=self.port_reference, hold_margins=self.hold_margins)
+                                     port_reference=self.port_reference, hold_margins=self.hold_margins,
+                                     closure=self.controller.closing(), excluded=self.excluded)
         self.hold_forecast = getattr(plan, "hold_forecast", {})
         self.port_reference = getattr(plan, "port_reference", None) or self.port_reference
         self.unresolved = list(plan.unresolved)
@@ -389,6 +524,7 @@ class FixRun:
                                    files=[result["odb"], result["verilog"], result["def"]])
             self.changes.write(self.out / "changes.jsonl")
             self.log(f"round {index}: rejected, the placement check failed")
+            self.write_excluded(directory)
             return
         diodes, dropped = self.screen(diode_edits(result["diodes"], index))
         if dropped:
@@ -429,7 +565,22 @@ class FixRun:
             self.views[index] = result
             self.changes.write(directory / "changes.jsonl")
         else:
-            close_timers(new_timers)
+            try:
+                self.exclude(index, edits, reference, new_timers, new_design, directory)
+            finally:
+                close_timers(new_timers)
+
+    def exclude(self, index, edits, reference, timers, design, directory):
+        regressed = regressions(self.config, reference, timers)
+        nets = regressed_nets(timers, regressed)
+        found = exclusions(edits, nets, design, self.best_design)
+        self.excluded.extend(found)
+        self.write_excluded(directory)
+        self.log(f"round {index}: {len(regressed)} regressed endpoints taken (at most {REGRESSED_ENDPOINTS}), "
+                 f"{len(found)} of the round's edits left out of later plans")
+
+    def write_excluded(self, directory):
+        (Path(directory) / "excluded.json").write_text(json.dumps(self.excluded, indent=1) + "\n")
 
     def learn_hold_margins(self, timers, directory):
         # Hold that the reroute of a round took from an endpoint is planned on top of the guard band from then on.
