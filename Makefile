@@ -24,7 +24,8 @@ start:
 # ECO RUNS
 eco-config:
 	$(PYTHON) scripts/eco_config.py --design $(DESIGN) --size $(SIZE) --out $(ECO_DIR)/eco.toml \
-	  $(if $(ECO_ROUNDS),--max-rounds $(ECO_ROUNDS)) $(if $(ECO_TIME),--time-limit $(ECO_TIME))
+	  $(if $(ECO_ROUNDS),--max-rounds $(ECO_ROUNDS)) $(if $(ECO_TIME),--time-limit $(ECO_TIME)) \
+	  $(if $(filter-out 0 false no,$(ECO_STOP_AT_BARS)),--stop-at-bars)
 
 baseline:
 	rm -rf $(ECO_DIR)/baseline $(ECO_DIR)/empty.jsonl

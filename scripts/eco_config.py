@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--odb")
     parser.add_argument("--max-rounds", type=int)
     parser.add_argument("--time-limit", type=float)
+    parser.add_argument("--stop-at-bars", action="store_true", help="stop once every bar is met, as release 2.0 did")
     args = parser.parse_args()
 
     try:
@@ -76,6 +77,8 @@ def main():
         limits.append(f"time_limit_min = {args.time_limit}")
     if limits:
         lines += ["[limits]"] + limits + [""]
+    if args.stop_at_bars:
+        lines += ["[run]", "stop_at_bars = true", ""]
 
     out.write_text("\n".join(lines))
 
