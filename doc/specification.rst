@@ -331,11 +331,11 @@ Each round ends with an extraction and a judgement of the whole block against th
 * area growth over the limit;
 * router and antenna violations above the baseline's.
 
-A round's hold violations are counted without those of the endpoints that the latest planning proved unfixable. That planning was done on the best round so far, and before a round is judged the best round is counted again with the same endpoints, so both sides of a comparison leave out the same ones. Rounds are ranked by these figures in that order (fewer violations first, then less setup shortfall, then smaller area, then fewer router and antenna violations). Where two rounds tie on all four, the rank goes on to the margins: the smaller remaining hold TNS summed over every scenario (a difference of 1 ps or less is a tie), then the smaller slow-corner setup TNS summed over the modes (within the TNS noise floor is a tie), then the smaller cell area (within 1 um2). A round that ties on everything ranks no better. A round is accepted when it ranks better than the best round so far; otherwise it is rejected, the change list is cut back to the best round's end, and its database is taken up again. A round is not rejected merely because WNS or area moved, while every bar is still met. Among rounds that both meet every bar, the rank is closure's: the smaller slow-corner setup TNS summed over the modes wins, beyond the TNS noise floor, then fewer failing setup endpoints at the slow corners, summed over the modes, and a round that wins neither is rejected. With ``run.stop_at_bars`` the rank of such rounds is the margins' order above, and a round that meets every bar after a round that did is accepted.
+A round's hold violations are counted without those of the endpoints that the latest planning proved unfixable. That planning was done on the best round so far, and before a round is judged the best round is counted again with the same endpoints, so both sides of a comparison leave out the same ones. Rounds are ranked by these figures in that order (fewer violations first, then less setup shortfall, then smaller area, then fewer router and antenna violations). Where two rounds tie on all four, the rank goes on to the margins: the smaller remaining hold TNS summed over every scenario (a difference of 1 ps or less is a tie), then the smaller slow-corner setup TNS summed over the modes (within the TNS noise floor is a tie), then the smaller cell area (within 1 um2). A round that ties on everything ranks no better. A round is accepted when it ranks better than the best round so far; otherwise it is rejected, the change list is cut back to the best round's end, and its database is taken up again. When the round and the best round both meet every bar, closure's rank takes the place of the margins. The round ranks better when its slow-corner setup TNS summed over the modes is smaller by more than the TNS noise floor, or, with the two within the floor, when it has fewer failing setup endpoints at the slow corners, summed over the modes. Otherwise it is rejected. With ``run.stop_at_bars`` the margins' order above applies to such rounds too, and a round that meets every bar after a round that did is accepted, since a move of WNS or area alone is no reason to reject it.
 
-The run stops when nothing is left to fix, two rounds in a row are rejected, the round limit is reached, or the next round would pass the time limit at the slowest round's pace. Nothing is left when a round planned no edit, or when every bar is met and no setup endpoint fails at a slow corner (with ``run.stop_at_bars``, when every bar is met). The report names the rule that stopped the run (``nothing_left``, ``rejected_twice``, ``round_limit``, ``time_limit`` or ``failed``).
+The run stops when nothing is left to fix, two rounds in a row are rejected, the round limit is reached, or the next round would pass the time limit at the slowest round's pace. Nothing is left when a round planned no edit, or when the best round meets every bar and no setup endpoint fails there at a slow corner (with ``run.stop_at_bars``, as soon as the best round meets every bar). The report names the rule that stopped the run (``nothing_left``, ``rejected_twice``, ``round_limit``, ``time_limit`` or ``failed``).
 
-After a rejected round, its regressed paths are the worst paths, in the rejected round's timers, of every endpoint that fails there and whose slack is lower than in the best round by more than 1 ps (setup at the slow corners, hold in every scenario). An edit's reroute region is the box of its new or moved cell grown by 10 sites, the nets whose wires apply destroys around it. Every edit of the rejected round whose region holds a pin of a net of a regressed path, or that changes such a net, goes to the exclusion list, and the next round plans no edit on the same objects (the same ``op`` with the same ``instance``, or the same ``net`` and loads). The list lasts for the run. Hold in the next round is planned with every margin learned so far, those of rejected rounds included, so a reroute loss at an endpoint that no edit touched is repaired there. The outputs are those of the best round, timed from its own extraction. Each accepted round keeps its database, SPEF and change-list length under ``rounds/N/``.
+After a judged round is rejected, its regressed paths are the worst paths, in the rejected round's timers, of the endpoints that fail there and whose slack is lower than in the best round by more than 1 ps (setup at the slow corners, hold in every scenario). Only the 200 endpoints that lost the most are taken, which keeps the step to seconds on a full-size block. An edit's reroute region is the box of the cell that it places, moves or resizes, grown by 10 sites on every side, because apply takes the wires of every net with a pin there. A cell pin counts at its cell's box and a macro pin at its own place. Clock nets are left out of the region test, since apply keeps their wires unless their pins change. Every edit of the rejected round whose region holds a pin of a net of a regressed path, or that changes such a net (its ``net``, its new net, the nets of its loads, or the nets of a removed buffer), goes to the exclusion list. No later round plans an edit with the same ``op`` and ``instance``, or the same ``op``, ``net`` and loads, as an edit on the list. The list lasts for the run. A round rejected by the placement check has no timers and adds nothing to it. Hold in the next round is planned with every margin learned so far, those of rejected rounds included, so a reroute loss at an endpoint that no edit touched is repaired there. The outputs are those of the best round, timed from its own extraction. Each accepted round keeps its database, SPEF and change-list length under ``rounds/N/``.
 
 Outputs
 -------
