@@ -15,7 +15,7 @@ RESIZE_TRIES = 2
 MACRO_PIN_SIZES = 2
 PASSES = 3
 REASON_ORDER = ("port_skew", "clock_slew", "setup_trade", "area_budget", "no_room", "dont_touch", "port_buffer",
-                "no_candidate")
+                "regressed", "no_candidate")
 CONSTANTS = ("0", "1", "1'b0", "1'b1")
 
 
