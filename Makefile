@@ -13,8 +13,8 @@ block = $(or $(shell $(PYTHON) scripts/block.py --size $(SIZE) $(DESIGN) $(1)),$
 PERIOD = $(call block,period)
 START  = $(call block,results)/6_final.odb
 
-.PHONY: release drc start baseline result judge bars test bench unit faults manifest check-manifest eco-config crossings row-fill \
-        dont-touch gatesim power signoff-lvs
+.PHONY: release drc start baseline result flow-eco judge bars test bench unit faults manifest check-manifest eco-config \
+        crossings row-fill dont-touch gatesim power signoff-lvs
 
 # STOCK FLOW
 # The start database of a block: synthesis to the routed, filled layout.
@@ -34,6 +34,22 @@ baseline:
 result:
 	rm -rf $(ECO_DIR)/result
 	sambalpuri-eco fix $(ECO_DIR)/eco.toml --out $(ECO_DIR)/result
+
+# FLOW STAGE
+# The same fix as the flow's own eco stage (mk/sambalpuri_eco.mk), into the
+# same result folder. The stock flow judges its stages by date, and a fresh
+# checkout dates the sources after a start that the digest of `start` still
+# accepts, so the final stage's files are marked old (-o) and the stage never
+# rebuilds the start. This also leaves out the GDS merge that every run of
+# finish makes.
+flow_results = $(CURDIR)/$(call block,results)
+flow_final   = $(subst /results/,/logs/,$(flow_results))/6_report.log $(addprefix $(flow_results)/,6_final.v 6_final.sdc 6_final.gds)
+flow_stage   = --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/mk/sambalpuri_eco.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(call block,config) $(call block,size_variable)=$(SIZE) FLOW_VARIANT=base \
+  WORK_HOME=$(CURDIR)/$(call block,flow_dir) ECO_CONFIG=$(CURDIR)/$(ECO_DIR)/eco.toml ECO_OUT=$(CURDIR)/$(ECO_DIR)/result
+flow-eco: start
+	$(MAKE) $(flow_stage) clean_eco
+	$(MAKE) $(flow_stage) $(addprefix -o ,$(flow_final)) eco
 
 # JUDGE
 # signoff on one variant, then the OpenSTA counts on signoff's own netlist
