@@ -48,9 +48,9 @@ fi
 # The critical path is the fix, its judgement and the bars. signoff's gate
 # simulation of the result runs beside its judgement. The baseline
 # and its judgement, the start's judgement, the crossing hold check and the
-# planted faults run beside it.
+# planted faults run beside it. The fix runs as the stock flow's eco stage.
 step eco-config make eco-config DESIGN="$design" SIZE="$size" ECO_ROUNDS=2
-step result make result DESIGN="$design" SIZE="$size" &
+step result make flow-eco DESIGN="$design" SIZE="$size" &
 result=$!
 {
   step baseline make baseline DESIGN="$design" SIZE="$size"
