@@ -26,7 +26,9 @@ Commands
 
 Exit status is 0 on success, 2 on bad or unsupported input, and 1 on an internal failure. On bad input the tool prints exactly one line to standard error, ``sambalpuri-eco: error: FILE: FAULT``, before anything is written, and the output folder is left empty (it is created empty if it did not exist).
 
-The Tcl entry point ``tcl/sambalpuri_eco.tcl`` defines ``sambalpuri_eco_fix CONFIG OUT`` for use from a flow's hook scripts, and ``mk/sambalpuri_eco.mk`` adds a make stage ``eco`` after the flow's final stage.
+The Tcl entry point ``sambalpuri_eco/tcl/sambalpuri_eco.tcl`` defines ``sambalpuri_eco_fix CONFIG OUT`` for use from a flow's hook scripts. It runs ``sambalpuri-eco fix CONFIG --out OUT`` (or the command in ``SAMBALPURI_ECO``) and returns the path of ``OUT/design.odb``. It raises a Tcl error that names the exit status when the command exits with a status other than 0, and one that names the file when ``OUT/design.odb`` was not written.
+
+``mk/sambalpuri_eco.mk`` adds a make stage ``eco`` after the flow's final stage, which runs ``fix`` on the flow's ``6_final.odb`` with the configuration ``ECO_CONFIG`` into ``ECO_OUT``, and a target ``clean_eco`` that removes ``ECO_OUT``. The stage exits with status 2 when ``ECO_CONFIG`` is not set or ``6_final.odb`` is missing. CI runs its fix through this stage (``make flow-eco``), which must rebuild no stage of the start.
 
 Run configuration
 -----------------

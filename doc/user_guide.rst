@@ -344,7 +344,9 @@ A dry run (``make -n ... eco``) lists the flow's GDS merge (``do-gds-merged`` an
 
 The rest of ``stage.toml`` is as in the example above. We ran the stage on a copy of the reduced FFT flow, with block sources older than its results and ``max_rounds = 1``. The make took 7 minutes, of which the GDS merge took 6 s and ``fix`` the rest (one round of 150 edits). ``6_final.odb`` was left unchanged, and ``6_final.gds`` was written again by the merge.
 
-``sambalpuri_eco/tcl/sambalpuri_eco.tcl`` defines ``sambalpuri_eco_fix CONFIG OUT`` for a hook script inside an OpenROAD session. It runs ``sambalpuri-eco fix CONFIG --out OUT`` (or the command in ``SAMBALPURI_ECO``), returns the path of ``OUT/design.odb``, and raises a Tcl error when the command fails or writes no database. It reads the database that ``CONFIG`` names, not the session's, so a hook must write the session's database there first. In the flow, ``POST_FINAL_REPORT_TCL`` is sourced after ``6_final.odb`` has been written, so a hook there can write the netlist with ``write_verilog`` and then call the procedure. We checked the procedure in a plain ``openroad`` session, not inside a flow run.
+For a block of this project, ``make flow-eco DESIGN=fft2 SIZE=ci`` runs the stage on the start of ``make start`` with the configuration of ``make eco-config``, and writes to ``build/eco/DESIGN-SIZE/result/`` as ``make result`` does. It gives the flow the file with a second ``-f`` rather than editing the frozen ``config.mk``, and runs ``clean_eco`` first. The stock flow decides by date whether a stage is out of date, and a fresh checkout dates the sources after a start that the input digest of ``make start`` still accepts. The target therefore marks the final stage's files as old (``make -o``), so the flow reruns no stage and leaves out the GDS merge, and ``6_final.gds`` stays as the start wrote it. ``make -n flow-eco`` lists only ``clean_eco``, the flow's table of stage times, the netlist and ``fix``. CI runs its fix this way. On the reduced block of the FFT's second drop, on a loaded machine, the target took 684 s, of which ``fix`` took 675 s (two rounds) and the rest went to the digest check, the flow's Makefile and the netlist. The GDS merge that it leaves out took 8 s in the same start.
+
+``sambalpuri_eco/tcl/sambalpuri_eco.tcl`` defines ``sambalpuri_eco_fix CONFIG OUT`` for a hook script inside an OpenROAD session. It runs ``sambalpuri-eco fix CONFIG --out OUT`` (or the command in ``SAMBALPURI_ECO``), returns the path of ``OUT/design.odb``, and raises a Tcl error when the command fails (naming its exit status) or writes no database. It reads the database that ``CONFIG`` names, not the session's, so a hook must write the session's database there first. In the flow, ``POST_FINAL_REPORT_TCL`` is sourced after ``6_final.odb`` has been written, so a hook there can write the netlist with ``write_verilog`` and then call the procedure. The unit tests call the procedure from an ``openroad`` session as a hook script would, with a stand-in command and with the tool on a bad configuration, but not inside a flow run.
 
 Reading the report
 ------------------
@@ -668,6 +670,9 @@ Every target takes the design as ``DESIGN`` (default ``fft``) and the size as ``
    * - ``baseline``, ``result``
      - ``apply`` with an empty change list, and ``fix``
      - ``build/eco/DESIGN-SIZE/baseline/``, ``result/``
+   * - ``flow-eco``
+     - ``fix`` as the stock flow's ``eco`` stage (see Running as a flow stage)
+     - ``build/eco/DESIGN-SIZE/result/``
    * - ``judge``
      - signoff (``signoff/DESIGN-SIZE.toml``) and the OpenSTA judge (``judge/DESIGN.toml``) on ``VARIANT``, at the period of ``flow.period_file``. ``CHECKS`` replaces the list of signoff checks.
      - ``build/signoff/DESIGN-SIZE-VARIANT/``, ``build/judge/DESIGN-SIZE-VARIANT/``
