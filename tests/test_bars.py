@@ -401,8 +401,12 @@ def drc_row(outcome):
     return found[0]
 
 
-@pytest.mark.parametrize("reports", [(), ("start",), ("result",), ("baseline",)],
-                         ids=["none", "start_only", "result_only", "baseline_only"])
+def drc_markers(count):
+    return DRC_MARKERS.replace("4", str(count), 1)
+
+
+@pytest.mark.parametrize("reports", [(), ("start",), ("result",), ("baseline",), ("start", "result")],
+                         ids=["none", "start_only", "result_only", "baseline_only", "no_baseline"])
 def test_drc_not_run_where_a_deck_is_configured(full_tree, reports):
     full_tree.add_drc(*reports)
     outcome = full_tree.run()
@@ -413,8 +417,8 @@ def test_drc_not_run_where_a_deck_is_configured(full_tree, reports):
     assert set(others) == {"met"}, outcome
 
 
-@pytest.mark.parametrize("reports", [(), ("result",), ("start", "baseline")],
-                         ids=["none", "result_only", "no_result"])
+@pytest.mark.parametrize("reports", [(), ("result",), ("start", "baseline"), ("start", "result")],
+                         ids=["none", "result_only", "no_result", "no_baseline"])
 def test_drc_not_run_where_no_deck_is_configured(tree, reports):
     tree.add_drc(*reports)
     outcome = tree.run()
@@ -422,36 +426,62 @@ def test_drc_not_run_where_no_deck_is_configured(tree, reports):
     assert drc_row(outcome)["verdict"] == NO_BAR
 
 
-def test_drc_met_without_a_baseline_report(full_tree):
+def test_drc_not_run_without_a_baseline_report(full_tree):
     full_tree.add_drc("start", "result")
     outcome = full_tree.run()
-    assert_all_met(outcome)
-    assert drc_row(outcome)["verdict"] == "met"
-    assert drc_row(outcome)["baseline"] == "not run", outcome
+    assert outcome.code == 1, outcome
+    assert [drc_row(outcome)[column] for column in (*VARIANTS, "verdict")] == ["pass", "not run", "pass", "not run"]
+    assert re.search(r"missed: .*DRC", outcome.last), outcome
 
 
-def test_drc_baseline_is_shown_not_judged(full_tree):
-    full_tree.add_drc(*VARIANTS)
-    full_tree.item(full_tree.drc_path("baseline"), "drc", "kit/M2.b", DRC_MARKERS)
-    outcome = full_tree.run()
-    assert_all_met(outcome)
-    assert drc_row(outcome)["verdict"] == "met"
-    assert drc_row(outcome)["baseline"] != "not run", outcome
-
-
-@pytest.mark.parametrize("start_markers, met", [(None, False), (3, False), (4, True), (6, True)],
+@pytest.mark.parametrize("baseline_markers, met", [(None, False), (3, False), (4, True), (6, True)],
                          ids=["new", "more", "same", "fewer"])
-def test_drc_against_the_start(full_tree, start_markers, met):
-    full_tree.add_drc("start", "result")
+def test_drc_against_the_baseline(full_tree, baseline_markers, met):
+    full_tree.add_drc("baseline", "result")
     full_tree.item(full_tree.drc_path("result"), "drc", "kit/M2.b", DRC_MARKERS)
-    if start_markers is not None:
-        full_tree.item(full_tree.drc_path("start"), "drc", "kit/M2.b", DRC_MARKERS.replace("4", str(start_markers), 1))
+    if baseline_markers is not None:
+        full_tree.item(full_tree.drc_path("baseline"), "drc", "kit/M2.b", drc_markers(baseline_markers))
     outcome = full_tree.run()
     if met:
         assert_all_met(outcome)
+        assert drc_row(outcome)["verdict"] == "met"
     else:
         assert_missed(outcome, "drc", "kit deck")
         assert any("kit/M2.b" in note for note in outcome.notes), outcome
+
+
+# The start's report is shown in its column, and the verdict is the one that
+# the baseline and the result alone give, whatever the start holds.
+START_DRC = {
+    "absent": (None, "not run"),
+    "clean": ("pass", "pass"),
+    "better": (2, "fail (1)"),
+    "worse": (6, "fail (1)"),
+    "could_not_run": ("error", "error"),
+}
+
+
+@pytest.mark.parametrize("result_markers, met", [(4, True), (5, False)], ids=["as_baseline", "worse"])
+@pytest.mark.parametrize("start", list(START_DRC))
+def test_drc_start_is_shown_not_judged(full_tree, start, result_markers, met):
+    content, shown = START_DRC[start]
+    full_tree.add_drc("baseline", "result")
+    full_tree.item(full_tree.drc_path("baseline"), "drc", "kit/M2.b", DRC_MARKERS)
+    full_tree.item(full_tree.drc_path("result"), "drc", "kit/M2.b", drc_markers(result_markers))
+    if content is not None:
+        full_tree.add_drc("start")
+    if isinstance(content, int):
+        full_tree.item(full_tree.drc_path("start"), "drc", "kit/M2.b", drc_markers(content))
+    elif content == "error":
+        full_tree.edit(full_tree.drc_path("start"), could_not_run("drc"))
+    outcome = full_tree.run()
+    assert drc_row(outcome)["start"] == shown, outcome
+    if met:
+        assert_all_met(outcome)
+        assert outcome.notes == [], outcome
+    else:
+        assert_missed(outcome, "drc", "kit deck")
+        assert [note for note in outcome.notes if "kit/M2.b" in note and "5 against 4" in note], outcome
 
 
 # ERRORS
@@ -592,9 +622,9 @@ def test_error_item_text_missing_a_number_in_the_baseline(tree):
     assert_error(tree.run(), tree.signoff_path("baseline"))
 
 
-@pytest.mark.parametrize("variant", ["start", "result"])
+@pytest.mark.parametrize("variant", ["baseline", "result"])
 def test_error_drc_could_not_run(full_tree, variant):
-    full_tree.add_drc("start", "result")
+    full_tree.add_drc(*VARIANTS)
     full_tree.edit(full_tree.drc_path(variant), could_not_run("drc"))
     assert_error(full_tree.run(), full_tree.drc_path(variant))
 
