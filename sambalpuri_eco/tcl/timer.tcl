@@ -1162,12 +1162,29 @@ proc timer::slews {names} {
 
 proc timer::point {pin arrival rise min_max} {
     set vertex [lindex [$pin vertices] end]
+    set load null
     if {[$pin is_driver]} {
         set vertex [lindex [$pin vertices] 0]
+        set load [driver_load $pin]
     }
     set slew [expr {[$vertex slew [expr {$rise ? "rise" : "fall"}] $min_max] * 1e9}]
     return [object [list pin [sambalpuri::quote [pin_name $pin]] net [sambalpuri::quote [pin_net_name $pin]] \
-        arrival [number $arrival] slew [number $slew] rise [expr {$rise ? "true" : "false"}]]]
+        arrival [number $arrival] slew [number $slew] rise [expr {$rise ? "true" : "false"}] load $load]]
+}
+
+# The load on a driver pin, pins and wire, in pF: from its reduced model,
+# which an edit's estimate sets, or else from the net.
+proc timer::driver_load {pin} {
+    variable scene
+    set model [sta::find_pi_elmore $pin rise max]
+    set net [$pin net]
+    if {[llength $model] == 3} {
+        return [number [expr {([lindex $model 0] + [lindex $model 2]) * 1e12}]]
+    }
+    if {$net eq "NULL" || $net eq ""} {
+        return null
+    }
+    return [number [expr {[$net capacitance $scene max] * 1e12}]]
 }
 
 proc timer::path {endpoint check} {
