@@ -164,7 +164,7 @@ The timer reads one JSON request a line on standard input and writes one JSON re
    * - ``slews`` ``{pins: [...]}``
      - ``slews``: ``{pin: slew}`` the worst late slew at each pin, rising or falling (ns, ``null`` where the pin has none)
    * - ``path`` ``{endpoint, check}``
-     - ``points``: the worst path as ``[{pin, net, arrival, slew, rise}]`` from the launch clock pin to the endpoint
+     - ``points``: the worst path as ``[{pin, net, arrival, slew, rise, load}]`` from the launch clock pin to the endpoint; ``load`` is the capacitance on a driver pin's net, pins and wire (pF, ``null`` at other pins)
    * - ``electrical``
      - ``violations``: ``[{pin, net, kind: slew|cap|fanout, value, limit}]``
    * - ``net`` ``{net}``
@@ -307,13 +307,22 @@ Closure. Once the best round meets every bar, a round goes on to every setup end
 
 An edit in the exclusion list of the round (see Rounds and acceptance) is not planned, and its endpoint keeps the reason ``regressed`` when no other move is kept.
 
-Bound. Every setup endpoint that fails at a slow corner after the run gets a bound, computed by the tool from its last timers and the Liberty views, on its worst path in its worst slow scenario:
+Bound. Every setup endpoint that fails at a slow corner after the run gets a bound, computed by the tool from its last timers, the Liberty of the scenario's corner and the site map, on its worst path in its worst slow scenario (the slow scenario where its slack is lowest, the first by name on a tie):
 
-* The least arrival is the launch clock arrival as it stands, plus the launch cell's clock-to-output and every cell's delay of the path, each with the cell at the largest size of its family with its present loads and with the input slew that the stage before gives at its largest size (a macro keeps its own delay), plus for each net of the path the delay of the shortest wire: the Elmore delay of a wire from the load pin to the nearest free site, as if the driver stood there, with the wire resistance and capacitance that the planner uses for new nets.
-* The most capture delay is the clock delay that the capture register could still take, the least of the 350 ps of one skew cell less what the tool has already put on its clock, the worst setup slack at the slow and typical corners, less the setup guard band, of the paths that the register launches, its fast-corner hold slack plus two of the shortest delay cells at the fast corner (as for useful skew), and for a port register its room under the port-skew limit. It is zero for a macro, a dont-touch register or a register fed from an input port.
-* The bound is the present required time plus the most capture delay, less the least arrival. It is the best slack that the tool's moves could give the endpoint on its own.
+* The least arrival is the launch clock arrival as it stands (the arrival at the path's first pin, the launch clock pin or an input port), plus the launch cell's clock-to-output and every cell's delay of the path, plus the delay of the shortest wire of each net of the path. The launch cell is the path's first cell when the path starts at its clock pin.
+* A cell's delay is that of its Liberty arc from the path's input pin to its output pin, for the path's edge at the output, with the cell at the largest size of its family (``cells.dont_use`` left out, and a dont-touch cell keeps its master), with its present load (the capacitance that the timer gives on its output net, pins and wire) and with the input slew that the stage before gives at its largest size (that cell's output transition, which the wire leaves as it is). Where Liberty has several such arcs, the largest delay and the largest transition count. A macro, and a cell whose Liberty has no such arc, keep their delay and output slew as timed, and the path's first pin keeps its slew. Note that at a small load the largest size can be slower than the present one (``sg13g2_dfrbpq_2`` is about 15 ps slower than ``sg13g2_dfrbpq_1`` at 2 fF at the slow corner), so a bound can lie below the present slack.
+* The shortest wire of a net runs from the path's load pin to the centre of the nearest site that is not taken (free or fill), as if the driver stood there. Its delay is the Elmore delay r L (c L / 2 + C), where L is the Manhattan distance, r = 2 ohm and c = 0.2 fF per um as for the planner's new nets, and C is the load pin's Liberty capacitance. A pin's place is that of Placement (the cell's centre, or the macro pin itself). An output port has no place, and its wire counts as zero.
+* The most capture delay is the clock delay that the capture register could still take. It is the least of the terms below, never below zero, and the term that gives it is the bound's limit (on a tie, the first in this order). A term without a timed pin sets no limit.
 
-An endpoint whose bound is negative has the reason ``out_of_reach``. Every other endpoint left is unresolved and keeps the reason that stopped the moves (``area_budget``, ``setup_trade``, ``clock_slew``, ``port_skew``, ``regressed``, ``round_limit`` or ``no_candidate``). The figures of each part and the term that limits the capture delay (``skew_cell``, ``launched_paths``, ``hold``, ``port_skew`` or ``fixed_clock``) go with the violation in the report.
+  * ``skew_cell``: 350 ps (one skew cell) less what the tool has already put on the register's clock, that is the arrival at its clock pin less the arrival at the input of the first of the cells in front of that pin, one driving the next, that the change list inserted for useful skew or skew across stages (edits whose reason names skew). Both arrivals are taken in the bound's scenario, midway between the early and the late arrival as for port skew.
+  * ``launched_paths``: the worst setup slack at the register's output pins at the slow and typical corners in every mode, less the setup guard band.
+  * ``hold``: the worst hold slack at the register's input pins other than its clock at the fast corners, plus two of the shortest delay cells at the fast corner, as for useful skew.
+  * ``port_skew``: for a port register, the port-skew limit less ``port_skew.guard_ps`` less the distance by which its clock arrives after the clock's mean arrival (negative when it arrives before), the least over every mode and corner. The shift of the mean by the move itself is not counted.
+
+  The capture delay is zero (``fixed_clock``) at an endpoint that is no flip-flop's pin (such as an output port, a macro pin or a latch), at a dont-touch register and at a register whose worst path starts at an input port.
+* The bound is the present required time (the endpoint's arrival on the worst path plus its slack) plus the most capture delay, less the least arrival. It is the best slack that the tool's moves could give the endpoint on its own, by this model. The removal of a buffer on the path, a clone that takes a driver's side loads and the smaller load of a shorter wire are not counted.
+
+An endpoint whose bound, as reported to 0.1 ps, is below zero has the reason ``out_of_reach``, ahead of every other reason. Every other endpoint left is unresolved and keeps the reason that stopped the moves (``area_budget``, ``setup_trade``, ``clock_slew``, ``port_skew``, ``regressed``, ``round_limit`` or ``no_candidate``). The figures of each part and the term that limits the capture delay go with the violation in the report (see Outputs).
 
 Hold. Each endpoint that fails hold in any scenario needs delay. The insertion points are the net branches along the failing hold path, from the launch register to the endpoint, including side inputs. A branch is split over its own physical loads only. The needed delay may be spread over several points of one path; a distribution qualifies when, at each point, the slow and typical setup slack in every mode covers the slow delay placed there plus the setup guard band. Chains are built from the buffers and delay cells, and the chain at each point must cover the need at every corner in every mode, because an SRAM's hold requirement grows faster from fast to slow than a delay cell does. A chain that drives a macro pin, or a pin whose slew limit is tighter than a delay cell's input, ends in the smallest buffer that meets 80% of that limit, placed beside the pin; a sharper slew would raise an SRAM's hold requirement. The choice is confirmed by the timers. A trial that lowers the total hold slack is refused (``no_candidate``). When it was a chain on an endpoint's own branch, the tool first reads the endpoint's hold slack with the chain in place: the planned delay of the chain plus the loss measured at the endpoint is delay that went missing, most likely a hold requirement that grew with the chain's sharper slew, which more delay overcomes. In the round's later passes that endpoint's need at each corner where it fails is raised by the largest such amount seen in the round, at most 300 ps (above the 250 ps that an SRAM's requirement moves over the slews allowed at its pins, see Budgets), so that the chain book offers a longer chain, at a macro pin delay cells ahead of the same buffer. The incremental route of a round can change the wire of a net that no edit touched, because every net with a pin near a new cell is routed again, and a hold path through such a net can lose more than the guard band (a 480 um net of the FFT lost 22 fF and 44 ps at the fast corner, which turned +24 ps into -20 ps at an SRAM enable pin). At the end of planning the tool therefore records every endpoint's hold slack under the guard band plus 100 ps as the timers see it, and after the round's extraction it compares the two. An endpoint's hold margin is the largest loss seen so far, at most 100 ps, and later rounds plan that endpoint to the guard band plus its margin. A macro input pin is planned with a margin of at least ``limits.macro_pin_hold_margin_ps`` from the first round on (the file holds the learned margins only), because a reroute moves an SRAM's hold further than a flip-flop's (see Budgets). The margins are written to ``rounds/N/hold_margins.json``. A violation is reported as unfixable only when no distribution qualifies; its proof gives the needed delay per corner, the best qualifying chain's slow delay, and the best setup slack over every insertion point per mode.
 
@@ -360,7 +369,7 @@ Outputs
    * - ``rounds/N/excluded.json``
      - after a rejected round, the exclusion list so far: each edit left out of later plans, with the regressed net that put it there
 
-A setup violation left at a slow corner carries its bound in ``report.json`` as ``bound``, with the figures in ns: ``launch_clock``, ``launch``, ``cells``, ``wires``, ``least_arrival``, ``required``, ``capture_delay``, ``slack``, and ``limit``, the term that limits the capture delay. Its ``group`` is the capture instance's name with every bus index (``[N]`` or ``_N_``) taken out, and ``report.md`` gives one row per group and scenario with the endpoint count, the worst slack, the worst bound and the count of endpoints out of reach.
+A setup violation at a slow corner carries its endpoint's bound in ``report.json`` as ``bound``, in the report of ``fix`` and in that of ``analyze`` alike. The bound holds the scenario that it was computed in (``scenario``), the figures in ns to four places (``launch_clock``, ``launch``, ``cells``, ``wires``, ``least_arrival``, ``required``, ``capture_delay`` and ``slack``) and ``limit``, the term that limits the capture delay. The violation's ``group`` is the capture instance's name, or the port's name for an output port, with every bus index taken out. A bus index is each ``[N]``, and each ``_N_`` that ends the name or a level of it (before ``.`` or ``/``) behind other characters, taken out until none is left, so ``mem_reg_3__7_`` gives ``mem_reg`` and ``_24307_`` stays as it is. ``report.md`` gives one row per group and scenario with the count of the group's endpoints that fail there, their worst slack, their worst bound and the count of them out of reach.
 
 Reason codes for a violation left:
 
@@ -376,9 +385,9 @@ Reason codes for a violation left:
    * - ``dont_touch``
      - every candidate touches a dont-touch, macro or SDC-named object; for an antenna violation, the net is dont-touch and apply removed the diodes that antenna repair put on it
    * - ``port_skew``
-     - a useful-skew move for the endpoint was refused because it would take a port register past the port-skew limit; this reason is given ahead of the others, since the move was the planner's last resort
+     - a useful-skew move for the endpoint was refused because it would take a port register past the port-skew limit; this reason is given ahead of the others but ``out_of_reach``, since the move was the planner's last resort
    * - ``clock_slew``
-     - a move on the clock tree for the violation was refused because it would take a register clock pin over ``limits.clock_slew_ps``, or further over it, and no other move was kept; given ahead of every reason but ``port_skew``
+     - a move on the clock tree for the violation was refused because it would take a register clock pin over ``limits.clock_slew_ps``, or further over it, and no other move was kept; given ahead of every reason but ``port_skew`` and ``out_of_reach``
    * - ``port_buffer``
      - the only candidate left was the removal of a port buffer
    * - ``area_budget``
@@ -392,7 +401,7 @@ Reason codes for a violation left:
    * - ``no_candidate``
      - no move of the tool's applies (for example a path inside a macro)
    * - ``out_of_reach``
-     - a setup endpoint whose bound (see Closure under Planning) is negative: no move of the tool's can make it meet; the bound's figures are given
+     - a setup endpoint whose bound (see Bound under Planning) is negative: by that model no move of the tool's can make it meet; the bound's figures are given; given ahead of every other reason
 
 Bars
 ----

@@ -13,7 +13,7 @@ from .design import Design, compare_netlist, read_netlist
 from .errors import InputError, ToolError
 from .library import Library
 from .plan.hold import MARGIN_LIMIT_NS, group_report, learn_margins
-from .report import antenna_violations, assign_reasons, collect_violations, write_reports
+from .report import antenna_violations, assign_reasons, attach_bounds, collect_violations, write_reports
 from .rounds import Figures, RoundController, unfixable_endpoints
 
 PHYSICAL_ONLY = {"CORE_SPACER", "CORE_WELLTAP", "COVER", "COVER_BUMP", "RING", "PAD_SPACER"}
@@ -484,6 +484,8 @@ class FixRun:
         try:
             summaries = timers.summaries()
             violations = collect_violations(timers)
+            attach_bounds(violations, timers, self.best_design, self.inputs.library, config,
+                          libraries=self.inputs.libraries, changes=self.changes.edits)
         finally:
             close_timers(timers)
             self.timers = None
@@ -556,6 +558,7 @@ def run_analyze(config, log=None, tools=None):
     try:
         summaries = inputs.timers.summaries()
         violations = collect_violations(inputs.timers)
+        attach_bounds(violations, inputs.timers, inputs.design, inputs.library, config, libraries=inputs.libraries)
     finally:
         close_timers(inputs.timers)
     write_reports(out, config, "analyze", summaries, violations)

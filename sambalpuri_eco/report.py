@@ -1,10 +1,11 @@
 import json
 from pathlib import Path
 
+from .plan.bound import group_name, setup_bounds
 from .rounds import RECOVERY, SUMMARY_KEYS, counted_hold, negative, round_entry
 
 REASONS = ("unfixable_hold", "no_room", "dont_touch", "port_buffer", "area_budget", "setup_trade", "port_skew",
-           "clock_slew", "round_limit", "regressed", "no_candidate")
+           "clock_slew", "round_limit", "regressed", "no_candidate", "out_of_reach")
 KIND_ORDER = {"hold": 0, "slew": 1, "cap": 2, "fanout": 3, "setup": 4, "antenna": 5, "open": 6}
 
 
@@ -27,6 +28,23 @@ def collect_violations(timers):
             violations.append({"kind": item["kind"], "scenario": name_of(scenario), "pin": item["pin"],
                                "net": item.get("net"), "value": item.get("value"), "limit": item.get("limit")})
     violations.sort(key=lambda item: (KIND_ORDER.get(item["kind"], 9), item["scenario"], item["pin"]))
+    return violations
+
+
+def attach_bounds(violations, timers, design, library, config, libraries=None, changes=()):
+    """Gives every setup violation at a slow corner its endpoint's bound and its capture group."""
+    roles = {corner.name: corner.role for corner in config.corners}
+    slow = {scenario.name for scenario in timers.scenarios if roles.get(scenario.corner) == "slow"}
+    chosen = [item for item in violations if item["kind"] == "setup" and item["scenario"] in slow]
+    if not chosen:
+        return violations
+    bounds = setup_bounds(timers, design, library, config, [item["pin"] for item in chosen],
+                          libraries=libraries, changes=changes)
+    for item in chosen:
+        bound = bounds.get(item["pin"])
+        if bound is not None:
+            item["bound"] = bound.figures()
+            item["group"] = group_name(bound.capture)
     return violations
 
 
@@ -91,6 +109,8 @@ def assign_reasons(violations, unresolved, regressed, stop_reason):
             violation["reason"] = "no_candidate"
         else:
             violation["reason"] = "round_limit"
+        if violation.get("bound") and violation["bound"]["slack"] < 0:
+            violation["reason"] = "out_of_reach"
     return violations
 
 
@@ -216,6 +236,8 @@ def table(header, rows):
 def violation_figures(item):
     if item["kind"] in ("hold", "setup"):
         text = f"slack {number(item['slack_ns'], 4)} ns"
+        if item.get("bound"):
+            text += f", bound {number(item['bound']['slack'], 4)} ns ({item['bound']['limit']})"
     elif item["kind"] == "antenna":
         text = "diodes refused on a dont-touch net"
     elif item["kind"] == "open":
@@ -226,6 +248,21 @@ def violation_figures(item):
     if figures:
         text += "; " + json.dumps(figures, separators=(", ", ": "))
     return text
+
+
+def group_rows(violations):
+    groups = {}
+    for item in violations:
+        if item.get("bound"):
+            groups.setdefault((item["group"], item["scenario"]), []).append(item)
+    rows = []
+    for (group, scenario), items in groups.items():
+        slack = min(item["slack_ns"] for item in items)
+        bound = min(item["bound"]["slack"] for item in items)
+        rows.append([group, scenario, len(items), number(slack, 4), number(bound, 4),
+                     sum(1 for item in items if item["bound"]["slack"] < 0)])
+    rows.sort(key=lambda row: (float(row[4]), row[0], row[1]))
+    return rows
 
 
 def markdown(report):
@@ -282,6 +319,12 @@ def markdown(report):
     if report["violations"]:
         if report["reasons"]:
             lines.append(table(["reason", "count"], sorted(report["reasons"].items())))
+        groups = group_rows(report["violations"])
+        if groups:
+            lines += ["Setup endpoints at the slow corners by capture group. A bound below zero is out of reach "
+                      "of the tool's moves.", ""]
+            lines.append(table(["group", "scenario", "endpoints", "worst slack", "worst bound", "out of reach"],
+                               groups))
         rows = [[item["kind"], item["scenario"], item["pin"], violation_figures(item), item.get("reason") or "-"]
                 for item in report["violations"]]
         lines.append(table(["kind", "scenario", "pin", "figures", "reason"], rows))
