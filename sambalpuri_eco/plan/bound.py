@@ -347,14 +347,14 @@ class BoundFinder:
                    default=0.0)
 
     def port_room(self, instance):
+        context = SimpleNamespace(design=self.design, netlist=self.netlist, library=self.library,
+                                  config=self.config, timers=self.timers)
         if self.port_registers is None:
-            context = SimpleNamespace(design=self.design, netlist=self.netlist, library=self.library,
-                                      config=self.config, timers=self.timers)
             self.port_registers = port_registers(context)
-            if self.port_registers:
-                self.ports = PortSkew(context, reference={})
         if instance not in self.port_registers:
             return None
+        if self.ports is None:
+            self.ports = PortSkew(context, reference={})
         pin = self.clock_pin(instance)
         rooms = [self.ports.limits[key] - self.ports.guard - (pins[pin] - self.ports.means[key])
                  for key, pins in self.ports.arrivals.items() if pin in pins]
