@@ -50,17 +50,13 @@ class ArcBook:
     """The delay and transition tables of every timing arc of one corner's Liberty, read cell by cell."""
 
     def __init__(self, paths):
-        self.files = []
         self.where = {}
         self.arcs = {}
         for path in paths:
             path = Path(path)
-            if not path.is_file():
-                continue
             text = read_text(path)
             source = {"path": path, "text": text, "units": _units(text), "templates": _templates(text),
                       "axes": template_axes(text)}
-            self.files.append(source)
             for match in CELL_HEADER.finditer(text):
                 self.where.setdefault(match.group(1), (source, match.start(), match.end()))
 
