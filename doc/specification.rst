@@ -312,7 +312,7 @@ An edit in the exclusion list of the round (see Rounds and acceptance) is not pl
 Bound. Every setup endpoint that fails at a slow corner after the run gets a bound, computed by the tool from its last timers, the Liberty of the scenario's corner and the site map, on its worst path in its worst slow scenario (the slow scenario where its slack is lowest, the first by name on a tie):
 
 * The least arrival is the launch clock arrival as it stands (the arrival at the path's first pin, the launch clock pin or an input port), plus the launch cell's clock-to-output and every cell's delay of the path, plus the delay of the shortest wire of each net of the path. The launch cell is the path's first cell when the path starts at its clock pin.
-* A cell's delay is that of its Liberty arc from the path's input pin to its output pin, for the path's edge at the output, with the cell at the largest size of its family (``cells.dont_use`` left out, and a dont-touch cell keeps its master), with its present load (the capacitance that the timer gives on its output net, pins and wire) and with the input slew that the stage before gives at its largest size (that cell's output transition, which the wire leaves as it is). Where Liberty has several such arcs, the largest delay and the largest transition count. A macro, and a cell whose Liberty has no such arc, keep their delay and output slew as timed, and the path's first pin keeps its slew. Note that at a small load the largest size can be slower than the present one (``sg13g2_dfrbpq_2`` is about 15 ps slower than ``sg13g2_dfrbpq_1`` at 2 fF at the slow corner), so a bound can lie below the present slack.
+* A cell's delay is that of its Liberty arc from the path's input pin to its output pin, for the path's edge at the output, with the cell at the fastest size of its family (``cells.dont_use`` left out, and a dont-touch cell keeps its master), with its present load (the capacitance that the timer gives on its output net, pins and wire) and with the input slew that the stage before gives at its fastest size (that cell's output transition, which the wire leaves as it is). The fastest size is the one with the least delay at that slew and load, most often the largest, but not at a small load (``sg13g2_dfrbpq_2`` is about 15 ps slower than ``sg13g2_dfrbpq_1`` at 2 fF at the slow corner). Where Liberty has several such arcs, the largest delay and the largest transition count. A macro, and a cell whose Liberty has no such arc, keep their delay and output slew as timed, and the path's first pin keeps its slew.
 * The shortest wire of a net runs from the path's load pin to the centre of the nearest site that is not taken (free or fill), as if the driver stood there. Its delay is the Elmore delay r L (c L / 2 + C), where L is the Manhattan distance, r = 2 ohm and c = 0.2 fF per um as for the planner's new nets, and C is the load pin's Liberty capacitance. A pin's place is that of Placement (the cell's centre, or the macro pin itself). An output port has no place, and its wire counts as zero.
 * The most capture delay is the clock delay that the capture register could still take. It is the least of the terms below, never below zero, and the term that gives it is the bound's limit (on a tie, the first in this order). A term without a timed pin sets no limit.
 

@@ -194,7 +194,7 @@ class BoundFinder:
         self.protection = Protection((), config)
         self.roles = {corner.name: corner.role for corner in config.corners}
         self.books = {}
-        self.largest = {}
+        self.family_sizes = {}
         self.wires = {}
         self.port_registers = None
         self.ports = None
@@ -215,14 +215,21 @@ class BoundFinder:
         return self.libraries.get(corner, self.library)
 
     # LAUNCH AND PATH
-    def sized(self, instance):
+    def sizes(self, instance):
         master = self.netlist.master_of(instance)
         if self.dont_touch(instance):
-            return master
-        if master not in self.largest:
+            return (master,)
+        if master not in self.family_sizes:
             family = self.cells.family(master, tuple(self.config.dont_use))
-            self.largest[master] = family[-1] if family else master
-        return self.largest[master]
+            self.family_sizes[master] = tuple(family) if family else (master,)
+        return self.family_sizes[master]
+
+    def fastest(self, book, instance, input_pin, output_pin, rise, slew, load):
+        # The largest size is not always the fastest at a small load (a
+        # dfrbpq_2 is slower than a dfrbpq_1 at 2 fF), so every size is tried.
+        steps = [book.step(master, input_pin, output_pin, rise, slew, load) for master in self.sizes(instance)]
+        steps = [step for step in steps if step is not None]
+        return min(steps) if steps else None
 
     def dont_touch(self, instance):
         record = self.design.instances.get(instance)
@@ -263,8 +270,8 @@ class BoundFinder:
                 if point.get("load") is None:
                     raise ToolError(f"timer {scenario.name} gave no load at {point['pin']} on the path to "
                                     f"{points[-1]['pin']}")
-                found = book.step(self.sized(instance), input_pin, output_pin, bool(point["rise"]), slew,
-                                  float(point["load"]))
+                found = self.fastest(book, instance, input_pin, output_pin, bool(point["rise"]), slew,
+                                     float(point["load"]))
             delay, slew = found if found is not None else timed
             figures["launch" if position == 0 else "cells"] += delay
         figures["least_arrival"] = sum(figures.values())
