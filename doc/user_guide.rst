@@ -359,7 +359,7 @@ Reading the report
    * - status
      - the run stopped because
    * - ``nothing_left``
-     - every bar was met or the planner found no edit to make (setup violations can remain)
+     - every bar was met and no setup endpoint fails at a slow corner, or the planner found no edit to make (setup violations can then remain). With ``run.stop_at_bars = true`` the run stops as soon as every bar is met
    * - ``rejected_twice``
      - two rounds in a row were rejected
    * - ``round_limit``
@@ -375,6 +375,7 @@ Four tables follow:
 * Bars: the figures against the specification's bars. WNS is counted clamped at zero, so a scenario with positive slack shows 0.0. The hold bar leaves out violations reported ``unfixable_hold``, and so does the ranking of rounds, which therefore stops a run whose only hold violations left are unfixable.
 * Rounds: edits, worst WNS, TNS sum over the scenarios, hold and electrical counts, area, router and antenna violations, time, and the decision with its ground.
 * Violations left: a count per reason, then one row per violation with its figures and reason.
+* Setup endpoints left: one row per group of endpoints (the capture instance's name without its bus indices) and slow scenario, with the count, the worst slack, the worst bound and how many are out of reach.
 
 ``report.json`` holds the same data (``scenarios``, ``start``, ``bars``, ``rounds``, ``counts``, ``reasons``, ``violations``, ``area``, ``notes``, and ``planning`` with ``hold_guard_ps`` and ``macro_pin_hold_margin_ps``). ``analyze`` and ``apply`` write the same report without reasons, apart from antenna violations on dont-touch nets, and ``analyze`` without bars.
 
@@ -417,10 +418,22 @@ Four tables follow:
    * - ``no_candidate``
      - no move of the tool applies (a path inside a macro, a tie net whose only loads are ports or one load). A planner ground outside this table is kept in the figures as ``planner_reason``.
      - fix it in the flow
+   * - ``out_of_reach``
+     - a setup endpoint whose bound is negative: even with every cell of its worst path at its fastest size, every wire at its shortest and the most clock delay that its register can take, the path misses
+     - move the period, or change the RTL or the floorplan around the path
 
 The reasons that the planner gives come from the last round that was planned. Its ``rounds/N/trials.jsonl`` shows how each one was reached, with one line per what-if trial: ``target`` (the violation served, ``KIND:MODE:CORNER:PIN``), ``why`` (the move, as in the change list's ``reason``), ``cells`` (the masters placed, or the op), ``kept``, ``reason`` (the ground of a refusal) and ``change``, the change of WNS, TNS, hold WNS and hold TNS in ns for each scenario. A hold path or chain that got no trial has a line without ``change``, with its proof figures where it is ``unfixable_hold``. To see why a violation was left we search the file for its pin, whose backslashes JSON writes doubled, and read the refused trials. For a move refused as ``setup_trade``, ``change`` shows which scenario lost. A hold chain on the endpoint's own net that is refused as ``no_candidate`` lowered the hold total, and the endpoint is planned again later in the same round with the missing delay added, so a longer chain for the same target follows it (at an SRAM pin, a delay cell ahead of the same buffer). A useful-skew cell refused as ``port_skew`` can show a TNS gain, since the rule stopped it and not the timing. A move refused as ``clock_slew`` carries ``clock_slew``, with the worst pin, its scenario, its slew after the move and before it, and the limit, in ns. Endpoints on one path share their candidates, and each candidate is tried once, under the endpoint that it was built for, so an endpoint without lines of its own shares a path with one that has them.
 
-The status, bars and reasons of the FFT runs are in the Status section of the README, and the runs themselves are recorded in ``runs/``.
+Setup closure
+~~~~~~~~~~~~~
+
+Once every bar is met, the run goes on with closure rounds while a setup endpoint fails at a slow corner, the area limit holds and the round limit is not reached. Closure rounds try moves that the earlier rounds do not: a cell of a failing path placed again nearer its neighbours, several cells of one path upsized together, a clone of a driver with many loads or a repeater on a long net, and skew across two stages with the hold chains that it needs. A closure round is kept only when it lowers the slow TNS summed over the modes (or, within the noise floor, the count of failing slow endpoints), so it can never trade a bar for setup. After a rejected round, the edits near the paths that it made worse are left out of later rounds (``rounds/N/excluded.json``). We set ``run.stop_at_bars = true`` (``make eco-config ECO_STOP_AT_BARS=1`` for the project's blocks) when the block is handed over at the bars and the hour matters more than the last endpoints.
+
+Every setup endpoint left at a slow corner has a bound in ``report.json`` (``bound``, in ns): the least arrival of its worst path (``launch_clock``, ``launch``, ``cells``, ``wires``), its present ``required`` time, the most clock delay that its capture register could still take (``capture_delay``, with the term that limits it in ``limit``) and the ``slack`` that these leave. A negative bound slack means that no move of the tool can close the endpoint, and the reason is ``out_of_reach``. A bound that is not negative keeps the reason that stopped the moves, and there a longer run, more area or fewer dont-touch objects can help. The bound is an estimate from the Liberty tables and the planner's wire model, not a timing run, so an endpoint a few picoseconds either side of zero deserves a look at its path.
+
+For the project's blocks, runs name their round limit, and a release run sets its time limit high enough that the round limit stops it. The report's status says which limit stopped the run.
+
+The status, bars and reasons of the project's runs are in the Status section of the README, and the runs themselves are recorded in ``runs/``.
 
 Port skew
 ---------
