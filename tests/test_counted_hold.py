@@ -191,6 +191,7 @@ def test_best_round_is_counted_again_with_the_same_endpoints(tmp_path):
 
 def test_run_left_with_unfixable_hold_alone_stops_with_every_bar_met(tmp_path):
     rounds = Rounds(tmp_path, timing(START_HOLD))
+    rounds.config.stop_at_bars = True
     rounds.controller.excuse({"rX/D"})
 
     # setup recovered past 80%, rY/D fixed, rX/D left
@@ -203,6 +204,24 @@ def test_run_left_with_unfixable_hold_alone_stops_with_every_bar_met(tmp_path):
     written = json.loads((tmp_path / "rounds" / "1" / "round.json").read_text())
     assert written["score"]["detail"]["hold_violations"] == 0
     assert written["scenarios"]["func:fast"]["hold_count"] == 1
+
+
+def test_run_left_with_unfixable_hold_alone_goes_on_while_slow_setup_fails(tmp_path):
+    rounds = Rounds(tmp_path, timing(START_HOLD))
+    rounds.controller.excuse({"rX/D"})
+
+    first = rounds.judge(1, timing({"func:fast": ["rX/D"], "test:fast": ["rX/D"]}, setup_tns=-0.3,
+                                   setup_wns=-0.15, area=1010.0))
+    assert first.accepted, first.note
+    assert first.score.bars_met, first.score.as_dict()
+    assert rounds.controller.stop_reason() is None
+
+    # setup closed, rX/D left
+    second = rounds.judge(2, timing({"func:fast": ["rX/D"], "test:fast": ["rX/D"]}, setup_tns=0.0,
+                                    setup_wns=0.01, area=1012.0))
+    assert second.accepted, second.note
+    assert second.score.bars_met, second.score.as_dict()
+    assert rounds.controller.stop_reason() == "nothing_left"
 
 
 # ONE COUNT FOR RANK, REPORT AND MAKE BARS

@@ -216,6 +216,7 @@ def test_fewer_bar_violations_win_over_better_margins(tmp_path):
 
 def test_rounds_that_both_meet_every_bar_are_accepted(tmp_path):
     run = fft_run(tmp_path)
+    run.config.stop_at_bars = True
     base = RECORDED["2"]
     second = run.round(2, varied(base, HOLD_CLEARED), 64)
     assert second.accepted and second.score.bars_met, second.note
@@ -229,3 +230,20 @@ def test_rounds_that_both_meet_every_bar_are_accepted(tmp_path):
     assert third.score.bars_met
     assert run.controller.best is third
     assert len(run.changes.edits) == 64 + 17
+
+
+def test_closure_rejects_a_round_that_meets_every_bar_with_worse_setup_tns(tmp_path):
+    run = fft_run(tmp_path)
+    base = RECORDED["2"]
+    second = run.round(2, varied(base, HOLD_CLEARED), 64)
+    assert second.accepted and second.score.bars_met, second.note
+
+    worse = {"func:slow": {"wns": -0.25}, "test:slow": {"wns": -0.25},
+             "test:fast": {"hold_tns": 0.0, "hold_wns": 0.002, "hold_count": 0}}
+    third = run.round(3, varied(base, slow_tns(base, -300.0), worse, area_um2=base["area_um2"] + 500.0), 17)
+
+    assert third.score.bars_met
+    assert not third.accepted, third.note
+    assert third.note == "ranks no better than round 2 on slow setup TNS"
+    assert run.controller.best is second
+    assert len(run.changes.edits) == 64

@@ -218,7 +218,7 @@ def test_unfixable_endpoints_are_the_planner_proofs():
 def test_round_left_with_unfixable_hold_alone_meets_every_bar(tmp_path):
     start = failing(figures(summary(-0.200, -2.000), summary(0.300, 0.0, hold_count=3, hold_wns=-0.050)),
                     func_fast=["a/D", "b/D", "c/D"])
-    run = Run(tmp_path, start, max_rounds=9)
+    run = Run(tmp_path, start, max_rounds=9, stop_at_bars=True)
     run.controller.excuse({"a/D"})
     assert run.controller.best.score.violations == 2
 
@@ -233,8 +233,29 @@ def test_round_left_with_unfixable_hold_alone_meets_every_bar(tmp_path):
     assert run.controller.stop_reason() == "nothing_left"
 
 
+def test_round_left_with_unfixable_hold_alone_goes_on_to_closure(tmp_path):
+    start = failing(figures(summary(-0.200, -2.000), summary(0.300, 0.0, hold_count=3, hold_wns=-0.050)),
+                    func_fast=["a/D", "b/D", "c/D"])
+    run = Run(tmp_path, start, max_rounds=9)
+    run.controller.excuse({"a/D"})
+
+    first = run.round(1, failing(figures(summary(-0.150, -0.300), summary(0.310, 0.0, hold_count=1, hold_wns=-0.010)),
+                                 func_fast=["a/D"]), 5)
+    assert first.accepted
+    assert first.score.bars_met
+    assert first.score.detail["hold_unfixable"] == 1
+
+    # four setup endpoints still fail at the slow corner
+    assert run.controller.stop_reason() is None
+
+    second = run.round(2, failing(figures(summary(0.004, 0.0), summary(0.310, 0.0, hold_count=1, hold_wns=-0.010)),
+                                  func_fast=["a/D"]), 3)
+    assert second.accepted, second.note
+    assert run.controller.stop_reason() == "nothing_left"
+
+
 def test_best_round_is_counted_again_with_the_latest_unfixable_endpoints(tmp_path):
-    run = Run(tmp_path, START, max_rounds=9)
+    run = Run(tmp_path, START, max_rounds=9, stop_at_bars=True)
     first = run.round(1, failing(figures(summary(-0.150, -0.300), summary(0.310, 0.0, hold_count=2, hold_wns=-0.010)),
                                  func_fast=["a/D", "b/D"]), 5)
     assert first.accepted
@@ -248,6 +269,28 @@ def test_best_round_is_counted_again_with_the_latest_unfixable_endpoints(tmp_pat
                                   func_fast=["a/D"]), 2)
     assert second.accepted
     assert second.note.startswith("ranks better than round 1")
+    assert run.controller.stop_reason() == "nothing_left"
+
+
+def test_best_round_counted_again_goes_on_to_closure(tmp_path):
+    run = Run(tmp_path, START, max_rounds=9)
+    run.round(1, failing(figures(summary(-0.150, -0.300), summary(0.310, 0.0, hold_count=2, hold_wns=-0.010)),
+                         func_fast=["a/D", "b/D"]), 5)
+    run.controller.excuse({"a/D"})
+    second = run.round(2, failing(figures(summary(-0.150, -0.300), summary(0.310, 0.0, hold_count=1, hold_wns=-0.010)),
+                                  func_fast=["a/D"]), 2)
+    assert second.accepted
+    assert second.note.startswith("ranks better than round 1")
+    assert second.score.bars_met
+    assert run.controller.stop_reason() is None
+
+    # the next planning proves b/D unfixable too, and both rounds are counted without a/D and b/D
+    run.controller.excuse({"a/D", "b/D"})
+    third = run.round(3, failing(figures(summary(0.004, 0.0), summary(0.310, 0.0, hold_count=2, hold_wns=-0.010)),
+                                 func_fast=["a/D", "b/D"]), 4)
+    assert third.score.bars_met
+    assert third.accepted, third.note
+    assert third.note == "ranks better than round 2 on slow setup TNS"
     assert run.controller.stop_reason() == "nothing_left"
 
 
