@@ -1,5 +1,9 @@
 import copy
 import json
+import os
+import subprocess
+import sys
+import tomllib
 from pathlib import Path
 from types import SimpleNamespace
 
@@ -7,15 +11,18 @@ import pytest
 
 import sambalpuri_eco.plan
 import sambalpuri_eco.sites
+from conftest import CASES, run_cli, write_config
 from layouts import SITE_WIDTH, Layout, plain_config
 from sambalpuri_eco.changes import ChangeList
-from sambalpuri_eco.config import Corner, Mode
+from sambalpuri_eco.config import Corner, Mode, load_config
 from sambalpuri_eco.design import Design
 from sambalpuri_eco.fix import REGRESSION_NS, FixRun, Inputs, RunLog, endpoint_slacks, exclusions, regressions
 from sambalpuri_eco.library import Library
 from sambalpuri_eco.plan import AreaBudget, plan_round, protected_objects
 from sambalpuri_eco.rounds import Figures, RoundController
 from sambalpuri_eco.sites import SiteMap
+from test_eco_config import FFT_MACROS, ROOT, STUB, eco_config
+from test_inputs import Stand, assert_bad_input
 from test_planner import planner_config
 from test_rounds import resize_edit
 from timing import FakeTimers, ModeTiming
@@ -868,3 +875,69 @@ def test_round_rejected_by_the_placement_check_excludes_nothing(kit, library, tm
     assert json.loads((tmp_path / "out" / "rounds" / "1" / "excluded.json").read_text()) == []
     assert sorted(edit["instance"] for edit in bench.applied[1]) == ["gF", "gN"]
     assert json.loads((tmp_path / "out" / "report.json").read_text())["status"] == "rejected_twice"
+
+
+# RUN CONFIGURATION
+
+def expected_fft_ci(work):
+    text = (CASES / "eco_config" / "fft-ci.toml").read_text()
+    return text.replace("@ROOT@", str(ROOT)).replace("@WORK@", str(work))
+
+
+def test_eco_config_stop_at_bars_writes_the_run_key(tmp_path):
+    result = eco_config(tmp_path, FFT_MACROS["ci"], "--design", "fft", "--size", "ci", "--stop-at-bars")
+
+    assert result.returncode == 0, result.stderr
+    text = (tmp_path / "eco" / "eco.toml").read_text()
+    assert tomllib.loads(text)["run"] == {"stop_at_bars": True}
+    assert text == expected_fft_ci(tmp_path) + "\n[run]\nstop_at_bars = true\n"
+
+
+def make_eco_config(work, *settings):
+    """make eco-config for the FFT's CI block, with the script given the stub database."""
+    stub = work / "bin"
+    stub.mkdir(exist_ok=True)
+    (stub / "openroad").write_text(STUB)
+    (stub / "openroad").chmod(0o755)
+    (work / "6_final.odb").touch()
+    python = work / "python"
+    python.write_text(f'#!/bin/sh\nexec "{sys.executable}" "$@" --odb "{work / "6_final.odb"}"\n')
+    python.chmod(0o755)
+    environment = os.environ | {"PATH": f"{stub}:{os.environ['PATH']}", "STUB_MACROS": " ".join(FFT_MACROS["ci"]),
+                                "PDK_ROOT": "/kit/pdk", "FLOW_HOME": "/kit/flow"}
+    return subprocess.run(["make", "--no-print-directory", "-C", str(ROOT), "eco-config", "DESIGN=fft", "SIZE=ci",
+                           f"ECO_DIR={work / 'eco'}", f"PYTHON={python}", *settings],
+                          env=environment, capture_output=True, text=True, timeout=120)
+
+
+@pytest.mark.parametrize("setting, written", [
+    ("ECO_STOP_AT_BARS=1", True), ("ECO_STOP_AT_BARS=true", True),
+    ("ECO_STOP_AT_BARS=0", False), ("ECO_STOP_AT_BARS=", False),
+], ids=["1", "true", "0", "unset"])
+def test_make_eco_config_stop_at_bars(tmp_path, setting, written):
+    result = make_eco_config(tmp_path, setting)
+
+    assert result.returncode == 0, result.stdout + result.stderr
+    text = (tmp_path / "eco" / "eco.toml").read_text()
+    if written:
+        assert text == expected_fft_ci(tmp_path) + "\n[run]\nstop_at_bars = true\n"
+    else:
+        assert text == expected_fft_ci(tmp_path)
+
+
+@pytest.mark.parametrize("value", ["yes", 1, [True]], ids=["text", "number", "list"])
+def test_stop_at_bars_that_is_not_a_boolean_is_bad_input(kit, tmp_path, value):
+    out = tmp_path / "out"
+    config = write_config(tmp_path / "eco.toml", Stand(tmp_path), kit, out, sections={"run": {"stop_at_bars": value}})
+
+    assert_bad_input(run_cli("check", config), out, config, "run.stop_at_bars")
+
+
+def test_stop_at_bars_is_read(kit, tmp_path):
+    stand = Stand(tmp_path)
+    plain = load_config(write_config(tmp_path / "plain.toml", stand, kit, tmp_path / "out"))
+    stopping = load_config(write_config(tmp_path / "stop.toml", stand, kit, tmp_path / "out",
+                                        sections={"run": {"stop_at_bars": True}}))
+
+    assert plain.stop_at_bars is False
+    assert stopping.stop_at_bars is True
