@@ -83,12 +83,12 @@ class Closure:
         odb.write_bytes(b"round %d" % index)
         return odb, {}
 
-    def round(self, index, figures, edits=2, minutes=10.0):
+    def round(self, index, result, edits=2, minutes=10.0):
         first = len(self.changes.edits) + 1
         self.changes.append([resize_edit(first + step) for step in range(edits)])
         self.now += minutes * 60.0
         odb, spefs = self.files(index)
-        return self.controller.judge(index, figures, edits, minutes * 60.0, self.tmp_path / "rounds" / str(index),
+        return self.controller.judge(index, result, edits, minutes * 60.0, self.tmp_path / "rounds" / str(index),
                                      odb, spefs)
 
     def written(self, index):
@@ -111,6 +111,7 @@ def test_premise_round_1_meets_every_bar(tmp_path):
 
     assert first.score.shortfall_ps == 0
     assert first.score.setup_count == 8
+    assert closure.controller.noise_ps == FLOOR_PS
     assert not closure.controller.score(START).bars_met
 
 
