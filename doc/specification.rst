@@ -346,7 +346,7 @@ A round's hold violations are counted without those of the endpoints that the la
 
 The run stops when nothing is left to fix, two rounds in a row are rejected, the round limit is reached, or the next round would pass the time limit at the slowest round's pace. Nothing is left when a round planned no edit, or when the best round meets every bar and no setup endpoint fails there at a slow corner (with ``run.stop_at_bars``, as soon as the best round meets every bar). The report names the rule that stopped the run (``nothing_left``, ``rejected_twice``, ``round_limit``, ``time_limit`` or ``failed``).
 
-After a judged round is rejected, its regressed paths are the worst paths, in the rejected round's timers, of the endpoints that fail there and whose slack is lower than in the best round by more than 1 ps (setup at the slow corners, hold in every scenario). Only the 200 endpoints that lost the most are taken, which keeps the step to seconds on a full-size block. An edit's reroute region is the box of the cell that it places, moves or resizes, grown by 10 sites on every side, because apply takes the wires of every net with a pin there. A cell pin counts at its cell's box and a macro pin at its own place. Clock nets are left out of the region test, since apply keeps their wires unless their pins change. Every edit of the rejected round whose region holds a pin of a net of a regressed path, or that changes such a net (its ``net``, its new net, the nets of its loads, or the nets of a removed buffer), goes to the exclusion list. No later round plans an edit with the same ``op`` and ``instance``, or the same ``op``, ``net`` and loads, as an edit on the list. The list lasts for the run. A round rejected by the placement check has no timers and adds nothing to it. Hold in the next round is planned with every margin learned so far, those of rejected rounds included, so a reroute loss at an endpoint that no edit touched is repaired there. The outputs are those of the best round, timed from its own extraction. Each accepted round keeps its database, SPEF and change-list length under ``rounds/N/``.
+After a judged round is rejected, its regressed paths are the worst paths, in the rejected round's timers, of the endpoints that fail there and whose slack is lower than in the best round by more than 1 ps (setup at the slow corners, hold in every scenario). Only the 200 endpoints that lost the most (a loss counted in full up to 200 ps) are taken, which keeps the step to seconds on a full-size block. An edit's reroute region is the box of the cell that it places, moves or resizes, grown by 10 sites on every side, because apply takes the wires of every net with a pin there. A cell pin counts at its cell's box and a macro pin at its own place. Clock nets are left out of the region test, since apply keeps their wires unless their pins change. Every edit of the rejected round whose region holds a pin of a net of a regressed path, or that changes such a net (its ``net``, its new net, the nets of its loads, or the nets of a removed buffer), goes to the exclusion list. No later round plans an edit with the same ``op`` and ``instance``, or the same ``op``, ``net`` and loads, as an edit on the list. The list lasts for the run. A round rejected by the placement check has no timers and adds nothing to it. Hold in the next round is planned with every margin learned so far, those of rejected rounds included, so a reroute loss at an endpoint that no edit touched is repaired there. The outputs are those of the best round, timed from its own extraction. Each accepted round keeps its database, SPEF and change-list length under ``rounds/N/``.
 
 Outputs
 -------

@@ -268,6 +268,9 @@ def apply_round(config, tools, edits, directory):
 
 REGRESSION_NS = 0.001
 REGRESSED_ENDPOINTS = 200
+# Endpoints under this slack are kept as the reference of a round, so a loss up
+# to it is counted in full when the 200 that lost most are taken.
+REFERENCE_NS = 0.2
 REROUTE_SITES = 10
 PLACED_CELL = {"insert_buffer": "instance", "clone": "new_instance", "move": "instance", "resize": "instance"}
 
@@ -286,13 +289,13 @@ def endpoint_slacks(config, timers, limit_ns):
 def regressions(config, reference, timers):
     """Endpoints that fail in the timers and lost more than 1 ps against the
     reference, most lost first, as (loss, check, scenario name, pin)."""
-    # The reference lists every endpoint under 1 ps, so an endpoint that it
-    # leaves out and that fails now has lost more than that.
+    # An endpoint that the reference leaves out had more slack than it
+    # covers, so its loss is counted from that limit, at least.
     worst = {}
     for (check, name), items in endpoint_slacks(config, timers, 0.0).items():
         before = reference.get((check, name), {})
         for pin, slack in items.items():
-            loss = before.get(pin, REGRESSION_NS) - slack
+            loss = before.get(pin, REFERENCE_NS) - slack
             if loss > REGRESSION_NS and loss > worst.get((check, pin), (0.0, None))[0]:
                 worst[(check, pin)] = (loss, name)
     found = sorted(((loss, check, name, pin) for (check, pin), (loss, name) in worst.items()),
@@ -481,7 +484,7 @@ class FixRun:
 
         # PLAN
         timers = self.planning_timers()
-        reference = endpoint_slacks(config, timers, REGRESSION_NS)
+        reference = endpoint_slacks(config, timers, REFERENCE_NS)
         spent = max(0.0, best.figures.area_um2 - self.controller.start.area_um2)
         budget = tools.plan.AreaBudget(self.controller.start.area_um2 * config.area_growth_pct / 100.0, spent)
         sitemap = tools.sites.SiteMap(design, config)

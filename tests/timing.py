@@ -392,8 +392,14 @@ class FakeTimers:
                         if abs(arrival[start] + delay - arrival[node]) < 1e-9)
             points.append(node)
         points.reverse()
-        return [{"pin": pin, "net": self.state.net_of(pin), "arrival": round(arrival[pin], 6), "slew": 0.05,
-                 "rise": True} for pin in points]
+        found = []
+        for pin in points:
+            point = {"pin": pin, "net": self.state.net_of(pin), "arrival": round(arrival[pin], 6), "slew": 0.05,
+                     "rise": True}
+            if self.is_driver(pin) and point["net"] is not None:
+                point["load"] = self.net(scenario, point["net"])["load_pf"]
+            found.append(point)
+        return found
 
     def electrical(self):
         return {scenario: [] for scenario in self.scenarios}
