@@ -71,7 +71,7 @@ The configuration is a TOML file. Relative paths count from the file's folder, a
    * - ``limits.hold_guard_ps``, ``limits.setup_guard_ps``
      - guard bands added to each hold and setup target (defaults 10 and 5; calibration may raise them)
    * - ``limits.macro_pin_hold_margin_ps``
-     - hold margin of every macro input pin on top of the hold guard band, from the first round on (default 34, derived under Budgets)
+     - hold margin of every macro input pin on top of the hold guard band, from the first round on (default 56, derived under Budgets)
    * - ``limits.clock_slew_ps``
      - largest slew at a register clock pin at the typical corner that a move on the clock tree may leave (default 150, see Clock slew under Planning)
    * - ``limits.search_radius_um``, ``limits.search_limit_um``
@@ -480,14 +480,12 @@ Area. At the FFT block's standard-cell area of about 0.40 mm2, 3% is about 12,00
 
 Guard bands. The judge and the tool extract with the same recipe, so the residual difference is the reroute of a round, which the next round sees. The hold guard band is 10 ps at least, since an endpoint left at +3 ps by the tool can fail at the judge after a neighbour's reroute. The setup guard band is 5 ps.
 
-Macro-pin hold margin. The hold guard band and the macro-pin margin together must cover what a macro input pin's hold slack can lose between planning and the judge. Three figures of the full FFT go into the default:
+Macro-pin hold margin. The hold guard band and the macro-pin margin together must cover what a macro input pin's hold slack can lose between planning and the judge, at the scenario that the planner plans to the guard band plus the margin. For an SRAM pin that is the fast corner (668 of 673 pin-rounds on the decoder and every one on the FFT's second drop). Three figures go into the default:
 
-* The tool's extraction against signoff's. ``calibrate`` on the start found no hold difference in any scenario (0 ps), since the tool repeats signoff's recipe.
-* The hold requirement's move with slew. In the kit's SRAM Liberty at the fast corner, which gives the same hold tables to all six SRAMs of the FFT, the requirement moves by about 1 ps for each ps of data or clock slew. Over the data slews that the tool allows on a new net at such a pin (up to 80% of the 0.38 ns limit) it moves by 250 ps, which the timers see and no margin should cover. What they do not see is the error of a new net's estimate. The buffer beside a macro pin is sized for 1.5 times the load that the planner estimates, and over that range ``sg13g2_buf_1``, driving a pin of 3.3 to 11.5 fF across the FFT's 40 um halo (8 fF of wire), moves the data slew by 11 to 25 ps and the requirement by 10 to 23 ps. The clock slew at a macro pin moves only where an edit changes the clock net itself, since apply leaves the wires of every other clock net alone.
-* The reroute of a round. The hold slack of SRAM inputs near new cells moved by 27 to 44 ps from one round to the next. These are the timers' figures after extraction, so they already hold the requirement's move on the rerouted nets. The SRAM pin that the third full-size attempt left at -24 ps behind a new buffer lost 33.5 ps, which lies inside this range.
+* The tool's extraction against signoff's. ``calibrate`` on the FFT start found no hold difference in any scenario (0 ps), since the tool repeats signoff's recipe.
+* The hold requirement's move with slew. In the kit's SRAM Liberty the requirement falls by 0.85 ps for each ps of data slew and rises by 0.16 ps (fast) to 0.26 ps (slow) for each ps of clock slew. The timers see this wherever they see the wire, so it is part of the losses below, and no margin should cover the 250 ps that it moves over the slews allowed at a new net.
+* The loss between the end of planning and the round's extraction, from each round's ``hold_margins.json`` and traced pin by pin in "Hold losses at macro pins between planning and extraction". At the tightest scenario it reached 37.3 ps on the decoder (337 pin-rounds), 65.1 ps on the FFT's second drop (168 pin-rounds, 95th percentile 43.5 ps) and at most 51.2 ps on the first FFT start. Most of it is the timers' estimate of long nets that a round routes again: the net that a hold chain splits keeps its old route's detour and coupling in the estimate, and a chain's last net across two or three SRAMs extracts at 0.56 to 0.69 of its lumped estimate.
 
-The margin is the extraction difference plus the larger of the reroute's move and the requirement's move, less the hold guard band: 0 + max(44, 23) - 10 = 34 ps.
-
-The runs of release 2.0 checked the default on the other blocks. The losses that the rounds learned at SRAM input pins reached 77.3 ps on the decoder (3 of 138 pins above 44 ps), 65.1 ps on the FFT's second drop (8 of 113) and 51.2 ps on the first FFT start (2 of 86), so the reroute's move on other floorplans exceeds the figure above; every bar was still met, since those pins had slack to spare or a later round planned them with the learned loss. Without the margin and without the rule for refused chains (Hold), the decoder left two SRAM data inputs failing hold (worst -22.7 ps); with that rule it met the hold bar without the margin, since those misses came from refused buffers (most likely by a requirement that their sharper slew raised) and not from a reroute. The default stays at 34 ps until a run shows a miss that a larger one would have prevented.
+The margin is the extraction difference plus the largest loss, less the hold guard band: 0 + 65.1 - 10 = 55.1, so 56 ps. With 34 ps, the figure derived from the first FFT start alone, 8 of the second drop's 168 pin-rounds lost more than the guard band and the margin together. No bar was missed then, since those pins had slack to spare or a later round planned them with the learned loss.
 
 Round time at full size (34,000 cells, measured on a machine shared with other runs): dump, extraction and timer loading 2 minutes; planning 5 minutes in the first round and 1 to 2 in later ones; apply with legalization, incremental routing, antenna passes and metal fill 16 to 18 minutes; extraction and timing 2 minutes. Two rounds and the first extraction fit the hour; a third runs only while the time limit allows.

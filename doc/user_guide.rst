@@ -217,8 +217,8 @@ Notes on the example:
      - 5
      - guard band on every setup target
    * - ``limits.macro_pin_hold_margin_ps``
-     - 34
-     - hold margin over the guard band at every macro input pin, from the first round on. The specification derives it from the SRAM's hold tables, the calibration and the FFT's reroutes (Budgets); a block whose own reroutes move its macro pins further needs more
+     - 56
+     - hold margin over the guard band at every macro input pin, from the first round on. The specification derives it from the losses that the three test blocks' rounds saw at their SRAM pins (Budgets); a block whose own reroutes move its macro pins further needs more
    * - ``limits.clock_slew_ps``
      - 150
      - slew at a register clock pin at the typical corner (the slow corner without one) that a move on the clock tree may leave, signoff's limit. A pin already over it may keep its slew but not grow it

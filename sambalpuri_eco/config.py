@@ -61,7 +61,7 @@ class Config:
     area_growth_pct: float = 3.0
     hold_guard_ps: float = 10.0
     setup_guard_ps: float = 5.0
-    macro_pin_hold_margin_ps: float = 34.0
+    macro_pin_hold_margin_ps: float = 56.0
     clock_slew_ps: float = 150.0
     search_radius_um: float = 20.0
     search_limit_um: float = 60.0

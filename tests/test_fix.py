@@ -69,6 +69,6 @@ def test_fix_covers_the_ram_hold_need_at_every_corner(ram, kit, tmp_path):
 
     # the margins that planning used
     report = json.loads((out / "report.json").read_text())
-    assert report["planning"] == {"hold_guard_ps": 10.0, "macro_pin_hold_margin_ps": 34.0}
-    assert "guard band of 10 ps at every endpoint, and to 34 ps more at every macro input pin" in \
+    assert report["planning"] == {"hold_guard_ps": 10.0, "macro_pin_hold_margin_ps": 56.0}
+    assert "guard band of 10 ps at every endpoint, and to 56 ps more at every macro input pin" in \
         (out / "report.md").read_text()

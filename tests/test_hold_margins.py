@@ -278,10 +278,15 @@ def test_macro_pin_with_a_smaller_learned_margin_is_planned_with_30_ps(kit, libr
 
 
 def test_macro_pin_margin_is_the_configured_one(kit, library, tmp_path):
-    # +48 ps lies above the guard band plus the default margin (44 ps), under the guard band plus 50 ps
+    # +48 ps lies above the guard band plus 30 ps (40 ps), under the guard band plus 50 ps and under the
+    # guard band plus the default 56 ps
     default = Planning(ram_layout(tight_output=False), planner_config(tmp_path, kit), library, SRAM_AT_48_MODES)
-    assert default.config.macro_pin_hold_margin_ps == 34.0
-    assert default.edits == []
+    assert default.config.macro_pin_hold_margin_ps == 56.0
+    assert [edit for edit in default.inserted() if "mem/D" in edit["loads"]], f"no hold chain: {default.edits}"
+
+    narrow = Planning(ram_layout(tight_output=False), planner_config(tmp_path, kit, macro_pin_hold_margin_ps=30.0),
+                      library, SRAM_AT_48_MODES)
+    assert narrow.edits == []
 
     config = planner_config(tmp_path, kit, macro_pin_hold_margin_ps=50.0)
     wider = Planning(ram_layout(tight_output=False), config, library, SRAM_AT_48_MODES)

@@ -102,10 +102,10 @@ def test_macro_pin_hold_margin_is_read(kit, tmp_path):
     stand = Stand(tmp_path)
     plain = load_config(write_config(tmp_path / "plain.toml", stand, kit, tmp_path / "out"))
     wider = load_config(write_config(tmp_path / "wider.toml", stand, kit, tmp_path / "out",
-                                     sections={"limits": {"macro_pin_hold_margin_ps": 45}}))
+                                     sections={"limits": {"macro_pin_hold_margin_ps": 70}}))
 
-    assert plain.macro_pin_hold_margin_ps == 34.0
-    assert wider.macro_pin_hold_margin_ps == 45.0
+    assert plain.macro_pin_hold_margin_ps == 56.0
+    assert wider.macro_pin_hold_margin_ps == 70.0
 
 
 def test_output_folder_may_not_be_an_input_folder(kit, tmp_path):

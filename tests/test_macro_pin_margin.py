@@ -27,7 +27,7 @@ def config_with(tmp_path, kit, limits=None):
 def test_default_applies_when_the_key_is_absent(kit, tmp_path):
     config = load_config(config_with(tmp_path, kit))
 
-    assert config.macro_pin_hold_margin_ps == 34.0
+    assert config.macro_pin_hold_margin_ps == 56.0
 
 
 @pytest.mark.parametrize("value", [0, 20, 60.5])
@@ -51,7 +51,7 @@ def test_negative_or_non_number_is_a_clear_error(kit, tmp_path, value):
 
 # PLANNING AT A MACRO INPUT PIN
 # mem/D sits at +42 ps of fast hold slack: above the guard band plus 30 ps (40 ps), under the guard
-# band plus the default 34 ps (44 ps). The flip-flop D pins rX/D and rY/D sit at the same +42 ps.
+# band plus the default 56 ps (66 ps). The flip-flop D pins rX/D and rY/D sit at the same +42 ps.
 
 SRAM_AT_42 = sram_modes(-0.106)
 FLOPS_AT_42 = {"func": ModeTiming(period=1.0, latency={"rX/CLK": 0.084, "rY/CLK": 0.084})}
@@ -87,7 +87,7 @@ def plan_sram(tmp_path, kit, library, margins=None, **changes):
 def test_default_margin_is_planned_at_a_macro_pin(kit, library, tmp_path):
     planning = plan_sram(tmp_path, kit, library)
 
-    assert_planned_to(planning, "mem/D", GUARD_NS + 0.034)
+    assert_planned_to(planning, "mem/D", GUARD_NS + 0.056)
 
 
 def test_smaller_configured_margin_leaves_the_macro_pin(kit, library, tmp_path):
