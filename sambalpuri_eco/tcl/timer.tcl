@@ -14,6 +14,8 @@ namespace eval timer {
     variable spef_offsets
     variable damaged
     variable lumped
+    variable wire_scale
+    variable from_pins 0
     variable stack {}
     variable undo_log {}
     variable edit_nets {}
@@ -469,6 +471,73 @@ proc timer::estimate_adjusted {net_name snapshot renames merged} {
     set_reduced $driver $pi $elmore
 }
 
+# A net whose pins moved loses its extracted model for the half-perimeter
+# wire of its pins, scaled by the net's calibration: half the wire at the
+# driver, the rest and the pins behind the wire's resistance, and a straight
+# wire's Elmore delay to each load.
+proc timer::estimate_pins {net_name} {
+    variable scene
+    variable damaged
+    variable wire_scale
+    variable wire_cap_pf_per_um
+    variable wire_res_ohm_per_um
+    set net [sta_net $net_name]
+    if {$net eq ""} {
+        return
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return
+    }
+    set scale [expr {[info exists wire_scale($net_name)] ? $wire_scale($net_name) : 1.0}]
+    set unit_cap [expr {$wire_cap_pf_per_um * 1e-12 * $scale}]
+    set unit_res [expr {$wire_res_ohm_per_um * $scale}]
+    set span [half_perimeter_um [[ord::get_db_block] findNet $net_name]]
+    set wire [expr {$unit_cap * $span}]
+    set far [expr {max($wire / 2 + [$net pin_capacitance $scene max], 1e-18)}]
+    set pi {}
+    foreach rf {rise fall} {
+        foreach min_max {min max} {
+            dict set pi "$rf $min_max" [list [expr {$wire / 2}] [expr {$unit_res * $span}] $far]
+        }
+    }
+    lassign [sta_pin_location $driver] x0 y0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set elmore {}
+    foreach load [sta::net_load_pins $net] {
+        lassign [sta_pin_location $load] x y
+        set length [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}]
+        set delay [expr {$unit_res * $length * $unit_cap * $length / 2}]
+        foreach rf {rise fall} {
+            foreach min_max {min max} {
+                lappend elmore [list [get_full_name $load] $rf $min_max $delay]
+            }
+        }
+    }
+    set_reduced $driver $pi $elmore
+    # The timer would reduce the extracted network again at the next change
+    # of a pin's load and lose the estimate, so a later resize sets it again.
+    set damaged($net_name) 1
+}
+
+# The calibration is the extracted wire over the half-perimeter estimate at
+# the pins the net had in the extraction, so it is taken at the first touch,
+# before any edit has moved them. It is held between 0.5 and 2, because the
+# wire of a net of a few microns is mostly pin access.
+proc timer::calibrate {net_name snapshot} {
+    variable wire_scale
+    variable wire_cap_pf_per_um
+    if {[info exists wire_scale($net_name)] || ![dict size $snapshot]} {
+        return
+    }
+    set estimate [expr {[dict get $snapshot span] * $wire_cap_pf_per_um * 1e-12}]
+    set scale 1.0
+    if {$estimate > 0 && [dict get $snapshot wire] > 0} {
+        set scale [expr {min(max([dict get $snapshot wire] / $estimate, 0.5), 2.0)}]
+    }
+    set wire_scale($net_name) $scale
+}
+
 # Records a net's state before an edit changes it; renames maps a load that
 # takes another's place to the one it replaces. The first touch of a net in
 # an edit counts.
@@ -486,6 +555,7 @@ proc timer::touch {net_name {renames {}}} {
         return
     }
     set snapshot [snapshot $net_name]
+    calibrate $net_name $snapshot
     lappend undo_log [list reduced $net_name $snapshot]
     dict set edit_nets $net_name [list adjusted $snapshot $renames]
 }
@@ -503,6 +573,7 @@ proc timer::merge_into {net_name other_net} {
 proc timer::finish_estimates {} {
     variable edit_nets
     variable lumped
+    variable from_pins
     dict for {net_name entry} $edit_nets {
         if {[[ord::get_db_block] findNet $net_name] eq "NULL"} {
             continue
@@ -510,6 +581,8 @@ proc timer::finish_estimates {} {
         lassign $entry how snapshot renames
         if {$how eq "lumped"} {
             estimate_lumped $net_name
+        } elseif {$from_pins} {
+            estimate_pins $net_name
         } else {
             estimate_adjusted $net_name $snapshot $renames [lrange $entry 3 end]
         }
@@ -872,12 +945,14 @@ proc timer::edit {edit} {
     variable stack
     variable undo_log
     variable edit_nets
+    variable from_pins
     set op [dict get $edit op]
     if {[info commands ::timer::edit_$op] eq ""} {
         error "unknown edit op '$op'"
     }
     set undo_log {}
     set edit_nets {}
+    set from_pins [expr {$op eq "move" || ([dict exists $edit estimate] && [dict get $edit estimate] eq "pins")}]
     if {[catch {
         edit_$op $edit
         finish_estimates
