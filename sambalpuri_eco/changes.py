@@ -561,6 +561,11 @@ class Replay:
         fault = self.protected_fault(name, (driven,))
         if fault:
             return fault
+        # the copy's inputs join the nets of the original's
+        for pin in self.signal_pins(master, "INPUT"):
+            net = self.pin_nets.get((name, pin))
+            if net is not None and self.dont_touch_net(net):
+                return f"input net {net} of {name} is dont-touch"
         fault = self.new_names(edit["new_instance"], edit["new_net"])
         if fault:
             return fault

@@ -389,6 +389,16 @@ class RoundContext:
                    new_net=new_net, loads=list(loads), site=[int(site[0]), int(site[1]), site[2]])
         return new_net
 
+    def add_move(self, candidate, instance, site, gain_ps):
+        # The old sites are freed when the move is kept; the new ones are
+        # reserved by the caller's search.
+        record = self.design.instances[instance]
+        place = [int(record.origin[0]), int(record.origin[1]), record.orient]
+        candidate.vacate.append(self.netlist.box(instance))
+        candidate.objects.add(instance)
+        self._edit("move", candidate, gain_ps, {"site": place}, instance=instance,
+                   site=[int(site[0]), int(site[1]), site[2]])
+
     def add_removal(self, candidate, instance, input_net, output_net, gain_ps):
         master = self.netlist.master_of(instance)
         candidate.area_um2 -= self.area(master)
@@ -484,6 +494,12 @@ class RoundContext:
                 for output in cell.outputs:
                     reach(self.netlist.net_of(f"{instance}/{output}"))
         return sorted(found)
+
+    def clock_pins_of(self, instance):
+        # A moved cell changes the wire of every net on its pins, the nets
+        # that a resize of it would reach.
+        master = self.netlist.master_of(instance)
+        return self.clock_pins_behind([{"op": "resize", "instance": instance, "master": master}])
 
     def clock_slews(self, pins):
         return self.timers.slews(pins, self.clock_slew_scenarios())

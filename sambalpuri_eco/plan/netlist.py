@@ -14,6 +14,7 @@ class Netlist:
         self.master_override = {}
         self.removed = set()
         self.added = {}
+        self.moved = {}
         self.added_nets = set()
         self.added_clock_nets = set()
         self.removed_nets = set()
@@ -56,6 +57,8 @@ class Netlist:
     def box(self, name):
         if name in self.added:
             return self.added[name]["bbox"]
+        if name in self.moved:
+            return list(self.moved[name])
         return list(self.design.instances[name].bbox)
 
     def center(self, name):
@@ -192,5 +195,9 @@ class Netlist:
             self._set_pins(target, [])
             self.removed.add(instance)
             self.removed_nets.add(target)
+        elif op == "move":
+            x0, y0, x1, y1 = self.box(edit["instance"])
+            x, y, _ = edit["site"]
+            self.moved[edit["instance"]] = [x, y, x + x1 - x0, y + y1 - y0]
         else:
             raise ValueError(f"the planner has no netlist rule for op {op}")
