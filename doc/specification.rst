@@ -169,8 +169,8 @@ The timer reads one JSON request a line on standard input and writes one JSON re
      - ``violations``: ``[{pin, net, kind: slew|cap|fanout, value, limit}]``
    * - ``net`` ``{net}``
      - ``load_pf``, ``slew_ns`` (worst at the driver), ``driver``, ``fanout``: timing fanout pins
-   * - ``edit`` ``{op, ..., quiet}``
-     - applies one what-if edit (the change-list ops below), gives the new nets an estimated wire load from their pins' half-perimeter, and replies with a summary of the new state, or with ``quiet: true`` alone when ``quiet`` is true; edits stack
+   * - ``edit`` ``{op, ..., quiet, estimate}``
+     - applies one what-if edit (the change-list ops below), gives the new nets an estimated wire load from their pins' half-perimeter, and replies with a summary of the new state, or with ``quiet: true`` alone when ``quiet`` is true; edits stack. A ``move``, and an edit with ``estimate: pins``, has every other net that it touches estimated again from its pins (see Closure under Planning); the planner drops ``estimate`` before the edit goes to the change list
    * - ``undo`` ``{quiet}``
      - undoes the last edit that was not kept; replies like ``edit``
    * - ``keep``
@@ -300,9 +300,12 @@ A useful-skew cell that this check refuses is tried again in other shapes before
 
 Closure. Once the best round meets every bar, a round goes on to every setup endpoint that still fails at a slow corner, in closure order: the endpoints whose worst path starts at a macro output first, then the rest, worst slack first. A closure round is a whole round, with electrical, setup and hold planned as in any other round, and the closure moves below come after the setup moves above and ahead of useful skew. Each candidate is kept under the setup trial (no mode's slow TNS and no scenario's WNS worse, no new hold or electrical violation, area within the budget), and one that changes a clock net or the cell that drives one is held to the clock-slew rule and, for a port register, the port-skew rule. The moves, cheapest first:
 
-* ``move``. A cell of the worst path (the capture register first, then the path's cells from the endpoint back) is placed again on free sites nearer its path neighbours. Its target point is the midpoint of the path's driver pin into the cell and the path's load pin out of it, and for the capture register the driver pin of its data input. The site search is that of a new cell, from the target point, and a site is taken only if it shortens the Manhattan distance from the path's driver pin to the cell by at least 5 um. Macros, clock-tree cells, dont-touch cells, cells named in an SDC and cells of fixed placement are never moved. Before the trial every net with a pin on the moved cell is estimated again from its new pins (the half-perimeter wire, scaled by the calibration) in place of its extracted parasitics, so the trial sees the new wire. A moved register changes its clock leaf net, so the move counts as a clock-net edit.
-* Path sizing. Where no single upsize on a path was kept, the path's slowest resizable cells (at most four) are upsized one step each within their families, as one candidate, and then two steps.
-* Driver clone and repeater. A net of the worst path with more than four physical loads gets a ``clone`` of its driver (never a register, a macro or a dont-touch cell) that takes every load but the path's own, placed near their centroid. A net whose path load lies more than 150 um from its driver gets a buffer (``insert_buffer``) in front of that load alone, placed near the midpoint of the two pins. The new nets are held to 80% of their Liberty limits, and every net that keeps or loses pins is estimated again from its pins before the trial.
+* ``move``. A cell of the worst path is placed again on free sites nearer its path neighbours: the capture register first, then the cells between the launch cell and the capture register, from the endpoint back. Its target point is the midpoint of the path's driver pin into the cell and the path's load pin out of it, and for the capture register the driver pin of its data input. The site search is that of a new cell, from the target point, and a site is taken only if it brings the cell's centre at least 5 um nearer the path's driver pin, in Manhattan distance. Macros, clock-tree cells, dont-touch cells, cells named in an SDC, cells whose placement status is not ``PLACED`` and cells that an edit of the round has already changed are never moved. Before the trial every net with a pin on the moved cell is estimated again from its new pins in place of its extracted parasitics, so that the trial sees the new wire. The estimate is the half-perimeter of the pins with the timers' wire resistance and capacitance per um (the mean of Metal2 and Metal3 in the platform's RC correlation, capacitance scaled by the corner's ``cap_scale``), both scaled by the net's calibration: the ratio of its extracted wire capacitance to the same estimate at the pins that it had in the extraction, held between 0.5 and 2, because the wire of a net of a few microns is mostly pin access. Half of the wire's capacitance is placed at the driver and the other half, with the pins' capacitance, behind the wire's resistance, and each load gets the Elmore delay of a straight wire of the same scale over its Manhattan distance from the driver. A moved register changes its clock leaf net, so the move counts as a clock-net edit: the clock-slew rule is checked at the register clock pins that the clock nets on the cell reach, and the port-skew rule on their new arrivals.
+* Path sizing. Where no resize of a cell of the path was kept in the round, the path's slowest resizable cells (at most four, by their delay on the path) are upsized one step each within their families, as one candidate, and then two steps, a cell with only one step left taking its largest size. A resizable cell is one that a single upsize may change and that has a larger usable size. A path with fewer than two resizable cells gets no candidate, since that would be a single upsize. A cell without room beside it for its larger size is left out, and a candidate left with fewer than two cells is refused (``no_room``).
+* Driver clone and repeater. A net of the worst path with more than four physical loads gets a ``clone`` of its driver that takes every load but the path's own and the output ports, which keep their net, placed near their centroid. The driver must be a cell with inputs and a single output that is neither a register (any sequential cell), a macro, a clock-tree cell, a dont-touch cell nor a cell named in an SDC, and its output net and input nets must be neither dont-touch nor clock nets. A net whose path load lies more than 150 um from its driver pin, in Manhattan distance, gets a buffer (``insert_buffer``) in front of that load alone, placed near the midpoint of the two pins. The buffer is the smallest one whose ``max_capacitance`` covers 1.3 times the load pin and the wire over half that distance (0.2 fF per um), or the largest when none does. The nets are taken from the endpoint back. The new nets are held to 80% of their Liberty limits and the nets whose pins change to 90% or no worse. These nets (the one that gives up the loads, and for a clone the nets of the driver's inputs) are estimated again from their pins as for a ``move`` before the trial.
+
+  Each endpoint tries the three kinds above in this order, and each kind keeps at most one candidate for it in a round. After a kept candidate the next kind works on the endpoint's worst path as it then stands, and an endpoint that meets is left. A candidate refused for one endpoint is not tried again for another in the round. Every refusal is recorded in the trials under the move's name (``move``, ``path_sizing``, ``driver_clone`` or ``repeater``), whether a trial refused it or it was refused before one (no site nearer the driver pin is ``no_candidate``, a protected cell ``dont_touch``).
+
 * Skew across stages. A capture register whose useful skew was refused because the paths it launches lack setup slack is delayed together with the registers at the ends of those paths that the refusal named, each behind a skew cell of the same master, as one candidate, within the 350 ps of one skew cell and the port-skew and clock-slew rules. Every endpoint that loses hold at a fast corner with the candidate in place (the delayed registers' inputs, and their other launchers' paths) gets its hold chain planned with the candidate, by the hold phase's rules and setup rule, and the cells and the chains are timed and charged for area together. A candidate whose hold cannot be repaired so is refused (``unfixable_hold`` as its trial reason).
 
 An edit in the exclusion list of the round (see Rounds and acceptance) is not planned, and its endpoint keeps the reason ``regressed`` when no other move is kept.

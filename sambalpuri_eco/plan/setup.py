@@ -83,6 +83,11 @@ def plan_setup(context, phase_deadline, start=None):
                              reasons.setdefault(pin, []), allowance)
         context.flush()
 
+    # closure moves once every bar is met
+    if context.closure and context.seconds_left(phase_deadline) > 0:
+        from .closure import plan_closure  # it builds on this module
+        exhausted |= plan_closure(context, phase_deadline, allowance, reasons)
+
     # useful skew last
     if context.seconds_left(phase_deadline) > 0:
         plan_skew(context, phase_deadline, allowance, reasons)
