@@ -171,8 +171,8 @@ The timer reads one JSON request a line on standard input and writes one JSON re
      - ``violations``: ``[{pin, net, kind: slew|cap|fanout, value, limit}]``
    * - ``net`` ``{net}``
      - ``load_pf``, ``slew_ns`` (worst at the driver), ``driver``, ``fanout``: timing fanout pins
-   * - ``edit`` ``{op, ..., quiet}``
-     - applies one what-if edit (the change-list ops below), gives the new nets an estimated wire load from their pins' half-perimeter, and replies with a summary of the new state, or with ``quiet: true`` alone when ``quiet`` is true; edits stack
+   * - ``edit`` ``{op, ..., quiet, estimate}``
+     - applies one what-if edit (the change-list ops below), gives the new nets an estimated wire load from their pins' half-perimeter, and replies with a summary of the new state, or with ``quiet: true`` alone when ``quiet`` is true; edits stack. A ``move``, and an edit with ``estimate: pins``, has every other net that it touches estimated again from its pins (see Closure under Planning); the planner drops ``estimate`` before the edit goes to the change list
    * - ``undo`` ``{quiet}``
      - undoes the last edit that was not kept; replies like ``edit``
    * - ``keep``
@@ -300,11 +300,14 @@ Clock slew. Signoff's ``clocks`` check limits the slew at every register clock p
 
 A useful-skew cell that this check refuses is tried again in other shapes before the next cell of its list. A buffer is replaced by a larger one, and a delay cell is followed by a buffer, in both cases the smallest buffer whose estimated slew is within the limit at those corners, or the largest when none is. Last, the first cell is placed once for each half of the group, cut along the longer side of the group's box. The buffer behind a delay cell is not counted in the 350 ps of one skew cell. When every shape is refused, the endpoint keeps the reason ``clock_slew``.
 
-Closure. Once the best round meets every bar, a round goes on to every setup endpoint that still fails at a slow corner, in closure order: the endpoints whose worst path starts at a macro output first, then the rest, worst slack first. A closure round is a whole round, with electrical, setup and hold planned as in any other round, and the closure moves below come after the setup moves above and ahead of useful skew. Each candidate is kept under the setup trial (no mode's slow TNS and no scenario's WNS worse, no new hold or electrical violation, area within the budget), and one that changes a clock net or the cell that drives one is held to the clock-slew rule and, for a port register, the port-skew rule. The moves, cheapest first:
+Closure. Once the best round meets every bar, a round goes on to every setup endpoint that still fails at a slow corner, in closure order: the endpoints whose worst path starts at a macro output first, then the rest, worst slack first. A closure round is a whole round, with electrical, setup and hold planned as in any other round, and the first three closure moves below come after the setup moves above and ahead of useful skew, while skew across stages is made within useful skew. Each candidate is kept under the setup trial (no mode's slow TNS and no scenario's WNS worse, no new hold or electrical violation, area within the budget), and one that changes a clock net or the cell that drives one is held to the clock-slew rule and, for a port register, the port-skew rule. The moves, cheapest first:
 
-* ``move``. A cell of the worst path (the capture register first, then the path's cells from the endpoint back) is placed again on free sites nearer its path neighbours. Its target point is the midpoint of the path's driver pin into the cell and the path's load pin out of it, and for the capture register the driver pin of its data input. The site search is that of a new cell, from the target point, and a site is taken only if it shortens the Manhattan distance from the path's driver pin to the cell by at least 5 um. Macros, clock-tree cells, dont-touch cells, cells named in an SDC and cells of fixed placement are never moved. Before the trial every net with a pin on the moved cell is estimated again from its new pins (the half-perimeter wire, scaled by the calibration) in place of its extracted parasitics, so the trial sees the new wire. A moved register changes its clock leaf net, so the move counts as a clock-net edit.
-* Path sizing. Where no single upsize on a path was kept, the path's slowest resizable cells (at most four) are upsized one step each within their families, as one candidate, and then two steps.
-* Driver clone and repeater. A net of the worst path with more than four physical loads gets a ``clone`` of its driver (never a register, a macro or a dont-touch cell) that takes every load but the path's own, placed near their centroid. A net whose path load lies more than 150 um from its driver gets a buffer (``insert_buffer``) in front of that load alone, placed near the midpoint of the two pins. The new nets are held to 80% of their Liberty limits, and every net that keeps or loses pins is estimated again from its pins before the trial.
+* ``move``. A cell of the worst path is placed again on free sites nearer its path neighbours: the capture register first, then the cells between the launch cell and the capture register, from the endpoint back. Its target point is the midpoint of the path's driver pin into the cell and the path's load pin out of it, and for the capture register the driver pin of its data input. The site search is that of a new cell, from the target point, and a site is taken only if it brings the cell's centre at least 5 um nearer the path's driver pin, in Manhattan distance. Macros, clock-tree cells, dont-touch cells, cells named in an SDC, cells whose placement status is not ``PLACED`` and cells that an edit of the round has already changed are never moved. Before the trial every net with a pin on the moved cell is estimated again from its new pins in place of its extracted parasitics, so that the trial sees the new wire. The estimate is the half-perimeter of the pins with the timers' wire resistance and capacitance per um (the mean of Metal2 and Metal3 in the platform's RC correlation, capacitance scaled by the corner's ``cap_scale``), both scaled by the net's calibration: the ratio of its extracted wire capacitance to the same estimate at the pins that it had in the extraction, held between 0.5 and 2, because the wire of a net of a few microns is mostly pin access. Half of the wire's capacitance is placed at the driver and the other half, with the pins' capacitance, behind the wire's resistance, and each load gets the Elmore delay of a straight wire of the same scale over its Manhattan distance from the driver. A moved register changes its clock leaf net, so the move counts as a clock-net edit: the clock-slew rule is checked at the register clock pins that the clock nets on the cell reach, and the port-skew rule on their new arrivals.
+* Path sizing. Where no resize of a cell of the path was kept in the round, the path's slowest resizable cells (at most four, by their delay on the path) are upsized one step each within their families, as one candidate, and then two steps, a cell with only one step left taking its largest size. A resizable cell is one that a single upsize may change and that has a larger usable size. A path with fewer than two resizable cells gets no candidate, since that would be a single upsize. A cell without room beside it for its larger size is left out, and a candidate left with fewer than two cells is refused (``no_room``).
+* Driver clone and repeater. A net of the worst path with more than four physical loads gets a ``clone`` of its driver that takes every load but the path's own and the output ports, which keep their net, placed near their centroid. The driver must be a cell with inputs and a single output that is neither a register (any sequential cell), a macro, a clock-tree cell, a dont-touch cell nor a cell named in an SDC, and its output net and input nets must be neither dont-touch nor clock nets. A net whose path load lies more than 150 um from its driver pin, in Manhattan distance, gets a buffer (``insert_buffer``) in front of that load alone, placed near the midpoint of the two pins. The buffer is the smallest one whose ``max_capacitance`` covers 1.3 times the load pin and the wire over half that distance (0.2 fF per um), or the largest when none does. The nets are taken from the endpoint back. The new nets are held to 80% of their Liberty limits and the nets whose pins change to 90% or no worse. These nets (the one that gives up the loads, and for a clone the nets of the driver's inputs) are estimated again from their pins as for a ``move`` before the trial.
+
+  Each endpoint tries the three kinds above in this order, and each kind keeps at most one candidate for it in a round. After a kept candidate the next kind works on the endpoint's worst path as it then stands, and an endpoint that meets is left. A candidate refused for one endpoint is not tried again for another in the round. Every refusal is recorded in the trials under the move's name (``move``, ``path_sizing``, ``driver_clone`` or ``repeater``), whether a trial refused it or it was refused before one (no site nearer the driver pin is ``no_candidate``, a protected cell ``dont_touch``).
+
 * Skew across stages. This move starts from a refusal of useful skew, so it is made within useful skew, right after the refused cell. When a cell tried alone for a whole group of capture registers is refused as a setup trade and, with that cell in the timers, a path that the group launches misses the setup guard band, the refusal names that path's endpoint. The named endpoints are the timing endpoints reached from the group's outputs through combinational cells whose worst path starts at a group register in some slow or typical scenario where their slack is under the guard band. The group and the registers of the named endpoints (at most 16 registers besides the group, each one allowed useful skew) are delayed as one candidate. On every clock leaf net, one cell of the refused cell's master takes the delayed registers' clock pins there, and no cell's estimated slow-corner delay may exceed the 350 ps of one skew cell. With the cells in the timers, every endpoint whose hold slack at a fast corner is under the hold guard band plus its margin and lower than before the cells needs delay, typically the delayed registers' inputs on the paths from their other launchers. Its chain is planned as in the hold phase, on its own branch first and otherwise spread along its hold path, under the hold phase's setup rule with the cells in place. The cells and the chains are then timed and charged for area as one candidate under the setup trial, in which hold may get no worse: no scenario's hold violation count may rise, and the hold TNS summed over the scenarios may not fall. The port-skew rule applies to every delayed register and the clock-slew rule to every cell. The candidate is refused with ``unfixable_hold`` as its trial reason when an endpoint gets no qualifying chain, or when the timers show hold worse with the chains in place. A group gets one such candidate at most, from its first refusal that names an endpoint, and a round times three at most.
 
 An edit in the exclusion list of the round (see Rounds and acceptance) is not planned, and its endpoint keeps the reason ``regressed`` when no other move is kept.
