@@ -4,6 +4,7 @@ from pathlib import Path
 
 import pytest
 
+from conftest import write_config
 from layouts import ROW_HEIGHT, SITE_WIDTH, Layout, plain_config
 from sambalpuri_eco.config import Corner, Mode
 from sambalpuri_eco.design import Design
@@ -756,3 +757,81 @@ def test_missing_liberty_file_of_the_corner_is_an_error(library, tmp_path):
     with pytest.raises(InputError, match="absent_slow.lib"):
         attach_bounds(violations, timers, design_of(layout, library), library, config, libraries={"slow": library})
 
+
+# REAL TIMERS
+
+# A clock fast enough that the adder's paths fail setup at the slow corner
+ADDER_SDC = """create_clock -name clk -period 0.6 [get_ports clk]
+set_input_delay 0.1 -clock clk [get_ports {a b ci rst_n}]
+set_output_delay 0.1 -clock clk [get_ports {co q1 q2 y}]
+"""
+
+
+@pytest.fixture(scope="module")
+def adder_run(build_case, kit, tmp_path_factory):
+    from sambalpuri_eco.config import load_config
+    from sambalpuri_eco.dump import dump_design
+    from sambalpuri_eco.extract import extract
+    from sambalpuri_eco.timer import TimerPool
+
+    adder = build_case("adder")
+    directory = tmp_path_factory.mktemp("adder-bound")
+    sdc = directory / "adder_fast_clock.sdc"
+    sdc.write_text(ADDER_SDC)
+    config = load_config(write_config(directory / "eco.toml", adder, kit, directory / "out",
+                                      modes=[{"name": "func", "sdc": [sdc]}]))
+    libraries = {corner.name: Library.from_liberty(corner.liberty) for corner in config.corners}
+    dump_design(config, adder.odb, directory / "design.json")
+    design = Design.from_dump(json.loads((directory / "design.json").read_text()), libraries["slow"])
+    spefs = extract(config, adder.odb, directory / "spef")
+    pool = TimerPool(config, adder.odb, spefs, directory / "work")
+    yield config, pool, design, libraries
+    pool.close()
+
+
+@pytest.mark.openroad
+def test_timer_path_gives_the_load_at_every_driver_pin(adder_run):
+    _, timers, design, _ = adder_run
+    for scenario in timers.scenarios:
+        points = timers.path(scenario, "r1/D", "setup")
+        launch = points[0]["pin"].rpartition("/")[0]
+        assert [item["pin"] for item in points[:2]] == [f"{launch}/CLK", f"{launch}/Q"]
+        for item in points:
+            owner, _, pin = item["pin"].rpartition("/")
+            driver = bool(owner) and design.pin_direction(owner, pin) == "OUTPUT"
+            if driver:
+                assert item["load"] is not None and item["load"] > 0, item
+                assert item["load"] == pytest.approx(timers.net(scenario, item["net"])["load_pf"], rel=1e-6)
+            elif owner:
+                assert item["load"] is None, item
+
+
+@pytest.mark.openroad
+def test_bound_on_real_timers_adds_up(adder_run):
+    config, timers, design, libraries = adder_run
+
+    violations = collect_violations(timers)
+    attach_bounds(violations, timers, design, libraries["slow"], config, libraries=libraries)
+    assign_reasons(violations, [], [], "round_limit")
+
+    chosen = [item for item in violations if item["kind"] == "setup" and item["scenario"] == "func:slow"]
+    assert "r1/D" in [item["pin"] for item in chosen]
+    for item in chosen:
+        bound = item["bound"]
+        assert bound["scenario"] == "func:slow"
+        parts = bound["launch_clock"] + bound["launch"] + bound["cells"] + bound["wires"]
+        assert parts == pytest.approx(bound["least_arrival"], abs=3e-4)
+        assert bound["slack"] == pytest.approx(bound["required"] + bound["capture_delay"] - bound["least_arrival"],
+                                               abs=3e-4)
+        assert item["reason"] == ("out_of_reach" if bound["slack"] < 0 else "round_limit")
+
+    r1 = next(item for item in chosen if item["pin"] == "r1/D")
+    points = timers.path(next(scenario for scenario in timers.scenarios if scenario.name == "func:slow"), "r1/D",
+                         "setup")
+    assert r1["group"] == "r1"
+    assert r1["bound"]["launch_clock"] == round(points[0]["arrival"], 4)
+    # The adder's fill leaves an open site beside every pin, so its wires come to hundredths of a ps.
+    assert r1["bound"]["launch"] > 0 and r1["bound"]["cells"] > 0
+    assert 0 <= r1["bound"]["wires"] < 0.001
+    assert r1["bound"]["least_arrival"] < points[-1]["arrival"]
+    assert r1["bound"]["required"] == pytest.approx(points[-1]["arrival"] + r1["slack_ns"], abs=2e-4)
