@@ -49,7 +49,9 @@ fi
 # simulation of the result runs beside its judgement. The baseline
 # and its judgement, the start's judgement, the crossing hold check and the
 # planted faults run beside it. The fix runs as the stock flow's eco stage.
-step eco-config make eco-config DESIGN="$design" SIZE="$size" ECO_ROUNDS=2
+# The reduced start meets every bar after two rounds and still fails setup,
+# so the third round is a closure round.
+step eco-config make eco-config DESIGN="$design" SIZE="$size" ECO_ROUNDS=3
 step result make flow-eco DESIGN="$design" SIZE="$size" &
 result=$!
 {
