@@ -374,7 +374,7 @@ Outputs
    * - ``rounds/N/excluded.json``
      - after a rejected round, the exclusion list so far: each edit left out of later plans, with the regressed net that put it there
 
-A setup violation at a slow corner carries its endpoint's bound in ``report.json`` as ``bound``, in the report of ``fix`` and in that of ``analyze`` alike. The bound holds the scenario that it was computed in (``scenario``), the figures in ns to four places (``launch_clock``, ``launch``, ``cells``, ``wires``, ``least_arrival``, ``required``, ``capture_delay`` and ``slack``) and ``limit``, the term that limits the capture delay. The violation's ``group`` is the capture instance's name, or the port's name for an output port, with every bus index taken out. A bus index is each ``[N]``, and each ``_N_`` that ends the name or a level of it (before ``.`` or ``/``) behind other characters, taken out until none is left, so ``mem_reg_3__7_`` gives ``mem_reg`` and ``_24307_`` stays as it is. ``report.md`` gives one row per group and scenario with the count of the group's endpoints that fail there, their worst slack, their worst bound and the count of them out of reach.
+A setup violation at a slow corner carries its endpoint's bound in ``report.json`` as ``bound``, in the report of ``fix`` and in that of ``analyze`` alike. The bound holds the scenario that it was computed in (``scenario``), the figures in ns to four places (``launch_clock``, ``launch``, ``cells``, ``wires``, ``least_arrival``, ``required``, ``capture_delay`` and ``slack``) and ``limit``, the term that limits the capture delay. The violation's ``group`` is the capture instance's name, or the port's name for an output port, with every bus index taken out. A bus index is each ``[N]`` (``\[N\]`` where the database escapes the brackets), and each ``_N_`` that ends the name or a level of it (before ``.`` or ``/``) behind other characters, taken out until none is left, so ``mem_reg_3__7_`` gives ``mem_reg`` and ``_24307_`` stays as it is. ``report.md`` gives one row per group and scenario with the count of the group's endpoints that fail there, their worst slack, their worst bound and the count of them out of reach.
 
 Reason codes for a violation left:
 

@@ -20,7 +20,8 @@ LIMITS = ("skew_cell", "launched_paths", "hold", "port_skew", "fixed_clock")
 CONSTRAINT_ARCS = ("setup", "hold", "recovery", "removal", "skew", "min_pulse_width", "minimum_period", "nochange",
                    "non_seq", "max_clock_tree_path", "min_clock_tree_path")
 CELL_HEADER = re.compile(r"\bcell\s*\(\s*\"?([^\s\"()]+)\"?\s*\)")
-BRACKET_INDEX = re.compile(r"\[\d+\]")
+# The database escapes the brackets of a bus bit (out_im\[0\]).
+BRACKET_INDEX = re.compile(r"\\?\[\d+\\?\]")
 TRAILING_INDEX = re.compile(r"(?<=.)_\d+_$")
 FIGURE_DIGITS = 4
 OPEN = (bytes([FREE]), bytes([FILL]))  # site states that a new cell may take
