@@ -71,6 +71,9 @@ def ram_and_twin_layout():
     return layout
 
 
+# The case is drawn for a macro-pin margin of 34 ps, whatever the default.
+MARGIN_PS = 34.0
+
 # mem/D fails fast hold by 5 ps, so the guard band and the macro-pin margin ask 49 ps of it: one
 # sg13g2_buf_1 (55 ps) on paper. The buffer's sharper slew costs the RAM 80 ps of fast hold
 # requirement, which a delay cell ahead of it (99 ps) makes up. rX/D fails by 74 ps and takes a
@@ -91,7 +94,7 @@ def buffer_at_ram(instance, master="sg13g2_buf_1", net="d0", load="mem/D"):
 
 
 def test_premise_of_the_sharp_slew(kit, tmp_path):
-    timers = SharpSlewTimers(ram_and_twin_layout(), planner_config(tmp_path, kit), ram_modes(), GROWTH_NS)
+    timers = SharpSlewTimers(ram_and_twin_layout(), planner_config(tmp_path, kit, macro_pin_hold_margin_ps=MARGIN_PS), ram_modes(), GROWTH_NS)
 
     before = timers.hold_slack("mem/D")
     assert before["func:fast"] == pytest.approx(-0.005)
@@ -110,7 +113,7 @@ def test_premise_of_the_sharp_slew(kit, tmp_path):
 
 
 def test_premise_of_the_large_growth(kit, tmp_path):
-    timers = SharpSlewTimers(ram_and_twin_layout(), planner_config(tmp_path, kit), ram_modes(2.5),
+    timers = SharpSlewTimers(ram_and_twin_layout(), planner_config(tmp_path, kit, macro_pin_hold_margin_ps=MARGIN_PS), ram_modes(2.5),
                              LARGE_GROWTH_NS)
 
     assert timers.hold_slack("mem/D")["func:fast"] == pytest.approx(-0.005)
@@ -121,7 +124,7 @@ def test_premise_of_the_large_growth(kit, tmp_path):
 # SHORTFALL LEARNED IN THE ROUND
 
 def test_refused_buffer_leads_to_a_longer_chain(kit, library, tmp_path):
-    planning = SharpSlewPlanning(ram_and_twin_layout(), planner_config(tmp_path, kit), library, ram_modes(),
+    planning = SharpSlewPlanning(ram_and_twin_layout(), planner_config(tmp_path, kit, macro_pin_hold_margin_ps=MARGIN_PS), library, ram_modes(),
                                  GROWTH_NS)
 
     assert_kept_edits_match(planning)
@@ -149,7 +152,7 @@ def test_refused_buffer_leads_to_a_longer_chain(kit, library, tmp_path):
 
 
 def test_growth_past_the_setup_room_is_left_unresolved(kit, library, tmp_path):
-    planning = SharpSlewPlanning(ram_and_twin_layout(), planner_config(tmp_path, kit), library, ram_modes(2.5),
+    planning = SharpSlewPlanning(ram_and_twin_layout(), planner_config(tmp_path, kit, macro_pin_hold_margin_ps=MARGIN_PS), library, ram_modes(2.5),
                                  LARGE_GROWTH_NS)
 
     assert_kept_edits_match(planning)
@@ -166,7 +169,7 @@ def test_growth_past_the_setup_room_is_left_unresolved(kit, library, tmp_path):
 
 
 def test_lone_ram_pin_gets_the_longer_chain(kit, library, tmp_path):
-    planning = SharpSlewPlanning(ram_layout(), planner_config(tmp_path, kit), library, ram_modes(), GROWTH_NS)
+    planning = SharpSlewPlanning(ram_layout(), planner_config(tmp_path, kit, macro_pin_hold_margin_ps=MARGIN_PS), library, ram_modes(), GROWTH_NS)
 
     assert_kept_edits_match(planning)
     for scenario, value in planning.timers.hold_slack("mem/D").items():
