@@ -16,6 +16,8 @@ ARCS = {
     "sg13g2_dlygate4sd2_1": {"slow": (0.310, 0.010), "fast": (0.135, 0.004)},
     "sg13g2_dlygate4sd3_1": {"slow": (0.590, 0.010), "fast": (0.260, 0.004)},
     "sg13g2_inv_1": {"slow": (0.050, 0.010), "fast": (0.020, 0.004)},
+    "sg13g2_inv_2": {"slow": (0.045, 0.006), "fast": (0.018, 0.0025)},
+    "sg13g2_inv_4": {"slow": (0.045, 0.003), "fast": (0.018, 0.0012)},
     "sg13g2_nand2_1": {"slow": (0.080, 0.015), "fast": (0.035, 0.006)},
     "sg13g2_nand2_2": {"slow": (0.070, 0.008), "fast": (0.030, 0.003)},
     "sg13g2_mux2_1": {"slow": (0.150, 0.012), "fast": (0.065, 0.005)},
@@ -30,7 +32,7 @@ CHECKS = {
     "flop": {"slow": (0.100, 0.020), "fast": (0.050, 0.010)},
     "eco_ram": {"slow": (0.330, 1.000), "fast": (0.150, 0.200)},
 }
-EXTRA_MASTERS = {"sg13g2_dfrbpq_2": (28, "flop")}
+EXTRA_MASTERS = {"sg13g2_dfrbpq_2": (28, "flop"), "sg13g2_inv_2": (4, "inverter"), "sg13g2_inv_4": (6, "inverter")}
 SEQUENTIAL_KINDS = {"flop", "ram"}
 
 
