@@ -306,7 +306,7 @@ Closure. Once the best round meets every bar, a round goes on to every setup end
 * Path sizing. Where no resize of a cell of the path was kept in the round, the path's slowest resizable cells (at most four, by their delay on the path) are upsized one step each within their families, as one candidate, and then two steps, a cell with only one step left taking its largest size. A resizable cell is one that a single upsize may change and that has a larger usable size. A path with fewer than two resizable cells gets no candidate, since that would be a single upsize. A cell without room beside it for its larger size is left out, and a candidate left with fewer than two cells is refused (``no_room``).
 * Driver clone and repeater. A net of the worst path with more than four physical loads gets a ``clone`` of its driver that takes every load but the path's own and the output ports, which keep their net, placed near their centroid. The driver must be a cell with inputs and a single output that is neither a register (any sequential cell), a macro, a clock-tree cell, a dont-touch cell nor a cell named in an SDC, and its output net and input nets must be neither dont-touch nor clock nets. A net whose path load lies more than 150 um from its driver pin, in Manhattan distance, gets a buffer (``insert_buffer``) in front of that load alone, placed near the midpoint of the two pins. The buffer is the smallest one whose ``max_capacitance`` covers 1.3 times the load pin and the wire over half that distance (0.2 fF per um), or the largest when none does. The nets are taken from the endpoint back. The new nets are held to 80% of their Liberty limits and the nets whose pins change to 90% or no worse. These nets (the one that gives up the loads, and for a clone the nets of the driver's inputs) are estimated again from their pins as for a ``move`` before the trial.
 
-  Each endpoint tries the three kinds above in this order, and each kind keeps at most one candidate for it in a round. After a kept candidate the next kind works on the endpoint's worst path as it then stands, and an endpoint that meets is left. A candidate refused for one endpoint is not tried again for another in the round. Every refusal is recorded in the trials under the move's name (``move``, ``path_sizing``, ``driver_clone`` or ``repeater``), whether a trial refused it or it was refused before one (no site nearer the driver pin is ``no_candidate``, a protected cell ``dont_touch``).
+  Each endpoint tries the four kinds above in this order (``move``, path sizing, driver clone, repeater), and each kind keeps at most one candidate for it in a round. After a kept candidate the next kind works on the endpoint's worst path as it then stands, and an endpoint that meets is left. A candidate refused for one endpoint is not tried again for another in the round. Every refusal is recorded in the trials under the move's name (``move``, ``path_sizing``, ``driver_clone`` or ``repeater``), whether a trial refused it or it was refused before one (no site nearer the driver pin is ``no_candidate``, a protected cell ``dont_touch``).
 
 * Skew across stages. This move starts from a refusal of useful skew, so it is made within useful skew, right after the refused cell. When a cell tried alone for a whole group of capture registers is refused as a setup trade and, with that cell in the timers, a path that the group launches misses the setup guard band, the refusal names that path's endpoint. The named endpoints are the timing endpoints reached from the group's outputs through combinational cells whose worst path starts at a group register in some slow or typical scenario where their slack is under the guard band. The group and the registers of the named endpoints (at most 16 registers besides the group, each one allowed useful skew) are delayed as one candidate. On every clock leaf net, one cell of the refused cell's master takes the delayed registers' clock pins there, and no cell's estimated slow-corner delay may exceed the 350 ps of one skew cell. With the cells in the timers, every endpoint whose hold slack at a fast corner is under the hold guard band plus its margin and lower than before the cells needs delay, typically the delayed registers' inputs on the paths from their other launchers. Its chain is planned as in the hold phase, on its own branch first and otherwise spread along its hold path, under the hold phase's setup rule with the cells in place. The cells and the chains are then timed and charged for area as one candidate under the setup trial, in which hold may get no worse: no scenario's hold violation count may rise, and the hold TNS summed over the scenarios may not fall. The port-skew rule applies to every delayed register and the clock-slew rule to every cell. The candidate is refused with ``unfixable_hold`` as its trial reason when an endpoint gets no qualifying chain, or when the timers show hold worse with the chains in place. A group gets one such candidate at most, from its first refusal that names an endpoint, and a round times three at most.
 
