@@ -222,12 +222,12 @@ One reviewer read the requirements and the plan's part on setup closure, with no
      - After the bars are met, a closure round that moves a multiplier register reroutes every net with a pin near it. A hold endpoint at +3 ps that no edit touched falls to -1 ps, the round is rejected, and planning again gives the same edits and the same loss, so the second rejection ends the run with no gain.
      - high
      - A closure round is a whole round, in which hold plans with every margin learned so far, those of rejected rounds included, and the edits whose reroute region held a net of a regressed path go to an exclusion list that later plans leave out (specification, Rounds and acceptance).
-     - open: a rounds unit test and the closure runs' round logs
+     - ``test_closure_rounds.py::test_round_after_a_rejected_one_leaves_out_its_edit_by_the_regressed_net_and_plans_the_loss`` (a whole fix run on fake tools: round 1 is rejected for a 24 ps reroute loss, its upsize near the regressed net is excluded and the next round plans the learned margin), ``test_edit_whose_reroute_region_holds_a_regressed_net_is_excluded`` and its neighbours; the closure runs' round logs are open
    * - T2
      - Delaying the next stage behind a capture register costs hold at those registers from launchers that are not delayed (a stage's control counter, host registers through the test clock mux), so the trial refuses the candidate, and relaxing the trial leaves chains untimed and unpriced.
      - high
      - The hold chains that a skew-across-stages candidate needs are planned with it under the hold phase's setup rule, and cells and chains are timed and charged for area as one candidate. A candidate whose hold cannot be repaired so is refused (specification, Planning, Closure).
-     - open: a unit test on a handwritten two-stage case with a second launcher
+     - ``test_stage_skew.py::test_stage_candidate_is_kept_with_its_hold_chain`` and ``test_stage_candidate_without_setup_room_for_the_chain_is_refused`` (a two-stage case with a second launcher), with the area, port-skew, clock-slew and 350 ps refusals beside them
    * - T3
      - The per-round estimate left no room for closure rounds in the hour, the closure area counted the quarter held back for the last round, and a run ended by elapsed time gives different netlists on a busy machine.
      - medium
@@ -237,9 +237,9 @@ One reviewer read the requirements and the plan's part on setup closure, with no
      - A bound made of clock-to-output, setup time and one wire is far below the period on the FFT's multiplier paths, so every endpoint would be reported reachable.
      - medium
      - The bound counts every cell of the path at the largest size of its family with its present loads and each net's shortest wire, and an endpoint whose bound is not negative is reported unresolved with the reason that stopped the moves (specification, Planning, Bound).
-     - open: unit tests on a macro-to-register path against a hand-worked figure and on a logic path reported unresolved
+     - ``test_bound.py::test_sram_to_register_path_is_out_of_reach`` (an SRAM read path through two cells, bound -0.0494 ns worked by hand from the case's Liberty) and ``test_logic_path_within_reach_keeps_the_planner_reason``
    * - T5
      - A register moved toward its macro keeps the extracted wires of its nets in the what-if timers, which predict no gain, and its clock leaf is rerouted outside the skew rules.
      - medium
      - Every net with a moved or removed pin is estimated again from its new pins before the trial, and a register move is a clock-net edit under the clock-slew and skew rules (specification, Planning, Closure).
-     - open: a unit test on a handwritten move whose predicted gain follows the new wire and whose clock-slew check runs
+     - ``test_closure_moves.py::test_moved_cell_nets_take_the_calibrated_wire_of_their_new_pins``, ``test_moved_register_path_delay_falls_with_its_new_wire`` and ``test_move_that_takes_the_clock_leaf_over_the_slew_limit_is_refused`` (real timers on a capture register 112 um from its driver)
