@@ -683,6 +683,11 @@ def test_shortest_wire_ends_at_the_nearest_site_not_taken(library, tmp_path, nei
     ("u_core/_1204_", "u_core/_1204_"),
     ("count_3_q", "count_3_q"),
     ("tap_reg_12__0__3_", "tap_reg"),
+    (r"g_stage\[1\].g_mul.u_mul.out_im\[0\]$_DFFE_PN0P_", "g_stage.g_mul.u_mul.out_im$_DFFE_PN0P_"),
+    (r"mem\[12\]", "mem"),
+    (r"buf\[3\][5]", "buf"),
+    (r"u_core.lane\[2\].q_reg[4]", "u_core.lane.q_reg"),
+    (r"u_core/lane\[2\]/acc_reg_0_", "u_core/lane/acc_reg"),
 ])
 def test_group_name_takes_out_every_bus_index(name, group):
     assert group_name(name) == group
@@ -717,6 +722,45 @@ def test_report_gives_one_row_per_group_and_scenario(tmp_path):
         ("mem_reg", "test:slow", "1", "-0.1500", "-0.0100", "1"),
         ("_24307_", "func:slow", "1", "-0.0500", "0.1000", "0"),
     ])
+
+
+# Two bits of one multiplier output, named as the database gives them
+ESCAPED_BITS = [r"g_stage\[1\].g_mul.u_mul.out_im\[0\]$_DFFE_PN0P_",
+                r"g_stage\[1\].g_mul.u_mul.out_im\[1\]$_DFFE_PN0P_"]
+
+
+class BusTimers(PathTimers):
+    def path(self, scenario, endpoint, check):
+        points = SRAM_PATH[:-1] + [point(endpoint, 1.885, 0.05, False)]
+        return [dict(item, net=self.layout.net_of(item["pin"])) for item in copy.deepcopy(points)]
+
+
+def test_escaped_bits_of_one_bus_share_a_row(library, tmp_path):
+    layout = BoundLayout()
+    layout.sram("ram")
+    layout.add("u1", "bnd_nand2_1", 0, 100)
+    layout.add("u2", "bnd_buf_2", 0, 250)
+    for site, name in zip((300, 325), ESCAPED_BITS):
+        layout.add(name, "bnd_dff_1", 0, site)
+    layout.port("clk", "INPUT")
+    layout.net("clk", "clk", "ram/CLK", *[f"{name}/CLK" for name in ESCAPED_BITS])
+    layout.net("rdata", "ram/Q", "u1/A")
+    layout.net("n1", "u1/Y", "u2/A")
+    layout.net("n2", "u2/X", *[f"{name}/D" for name in ESCAPED_BITS])
+
+    config = bound_config(tmp_path)
+    slacks = {"func:slow": {}, "func:fast": {}}
+    for name in ESCAPED_BITS:
+        slacks["func:slow"].update({f"{name}/D": (SRAM_SLACK_NS, 0.30), f"{name}/Q": (0.02, 0.40)})
+        slacks["func:fast"].update({f"{name}/D": (0.60, 0.25), f"{name}/Q": (0.90, 0.20)})
+    endpoints = [f"{name}/D" for name in ESCAPED_BITS]
+    timers = BusTimers(config, layout, endpoints, slacks, SRAM_PATH)
+
+    report, markdown = report_of(tmp_path / "out", config, timers, design_of(layout, library), library)
+
+    group = "g_stage.g_mul.u_mul.out_im$_DFFE_PN0P_"
+    assert [setup_violation(report, pin, "func:slow")["group"] for pin in endpoints] == [group, group]
+    assert [row[:3] for row in group_table(markdown)] == [(group, "func:slow", "2")]
 
 
 # CHECKS THAT CANNOT RUN
