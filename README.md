@@ -58,13 +58,25 @@ Release 2.0 is commit 849ca1b (package 2.0.0), tagged `v2.0`. Its figures come f
 
 signoff's `lvs`, `gatesim`, `power` and `ir` pass on every release 2.0 baseline and result. Power on the results is 77.75, 98.27 and 92.27 mW against 74.95, 98.20 and 91.93 mW on the baselines (the records name the runs).
 
-Main has moved on since release 2.0 (package 2.1.0.dev0). It adds apply's pin-access check and a hold rule for refused chains, which met 40 of 40 bars on the decoder without the macro-pin margin (`runs/ldpc-full-shortfall.md`) and wrote release 2.0's change list byte for byte on the second FFT drop. The DRC bar now compares the result with the baseline, as every other bar does, and setup closure after the bars is specified and being built.
+### Main since release 2.0
+
+Main (package 2.1.0.dev0) adds setup closure: after the bars are met, closure rounds go on while a slow-corner setup endpoint fails, with moves of path cells, path sizing, driver clones and repeaters, and skew across stages with its hold chains, and every endpoint left gets a bound (specification, Planning, Closure and Bound). `run.stop_at_bars = true` keeps release 2.0's stop. The macro-pin hold margin is now 56 ps, derived from all three blocks' losses (`runs/macro-pin-losses.md`). The DRC bar compares the result with the baseline. Its full-size runs so far, each on a start rebuilt with the frozen hashes and judged in fresh processes on a heavily shared machine:
+
+| run | commit | bars | slow TNS recovered | slow WNS | failing setup endpoints per slow scenario | cell area | record |
+|---|---|---|---|---|---|---|---|
+| decoder, first closure run | db33c8c | 40 of 40 | 99.6% | -0.079 ns | 27 (22 out of reach) | +1.9% | `runs/ldpc-full-closure-1.md` |
+| FFT second drop, first run of the closure code | 7fcedd0 | 39 of 40 (DRC not run) | 100% | +0.020 ns | 0 | +1.3% | `runs/fft2-full-closure-heldout.md` |
+| first FFT start, main before closure (`make release`, exit status 0) | 78a74bc | 40 of 40 | 97% | -0.174 ns | 22 | +1.2% | `runs/fft-full-main.md` |
+
+FFT_CLOSURE_LINE
 
 ## Known issues
 
-- **Setup endpoints stay failing after the bars.** Release 2.0 stops once every bar is met, so the decoder keeps 183 failing setup endpoints per slow scenario (worst -0.138 ns, the registers that take the macros' read data) and the first FFT start 22 (worst -0.174 ns, in the twiddle multipliers), and signoff's slack check fails on those results. Closure rounds, their moves and the bound of every endpoint left are specified (Planning, Closure and Bound) but not yet released.
-- **The macro-pin margin does not cover every reroute loss.** Macro input pins are planned with 34 ps of margin on top of the 10 ps guard band, yet release 2.0's rounds saw losses of up to 77.3 ps at SRAM inputs between planning and extraction (3 of 138 pins over 44 ps on the decoder, 8 of 113 on the second drop, 2 of 86 on the first FFT start). Later rounds planned those pins with the loss they had learned, so no bar was missed, but a loss in the last round would be found only by the judge.
-- **The hold rule for refused chains is narrow.** It acts only on a chain on the endpoint's own branch, its extra need lasts one round, and it assumes that more delay mends the loss. It has not run on the first FFT start.
+- **Setup closure is not released.** Closure has run at full size on the decoder, where one closure round took the failing endpoints per slow scenario from 194 to 27, and on the second FFT drop, which needed none. Release 3.0 (all three starts from one commit) is not made yet, and signoff's slack check still fails on the decoder's and the first FFT start's results.
+- **Closure rounds can lose setup that their own edits do not explain.** On the decoder, rounds 5 and 6 planned 8 and 5 edits and each lost about 25 ps at some 70 SRAM read-data registers that no edit touched, so both were rejected and the run stopped. The exclusion list named only the edits near those paths, and the cause was not traced (`runs/ldpc-full-closure-1.md`). Every round replays the whole change list from the start, so nets of earlier rounds are routed again each time.
+- **The bound's wire term assumes a movable driver.** The shortest wire of a net is taken from the load pin to the nearest free site, so for a net driven by a macro pin it can be zero where the true shortest wire is the halo. A negative bound stands, but an endpoint behind a macro can be reported unresolved when it is out of reach. `analyze` passes no change list, so on an edited block its bound counts no skew already on the clock.
+- **The macro-pin margin covers the largest loss seen, with none to spare.** Macro input pins are planned with 56 ps of margin on top of the 10 ps guard band, which covers the largest loss that release 2.0's rounds saw at an SRAM pin's tightest scenario (65.1 ps). Most of that loss is the timers' estimate of long nets that a round routes again, which is not mended (`runs/macro-pin-losses.md`). A learned margin is the largest loss over every scenario and is planned at every scenario. The closure runs saw 2 (decoder) and 3 (second drop) SRAM pins lose more than 66 ps in round 1, which the next round planned with the learned loss.
+- **The hold rule for refused chains is narrow.** It acts only on a chain on the endpoint's own branch, its extra need lasts one round, and it assumes that more delay mends the loss. On the first FFT start no chain was refused that way.
 - **DRC extra and density rules.** Release runs use the kit's main rules alone, since the extra rules take over an hour at this size.
 - **Port balance moves a whole clock subtree.** The chain in front of the early port registers moves every register of that subtree, which the trial times but the rule does not judge on its own. A block whose early port registers share a subtree with other port registers gets no balance, and its useful skew is refused (`port_skew`).
 - **Port registers are found from the netlist.** A port that the SDC cuts belongs under `port_skew.exclude`, or the tool holds registers that signoff does not.
@@ -72,6 +84,7 @@ Main has moved on since release 2.0 (package 2.1.0.dev0). It adds apply's pin-ac
 - **Useful skew is capped at 350 ps per cell,** so a larger need is only partly covered, and it costs clock power (+2.8 mW in the decoder's clock network).
 - **The clock-slew check uses estimated wire.** A new clock net is checked with the timers' estimate and no margin, and the round rank does not count clock slew after extraction. signoff's clocks check passed on every release 2.0 result.
 - **Tie-net splits aim at Liberty limits,** not at a tighter SDC limit, and a split is all or nothing when a copy finds no site.
+- **The OpenSTA judge counts antenna diodes as fanout.** On the second drop's closure run a net that the start already had over its fanout limit kept 24 loads against 8 after antenna repair put diodes on it. signoff's electrical check passes it, and fanout is not one of the bars.
 - **signoff misses a dropped hold exception on a crossing.** With the functional SDC's `set_false_path -hold` between `clk` and `hclk` removed, signoff's constraint checks still pass. `scripts/check_crossings.sh` times the crossings' hold paths in OpenSTA and stands in.
 - **signoff empties its folder on every run,** so DRC, LVS, power and gate simulation run into folders of their own (`--out`).
 - **The dont-touch layout check leaves out wires and power pins.** Apply reroutes dont-touch nets near new cells, which the check counts but passes.

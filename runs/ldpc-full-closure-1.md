@@ -43,7 +43,12 @@ Slew, capacitance and fanout counts are 0 at every corner. Of signoff's checks o
 
 Every read-data bound is limited by `skew_cell`: useful skew has already put its 350 ps on these registers, and the SRAM's clock-to-output (5.49 ns of the 5.6 ns period at the slow corner) leaves no cell to size. The bound takes the wire from the read-data pin as zero where a free site touches the register, so for a register fed by a macro pin it can be too high; a negative bound stands. The BIST's `fail` register is a logic path that a later round could reach.
 
+## Bars
+
+`make drc VARIANT=baseline` and `make drc VARIANT=result` (the kit's main rules, 1,381 s for the result beside other runs) passed with no marker, and `make bars DESIGN=ldpc SIZE=full` gave 40 of 40 met. signoff's `electrical` goes from fail (2 items) on the start and baseline to pass, and `slack` from 6 failing items to 2.
+
 ## Not run or not checked
 
-- The kit's DRC on the result and the baseline, and `make bars`: see the lines added below when they end.
+- The baseline is release 2.0's (849ca1b's apply), not one made by this commit. Apply's only change since, the pin-access check, left the decoder's change list unchanged in `runs/ldpc-full-rerun-2.md`.
+- gatesim, power, IR drop and LVS were not run on this result.
 - The macro pins' hold losses: 2 SRAM data inputs of the message macros lost 100 ps or more (the learned cap) in round 1, over the 66 ps of guard band and margin. Later rounds planned them with the loss, and no hold violation was left.
