@@ -68,7 +68,7 @@ Main (package 2.1.0.dev0) adds setup closure: after the bars are met, closure ro
 | FFT second drop, first run of the closure code | 7fcedd0 | 39 of 40 (DRC not run) | 100% | +0.020 ns | 0 | +1.3% | `runs/fft2-full-closure-heldout.md` |
 | first FFT start, main before closure (`make release`, exit status 0) | 78a74bc | 40 of 40 | 97% | -0.174 ns | 22 | +1.2% | `runs/fft-full-main.md` |
 
-FFT_CLOSURE_LINE
+The first run of the closure code on the first FFT start has not ended yet; its record will follow it.
 
 ## Known issues
 
