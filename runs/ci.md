@@ -219,3 +219,15 @@ With the hold rule for refused chains, `.ci/run` in a clean clone of 85fd0b1 wit
 | whole run | 467 | 1141 |
 
 The machine was replaced between the two runs, and the stock flow's threefold time points to a slower machine; no benchmark was run on both. The fix made 139 edits, with the same change list as the 85fd0b1 run above (SHA-256 beginning aa4ce373d996a62e), and the bars were the same 39 of 39. The aim of twenty minutes is met here with one minute to spare.
+
+## `.ci/run` at d8c70a2 with a closure round, on a loaded machine
+
+CI now runs the reduced fix through the stock flow's `eco` stage (`make flow-eco`) with three rounds, so that one closure round runs after round 2 meets every bar. `.ci/run` in a clean clone of d8c70a2 with an empty build folder and a new empty `HOME` passed 17 of 17 steps in 2,104 s (35 minutes), exit status 0. The machine was heavily loaded: eight KLayout DRC runs, two full-size fixes and their judges ran beside it (load average 40 to 56 on 15 cores), so the time says nothing about the twenty-minute aim. The stock flow took 904 s, the unit tests 1,112 s (beside the flow) and the fix 965 s.
+
+| round | edits | worst WNS | TNS sum | hold | area um2 | decision |
+|---|---|---|---|---|---|---|
+| 1 | 139 | -0.159 | -0.873 | 24 | 109,749.4 | accepted |
+| 2 | 15 | -0.149 | -0.783 | 0 | 109,885.5 | accepted, every bar met |
+| 3 | 7 | -0.126 | -0.677 | 0 | 109,889.1 | accepted on slow setup TNS |
+
+Round 3 kept three moves, a driver clone, two buffer removals and one hold cell. `make bars DESIGN=fft2 SIZE=ci` met all 39 bars: 85% of the slow TNS recovered (83% before closure), WNS -0.268 to -0.126 ns, test-mode hold to 0, area +1.5%. The six setup endpoints left are in one multiplier's output register, each with the reason `setup_trade` and a bound of +0.93 to +1.04 ns, so the report counts them as within reach of the moves.
