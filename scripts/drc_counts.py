@@ -11,18 +11,34 @@ class CountError(Exception):
 
 
 # READING
-def category_names(element, prefix=""):
+def category_names(element, prefix=()):
     names = []
     for category in element.findall("category"):
         name = category.findtext("name")
         if name is None:
             raise CountError("a category without a name")
-        full = f"{prefix}{name.strip()}"
+        full = (*prefix, name.strip())
         names.append(full)
         inner = category.find("categories")
         if inner is not None:
-            names += category_names(inner, full + ".")
+            names += category_names(inner, full)
     return names
+
+
+def category_path(text):
+    # KLayout joins nested names with dots and quotes a name that holds one
+    # (density.'M1.j').
+    parts, part, quoted = [], "", False
+    for character in text.strip():
+        if character == "'":
+            quoted = not quoted
+        elif character == "." and not quoted:
+            parts.append(part)
+            part = ""
+        else:
+            part += character
+    parts.append(part)
+    return tuple(parts)
 
 
 def report_counts(path):
@@ -38,12 +54,11 @@ def report_counts(path):
         raise CountError(f"{path}: no categories or items section")
     counts = {name: 0 for name in category_names(categories)}
     for item in items.findall("item"):
-        # KLayout quotes a category name that holds a dot.
-        name = (item.findtext("category") or "").strip().strip("'")
+        name = category_path(item.findtext("category") or "")
         if name not in counts:
-            raise CountError(f"{path}: a marker of unknown rule {name!r}")
+            raise CountError(f"{path}: a marker of unknown rule {'.'.join(name)!r}")
         counts[name] += 1
-    return counts
+    return {".".join(name): count for name, count in counts.items()}
 
 
 def run_counts(folder):
