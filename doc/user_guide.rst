@@ -694,8 +694,8 @@ Every target takes the design as ``DESIGN`` (default ``fft``) and the size as ``
      - signoff (``signoff/DESIGN-SIZE.toml``) and the OpenSTA judge (``judge/DESIGN.toml``) on ``VARIANT``, at the period of ``flow.period_file``. ``CHECKS`` replaces the list of signoff checks.
      - ``build/signoff/DESIGN-SIZE-VARIANT/``, ``build/judge/DESIGN-SIZE-VARIANT/``
    * - ``drc``
-     - the kit's main DRC rules on ``VARIANT``, for a size with ``signoff/DESIGN-SIZE-decks.toml``
-     - ``build/signoff/DESIGN-SIZE-VARIANT-drc/``
+     - the kit's main DRC rules on ``VARIANT``, for a size with ``signoff/DESIGN-SIZE-decks.toml``; with ``DECKS=all`` also the extra and density rules (``signoff/DESIGN-SIZE-decks-all.toml``), whose extra part did not finish within signoff's three hours at full size on a shared machine
+     - ``build/signoff/DESIGN-SIZE-VARIANT-drc/``, or ``-drc-all/``
    * - ``dont-touch``
      - the layout dont-touch check of ``VARIANT`` against the start
      -
@@ -726,6 +726,13 @@ Every target takes the design as ``DESIGN`` (default ``fft``) and the size as ``
    * - ``test``
      - CI, which runs on the FFT's second drop at its reduced size whatever ``DESIGN`` and ``SIZE`` say
      - ``build/ci/fft2-ci/``
+
+Where signoff's run of every rule cannot finish, the kit's own script runs them in KLayout's hierarchical mode, which is much faster on a block of standard cells, and ``scripts/drc_counts.py BASELINE_DIR RESULT_DIR`` sets the markers of the two runs' ``.lyrdb`` reports side by side per rule, exiting 1 when the result has more of any rule:
+
+.. code-block:: text
+
+   python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=GDS --topcell=TOP \
+       --run_mode=deep --mp=3 --run_dir=DIR
 
 ``crossings`` fails on a design that lists no crossing, such as the decoder, since it would time nothing, and CI then leaves it out with a line that says so. ``drc`` fails on a size without a deck configuration (the decoder's reduced size has none).
 
