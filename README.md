@@ -68,7 +68,17 @@ Main (package 2.1.0.dev0) adds setup closure: after the bars are met, closure ro
 | FFT second drop, first run of the closure code | 7fcedd0 | 39 of 40 (DRC not run) | 100% | +0.020 ns | 0 | +1.3% | `runs/fft2-full-closure-heldout.md` |
 | first FFT start, main before closure (`make release`, exit status 0) | 78a74bc | 40 of 40 | 97% | -0.174 ns | 22 | +1.2% | `runs/fft-full-main.md` |
 
-The first run of the closure code on the first FFT start has not ended yet; its record will follow it.
+Setup endpoints left on the decoder's closure run, per slow scenario (bounds from the tool's report, specification Bound):
+
+| group | endpoints | worst slack | bound | out of reach | reason of the rest |
+|---|---|---|---|---|---|
+| `u_app.read_data` | 15 | -0.078 ns | -0.011 to +0.007 ns | 11 | `no_room` |
+| `u_message.read_data` | 11 | -0.014 ns | -0.014 to -0.000 ns | 11 | |
+| `u_bist_app.fail` | 1 | -0.079 ns | +2.689 ns | 0 | `regressed` |
+
+The read-data registers take an SRAM's output at once, after a clock-to-output of 5.49 ns in the 5.6 ns period, and useful skew has already put its 350 ps on their clock, so the period or the RTL would have to move for them.
+
+The first run of the closure code on the first FFT start had not ended when these figures were written.
 
 ## Known issues
 
