@@ -67,6 +67,7 @@ Main (package 2.1.0.dev0) adds setup closure: after the bars are met, closure ro
 | decoder, first closure run | db33c8c | 40 of 40 | 99.6% | -0.079 ns | 27 (22 out of reach) | +1.9% | `runs/ldpc-full-closure-1.md` |
 | FFT second drop, first run of the closure code | 7fcedd0 | 39 of 40 (DRC not run) | 100% | +0.020 ns | 0 | +1.3% | `runs/fft2-full-closure-heldout.md` |
 | first FFT start, main before closure (`make release`, exit status 0) | 78a74bc | 40 of 40 | 97% | -0.174 ns | 22 | +1.2% | `runs/fft-full-main.md` |
+| first FFT start, first run of the closure code (5 rounds) | 9771675 | 39 of 40 (DRC not run) | 99.9% | -0.021 ns | 2 (bounds +0.98 and +1.00 ns, `port_skew`) | +1.2% | `runs/fft-full-closure-heldout.md` |
 
 Setup endpoints left on the decoder's closure run, per slow scenario (bounds from the tool's report, specification Bound):
 
@@ -78,11 +79,11 @@ Setup endpoints left on the decoder's closure run, per slow scenario (bounds fro
 
 The read-data registers take an SRAM's output at once, after a clock-to-output of 5.49 ns in the 5.6 ns period, and useful skew has already put its 350 ps on their clock, so the period or the RTL would have to move for them.
 
-The first run of the closure code on the first FFT start had not ended when these figures were written.
+On the first FFT start the closure rounds took the failing endpoints from 29 to 2 per slow scenario. Both are bits of one multiplier register whose useful skew the port-skew rule refused, with bounds near +1 ns, so they are unresolved rather than out of reach.
 
 ## Known issues
 
-- **Setup closure is not released.** Closure has run at full size on the decoder, where one closure round took the failing endpoints per slow scenario from 194 to 27, and on the second FFT drop, which needed none. Release 3.0 (all three starts from one commit) is not made yet, and signoff's slack check still fails on the decoder's and the first FFT start's results.
+- **Setup closure is not released.** Closure has run once at full size on each start: on the decoder one closure round took the failing endpoints per slow scenario from 194 to 27, the second FFT drop needed none, and on the first FFT start three closure rounds took them from 29 to 2. Release 3.0 (all three starts from one commit, each judged with its bars) is not made yet, signoff's slack check still fails on the decoder's and the first FFT start's results, and the user guide's closure section has not been tried by a new user.
 - **Closure rounds can lose setup that their own edits do not explain.** On the decoder, rounds 5 and 6 planned 8 and 5 edits and each lost about 25 ps at some 70 SRAM read-data registers that no edit touched, so both were rejected and the run stopped. The exclusion list named only the edits near those paths, and the cause was not traced (`runs/ldpc-full-closure-1.md`). Every round replays the whole change list from the start, so nets of earlier rounds are routed again each time.
 - **The bound's wire term assumes a movable driver.** The shortest wire of a net is taken from the load pin to the nearest free site, so for a net driven by a macro pin it can be zero where the true shortest wire is the halo. A negative bound stands, but an endpoint behind a macro can be reported unresolved when it is out of reach. `analyze` passes no change list, so on an edited block its bound counts no skew already on the clock.
 - **The macro-pin margin covers the largest loss seen, with none to spare.** Macro input pins are planned with 56 ps of margin on top of the 10 ps guard band, which covers the largest loss that release 2.0's rounds saw at an SRAM pin's tightest scenario (65.1 ps). Most of that loss is the timers' estimate of long nets that a round routes again, which is not mended (`runs/macro-pin-losses.md`). A learned margin is the largest loss over every scenario and is planned at every scenario. The closure runs saw 2 (decoder) and 3 (second drop) SRAM pins lose more than 66 ps in round 1, which the next round planned with the learned loss.
