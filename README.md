@@ -51,7 +51,7 @@ Release 2.0 is commit 849ca1b (package 2.0.0), tagged `v2.0`. Its figures come f
 | router, antenna, logic equivalence, frozen ports and pins, dont-touch | met |
 | every other signoff check no worse than the baseline | met (slack fails on the decoder and the first FFT start, with fewer items than on the baseline) |
 | DRC, the kit's main rules | met: 0 markers on every start and result; release 2.0 did not run the baseline, which main's release script now does |
-| DRC, the kit's extra and density rules | partly run: no finished rule has a new marker on the decoder or the second drop, and density fails alike on baseline and result for lack of fill; the latch-up rules LU.c/LU.c1, the decoder's front-end extras and the first FFT start did not finish (`runs/drc-whole-kit.md`) |
+| DRC, the kit's extra and density rules | partly run: no finished rule has a new marker on any of the three blocks, and density fails alike on baseline and result for lack of fill; the latch-up rules LU.c/LU.c1 and most front-end extras did not finish (`runs/drc-whole-kit.md`) |
 | signoff's slack check passes, or every endpoint left has its bound | open: closure is not released; main's decoder run leaves 27 endpoints per slow scenario, each with its bound (below) |
 | full-size fix under an hour (aim) | met: 17 to 18 minutes |
 | CI near twenty minutes (aim) | met: 467 s on an idle machine at e25730e, 1141 s at d1ab332 on a slower one (`runs/ci.md`) |
@@ -88,7 +88,7 @@ On the first FFT start the closure rounds took the failing endpoints from 29 to 
 - **The bound's wire term assumes a movable driver.** The shortest wire of a net is taken from the load pin to the nearest free site, so for a net driven by a macro pin it can be zero where the true shortest wire is the halo. A negative bound stands, but an endpoint behind a macro can be reported unresolved when it is out of reach. `analyze` passes no change list, so on an edited block its bound counts no skew already on the clock.
 - **The macro-pin margin covers the largest loss seen, with none to spare.** Macro input pins are planned with 56 ps of margin on top of the 10 ps guard band, which covers the largest loss that release 2.0's rounds saw at an SRAM pin's tightest scenario (65.1 ps). Most of that loss is the timers' estimate of long nets that a round routes again, which is not mended (`runs/macro-pin-losses.md`). A learned margin is the largest loss over every scenario and is planned at every scenario. The closure runs saw 2 (decoder) and 3 (second drop) SRAM pins lose more than 66 ps in round 1, which the next round planned with the learned loss.
 - **The hold rule for refused chains is narrow.** It acts only on a chain on the endpoint's own branch, its extra need lasts one round, and it assumes that more delay mends the loss. On the first FFT start no chain was refused that way.
-- **DRC extra rules do not finish in signoff at this size.** signoff runs the extra rules flat with one thread per part, and its front-end extras and latch-up rules timed out after 180 minutes on a shared machine. The kit's own script in hierarchical mode ran the main tables in an hour, but its extra deck had not ended either (`runs/drc-whole-kit.md`). Release runs therefore check the main rules alone. No block has metal fill, so the density rules fail on every baseline and result alike.
+- **DRC extra rules do not finish in signoff at this size.** signoff runs the extra rules flat with one thread per part, and its front-end extras and latch-up rules timed out after 180 minutes on a shared machine. The kit's own script in hierarchical mode ran the main tables in one to two hours, but its extra deck had not ended after two (`runs/drc-whole-kit.md`). Release runs therefore check the main rules alone. No block has metal fill, so the density rules fail on every baseline and result alike.
 - **Port balance moves a whole clock subtree.** The chain in front of the early port registers moves every register of that subtree, which the trial times but the rule does not judge on its own. A block whose early port registers share a subtree with other port registers gets no balance, and its useful skew is refused (`port_skew`).
 - **Port registers are found from the netlist.** A port that the SDC cuts belongs under `port_skew.exclude`, or the tool holds registers that signoff does not.
 - **Electrical counts during planning are local.** After a what-if edit the timers count violations again only on the changed nets and one cell downstream, so a slew change that passes two cells is seen at the next round's whole count (`tests/test_timer_quiet.py`).

@@ -23,10 +23,18 @@ The density markers are the same rules on both variants: the global minimum dens
 
 ## The kit's own script
 
-The kit's `run_drc.py` ran the main tables and the extra rules in KLayout's hierarchical (deep) mode with three parts (`--run_mode=deep --mp=3`), without density where signoff's density part had finished. On the decoder the 37 rule tables finished in about an hour for each variant: 590 rules, 0 markers on the baseline and 0 on the result, the latch-up table's LU.b among them. The kit's extra deck (`sg13g2_maximal.drc`, which holds LU.c and the front-end extras) had not ended when this record was written.
+The kit's `run_drc.py` ran the main tables and the extra rules in KLayout's hierarchical (deep) mode with three parts (`--run_mode=deep --mp=3`), on signoff's checked GDS of the decoder and the second drop without density (signoff's density part had finished), and on the first FFT start's GDS as `make drc` streams it, with density. Its 37 rule tables (590 rules) finished on every variant in one to two hours:
+
+| block | rules | baseline markers | result markers | rules with more on the result |
+|---|---|---|---|---|
+| decoder | 590 | 0 | 0 | none |
+| second drop | 590 | 0 | 0 | none |
+| first FFT start, with density | 603 | 1,034 | 1,034 | none |
+
+On the first FFT start the markers are the density rules above (AFil.g, M1.j, M2.j, M3.j, M5.j, and 5 of M2Fil.h) and 1,024 of `metal1_pin_Offgrid`, Metal1 pin shapes off the grid in the streamed GDS, on both variants alike. The latch-up table holds LU.b. The kit's extra deck (`sg13g2_maximal.drc`, which holds LU.c, LU.c1 and the front-end extras) had not ended on any variant after two hours, and the session closed with it running.
 
 ## What stands
 
-- Decoder: no marker of any finished rule is new on the result. The front-end extras and LU.c/LU.c1 did not finish in either tool.
-- Second drop: no marker of any rule but LU.c and LU.c1 is new on the result.
-- First FFT start: not compared, since neither tool's run finished.
+- No finished rule has a new marker on the result of any of the three blocks.
+- LU.c and LU.c1 were not judged on any block, and the front-end extras were judged on the second drop only (by signoff, 0 against 0). Neither tool finished them at this size on a shared machine.
+- The first FFT start's rules were judged by the kit's script alone, on a GDS that carries 1,024 off-grid Metal1 pin shapes that signoff's checked copy of the other blocks does not show; they are the same on the baseline and the result.
