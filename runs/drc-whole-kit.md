@@ -37,4 +37,4 @@ On the first FFT start the markers are the density rules above (AFil.g, M1.j, M2
 
 - No finished rule has a new marker on the result of any of the three blocks.
 - LU.c and LU.c1 were not judged on any block, and the front-end extras were judged on the second drop only (by signoff, 0 against 0). Neither tool finished them at this size on a shared machine.
-- The first FFT start's rules were judged by the kit's script alone, on a GDS that carries 1,024 off-grid Metal1 pin shapes that signoff's checked copy of the other blocks does not show; they are the same on the baseline and the result.
+- The first FFT start's rules were judged by the kit's script alone, on the streamed GDS, whose 1,024 off-grid Metal1 pin markers the runs on signoff's checked GDS of the other two blocks do not show; they are the same on the baseline and the result.
