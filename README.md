@@ -54,7 +54,7 @@ Release 2.0 is commit 849ca1b (package 2.0.0), tagged `v2.0`. Its figures come f
 | DRC, the kit's extra and density rules | partly run: no finished rule has a new marker on any of the three blocks, and density fails alike on baseline and result for lack of fill; the latch-up rules LU.c/LU.c1 and most front-end extras did not finish (`runs/drc-whole-kit.md`) |
 | signoff's slack check passes, or every endpoint left has its bound | open: closure is not released; main's decoder run leaves 27 endpoints per slow scenario, each with its bound (below) |
 | full-size fix under an hour (aim) | met: 17 to 18 minutes |
-| CI near twenty minutes (aim) | met: 467 s on an idle machine at e25730e, 1141 s at d1ab332 on a slower one (`runs/ci.md`) |
+| CI near twenty minutes (aim) | met: 467 s on an idle machine at e25730e, 1141 s at d1ab332 on a slower one; main at d8c70a2, with its closure round, took 2,104 s on a heavily loaded machine, which does not measure the aim (`runs/ci.md`) |
 
 signoff's `lvs`, `gatesim`, `power` and `ir` pass on every release 2.0 baseline and result. Power on the results is 77.75, 98.27 and 92.27 mW against 74.95, 98.20 and 91.93 mW on the baselines (the records name the runs).
 
@@ -83,10 +83,10 @@ On the first FFT start the closure rounds took the failing endpoints from 29 to 
 
 ## Known issues
 
-- **Setup closure is not released.** Closure has run once at full size on each start: on the decoder one closure round took the failing endpoints per slow scenario from 194 to 27, the second FFT drop needed none, and on the first FFT start three closure rounds took them from 29 to 2. Release 3.0 (all three starts from one commit, each judged with its bars) is not made yet, signoff's slack check still fails on the decoder's and the first FFT start's results, and the user guide's closure section has not been tried by a new user.
+- **Setup closure is not released.** Closure has run once at full size on each start: on the decoder one closure round took the failing endpoints per slow scenario from 194 to 27, the second FFT drop needed none, and on the first FFT start three closure rounds took them from 29 to 2. Release 3.0 (all three starts from one commit, each judged with its bars) is not made yet, signoff's slack check still fails on the decoder's and the first FFT start's results, and the user guide's closure section has not been tried by a new user. The closure runs took 83 and 107 minutes on a machine loaded by up to eight DRC runs, so the hour's aim with closure rounds has not been measured.
 - **Closure rounds can lose setup that their own edits do not explain.** On the decoder, rounds 5 and 6 planned 8 and 5 edits and each lost about 25 ps at some 70 SRAM read-data registers that no edit touched, so both were rejected and the run stopped. The exclusion list named only the edits near those paths, and the cause was not traced (`runs/ldpc-full-closure-1.md`). Every round replays the whole change list from the start, so nets of earlier rounds are routed again each time.
 - **The bound's wire term assumes a movable driver.** The shortest wire of a net is taken from the load pin to the nearest free site, so for a net driven by a macro pin it can be zero where the true shortest wire is the halo. A negative bound stands, but an endpoint behind a macro can be reported unresolved when it is out of reach. `analyze` passes no change list, so on an edited block its bound counts no skew already on the clock.
-- **The macro-pin margin covers the largest loss seen, with none to spare.** Macro input pins are planned with 56 ps of margin on top of the 10 ps guard band, which covers the largest loss that release 2.0's rounds saw at an SRAM pin's tightest scenario (65.1 ps). Most of that loss is the timers' estimate of long nets that a round routes again, which is not mended (`runs/macro-pin-losses.md`). A learned margin is the largest loss over every scenario and is planned at every scenario. The closure runs saw 2 (decoder) and 3 (second drop) SRAM pins lose more than 66 ps in round 1, which the next round planned with the learned loss.
+- **The macro-pin margin covers the largest loss seen, with none to spare.** Macro input pins are planned with 56 ps of margin on top of the 10 ps guard band, which covers the largest loss that release 2.0's rounds saw at an SRAM pin's tightest scenario (65.1 ps). Most of that loss is the timers' estimate of long nets that a round routes again, which is not mended (`runs/macro-pin-losses.md`). A learned margin is the largest loss over every scenario and is planned at every scenario. The closure runs saw 2 (decoder), 3 (second drop) and no (first FFT start) SRAM pins lose more than 66 ps in round 1, which the next round planned with the learned loss.
 - **The hold rule for refused chains is narrow.** It acts only on a chain on the endpoint's own branch, its extra need lasts one round, and it assumes that more delay mends the loss. On the first FFT start no chain was refused that way.
 - **DRC extra rules do not finish in signoff at this size.** signoff runs the extra rules flat with one thread per part, and its front-end extras and latch-up rules timed out after 180 minutes on a shared machine. The kit's own script in hierarchical mode ran the main tables in one to two hours, but its extra deck had not ended after two (`runs/drc-whole-kit.md`). Release runs therefore check the main rules alone. No block has metal fill, so the density rules fail on every baseline and result alike.
 - **Port balance moves a whole clock subtree.** The chain in front of the early port registers moves every register of that subtree, which the trial times but the rule does not judge on its own. A block whose early port registers share a subtree with other port registers gets no balance, and its useful skew is refused (`port_skew`).
