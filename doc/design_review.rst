@@ -222,7 +222,7 @@ One reviewer read the requirements and the plan's part on setup closure, with no
      - After the bars are met, a closure round that moves a multiplier register reroutes every net with a pin near it. A hold endpoint at +3 ps that no edit touched falls to -1 ps, the round is rejected, and planning again gives the same edits and the same loss, so the second rejection ends the run with no gain.
      - high
      - A closure round is a whole round, in which hold plans with every margin learned so far, those of rejected rounds included, and the edits whose reroute region held a net of a regressed path go to an exclusion list that later plans leave out (specification, Rounds and acceptance).
-     - ``test_closure_rounds.py::test_round_after_a_rejected_one_leaves_out_its_edit_by_the_regressed_net_and_plans_the_loss`` (a whole fix run on fake tools: round 1 is rejected for a 24 ps reroute loss, its upsize near the regressed net is excluded and the next round plans the learned margin), ``test_edit_whose_reroute_region_holds_a_regressed_net_is_excluded`` and its neighbours; the closure runs' round logs are open
+     - ``test_closure_rounds.py::test_round_after_a_rejected_one_leaves_out_its_edit_by_the_regressed_net_and_plans_the_loss`` (a whole fix run on fake tools: round 1 is rejected for a 24 ps reroute loss, its upsize near the regressed net is excluded and the next round plans the learned margin), ``test_edit_whose_reroute_region_holds_a_regressed_net_is_excluded`` and its neighbours; the decoder's first closure run (``runs/ldpc-full-closure-1.md``), where round 6 refused two candidates as regressed after round 5's rejection and still lost the same 25 ps at read-data registers that no edit touched, so a loss that the round's own edits do not name is still open
    * - T2
      - Delaying the next stage behind a capture register costs hold at those registers from launchers that are not delayed (a stage's control counter, host registers through the test clock mux), so the trial refuses the candidate, and relaxing the trial leaves chains untimed and unpriced.
      - high
