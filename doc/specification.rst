@@ -491,4 +491,4 @@ Macro-pin hold margin. The hold guard band and the macro-pin margin together mus
 
 The margin is the extraction difference plus the largest loss, less the hold guard band: 0 + 65.1 - 10 = 55.1, so 56 ps. With 34 ps, the figure derived from the first FFT start alone, 8 of the second drop's 168 pin-rounds lost more than the guard band and the margin together. No bar was missed then, since those pins had slack to spare or a later round planned them with the learned loss.
 
-Round time at full size (34,000 cells, measured on a machine shared with other runs): dump, extraction and timer loading 2 minutes; planning 5 minutes in the first round and 1 to 2 in later ones; apply with legalization, incremental routing, antenna passes and metal fill 16 to 18 minutes; extraction and timing 2 minutes. Two rounds and the first extraction fit the hour; a third runs only while the time limit allows.
+Round time at full size (34,000 cells, measured on a machine shared with other runs): dump, extraction and timer loading 2 minutes; planning 5 minutes in the first round and 1 to 2 in later ones; apply with legalization, incremental routing, antenna passes and metal fill 16 to 18 minutes; extraction and timing 2 minutes. Two rounds and the first extraction fit the hour; a third runs only while the time limit allows. A release run sets the round limit to 7 and the time limit to 240 minutes, so that closure rounds go on past the hour and the round limit or the stop rule ends the run. Its fix time is reported against the hour.

@@ -706,7 +706,7 @@ Every target takes the design as ``DESIGN`` (default ``fft``) and the size as ``
      - the specification's bars on the start, the baseline and the result
      -
    * - ``release``
-     - all of the above in order, from committed files, with ``ECO_TIME`` 105 and ``ECO_ROUNDS`` 4 unless given. Its DRC steps fail on a size without a deck configuration.
+     - all of the above in order, from committed files, with ``ECO_ROUNDS`` 7 and ``ECO_TIME`` 240 unless given, so that the round limit or the stop rule ends the fix rather than the time limit. Its DRC steps fail on a size without a deck configuration.
      - ``build/release/DESIGN-SIZE/``
    * - ``row-fill``
      - standard-cell area over the rows left free by macros and their halos

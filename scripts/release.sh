@@ -6,9 +6,9 @@
 # signoff and the OpenSTA judge on all three, the kit's main DRC rules on all
 # three, the layout dont-touch check of the result, and the bars. Each step's
 # log is build/release/DESIGN-SIZE/STEP.log. What goes to the terminal is kept
-# in release.out there, and the exit status in exit_status. The time limit and round limit of the fix are
-# ECO_TIME (minutes, 105) and ECO_ROUNDS (4), the settings of the full-size
-# runs in runs/fft-full-eco.md.
+# in release.out there, and the exit status in exit_status. The fix's round
+# limit is ECO_ROUNDS (7) and its time limit ECO_TIME (minutes, 240), set
+# high so that the round limit or the stop rule ends a release run.
 #
 # Exit status: 0 when every step passed and every bar is met, 1 otherwise.
 set -euo pipefail
@@ -16,8 +16,8 @@ cd "$(dirname "$0")/.."
 design=${1:-fft}
 size=${2:-full}
 name=$design-$size
-eco_time=${ECO_TIME:-105}
-eco_rounds=${ECO_ROUNDS:-4}
+eco_time=${ECO_TIME:-240}
+eco_rounds=${ECO_ROUNDS:-7}
 log=build/release/$name
 # The tool runs from this checkout, whatever copy of the package is installed.
 export PYTHONPATH=$PWD${PYTHONPATH:+:$PYTHONPATH}
