@@ -246,6 +246,9 @@ Notes on the example:
    * - ``run.threads``
      - every core
      - cores for the router and the timers
+   * - ``run.stop_at_bars``
+     - false
+     - stop as soon as every bar is met, with no closure rounds (see Setup closure)
    * - ``output.dir``
      - none
      - output folder, overridden by ``--out``
@@ -670,7 +673,7 @@ Every target takes the design as ``DESIGN`` (default ``fft``) and the size as ``
    make dont-touch DESIGN=ldpc SIZE=ci VARIANT=result
    make bars DESIGN=ldpc SIZE=ci
 
-``PYTHONPATH`` makes the targets run the tool of this checkout rather than a copy installed from elsewhere (``make release`` sets it by itself). On a shared machine the cores are set in three places. ``NUM_CORES`` is read by the flow (``PLACE_CORES`` for the stages up to placement), ``run.threads`` by the tool, which otherwise takes every core, and ``JUDGE_JOBS`` by the judge (two OpenSTA runs at once by default). ``make eco-config`` writes no ``[run]`` table, hence the line added above. The reduced decoder took about 6 minutes for the start on 4 cores, 2 minutes each for the baseline and the result (one round of 83 edits) and 40 to 50 s for each judgement.
+``PYTHONPATH`` makes the targets run the tool of this checkout rather than a copy installed from elsewhere (``make release`` sets it by itself). On a shared machine the cores are set in three places. ``NUM_CORES`` is read by the flow (``PLACE_CORES`` for the stages up to placement), ``run.threads`` by the tool, which otherwise takes every core, and ``JUDGE_JOBS`` by the judge (two OpenSTA runs at once by default). ``make eco-config`` writes a ``[run]`` table only for ``ECO_STOP_AT_BARS=1``, as the last table of the file, hence the line added above. With ``ECO_STOP_AT_BARS=1`` we append ``threads = 4`` alone (``printf 'threads = 4\n' >> build/eco/ldpc-ci/eco.toml``), because a second ``[run]`` header stops every command with ``cannot be read as TOML (Cannot declare ('run',) twice ...)``. The reduced decoder took about 6 minutes for the start on 4 cores, 2 minutes each for the baseline and the result (one round of 83 edits) and 40 to 50 s for each judgement.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +685,7 @@ Every target takes the design as ``DESIGN`` (default ``fft``) and the size as ``
      - the stock flow, synthesis to the routed and filled layout
      - ``build/flow/DESIGN-SIZE/``
    * - ``eco-config``
-     - the run configuration, from the description and the start database, with ``ECO_TIME`` and ``ECO_ROUNDS`` as ``limits.time_limit_min`` and ``limits.max_rounds`` when given
+     - the run configuration, from the description and the start database, with ``ECO_TIME`` and ``ECO_ROUNDS`` as ``limits.time_limit_min`` and ``limits.max_rounds`` when given, and with ``run.stop_at_bars = true`` for ``ECO_STOP_AT_BARS=1``
      - ``build/eco/DESIGN-SIZE/eco.toml``, ``start.v``
    * - ``baseline``, ``result``
      - ``apply`` with an empty change list, and ``fix``
@@ -812,8 +815,8 @@ A few internal failures come from the setup and not from the tool:
      - a limit or the SPEF tolerance is negative or not a number, or ``max_rounds`` is not a whole number
    * - ``'port_skew.KEY' must be a number of at least 0``, ``'port_skew.exclude' must be a list of port names``
      - the ``[port_skew]`` table
-   * - ``'run.threads' must be a whole number of at least 0``
-     - ``run.threads``
+   * - ``'run.threads' must be a whole number of at least 0``, ``'run.stop_at_bars' must be true or false``
+     - the ``[run]`` table
    * - ``'extraction.cap_scale' must map max, nom, min to numbers above 0``
      - a ``cap_scale`` entry with another name, or a value that is not a number above 0
    * - ``'cells.dont_use' must be a list of names``, and the same for ``'cells.buffers'``, ``'cells.delays'``, ``'dont_touch.nets'`` and ``'dont_touch.cells'``
