@@ -3,6 +3,20 @@ sambalpuri-eco user guide
 
 sambalpuri-eco takes the final database of a routed IHP SG13G2 block, clears its hold, slew and capacitance violations in every mode and corner, and recovers most of the setup loss at the slow corner. It edits the start database in rounds, and each round is legalized, rerouted, extracted and timed again before it counts. These notes take a block owner through a first run on a made-up block, ``sensor_hub``, with one clock (``clk``), one single-port SRAM (``RM_IHPSG13_1P_1024x32_c2_bm_bist``), two modes (``func`` and ``scan``) and the three corners of the kit. The rules behind each step are in the specification. The figures quoted come from the FFT test block, reduced (7,450 placed cells) and full size (34,334), and where named from the LDPC decoder's reduced size, on a machine shared with other runs.
 
+Installing
+----------
+
+The tool needs Python 3.11 and no package outside the standard library. The machine provides ``openroad``, ``sta``, ``yosys``, ``verilator`` and ``signoff``, OpenROAD-flow-scripts in ``$FLOW_HOME`` and the kit in ``$PDK_ROOT/ihp-sg13g2``. We install the checkout into a virtual environment of its own, so that a copy installed elsewhere on a shared machine is left as it is:
+
+.. code-block:: sh
+
+   python3 -m venv build/venv
+   build/venv/bin/python -m pip install -e ".[test]"
+   export PATH=$PWD/build/venv/bin:$PATH
+   sambalpuri-eco --version
+
+The make targets of the project's blocks call ``sambalpuri-eco`` from the ``PATH``, so the environment's ``bin`` folder must be on it, and ``PYTHONPATH`` then decides which checkout's package it runs (see Make targets). ``.[test]`` adds pytest for the unit tests.
+
 Inputs and outputs
 ------------------
 
