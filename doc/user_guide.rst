@@ -450,6 +450,8 @@ Every setup endpoint left at a slow corner has a bound in ``report.json`` (``bou
 
 For the project's blocks, runs name their round limit, and a release run sets its time limit high enough that the round limit stops it. The report's status says which limit stopped the run.
 
+The decoder's reduced start meets setup at its 6.0 ns period (func slow WNS +0.134 ns in the judge), so its ``fix`` stops with ``nothing_left`` after the hold round, and the report lists no setup endpoint. CI's block, the reduced size of the FFT's second drop at 6.6 ns, misses setup, and its third round is a closure round.
+
 The status, bars and reasons of the project's runs are in the Status section of the README, and the runs themselves are recorded in ``runs/``.
 
 Port skew
