@@ -689,7 +689,7 @@ Every target takes the design as ``DESIGN`` (default ``fft``) and the size as ``
    make dont-touch DESIGN=ldpc SIZE=ci VARIANT=result
    make bars DESIGN=ldpc SIZE=ci
 
-``PYTHONPATH`` makes the targets run the tool of this checkout rather than a copy installed from elsewhere (``make release`` sets it by itself). On a shared machine the cores are set in three places. ``NUM_CORES`` is read by the flow (``PLACE_CORES`` for the stages up to placement), ``run.threads`` by the tool, which otherwise takes every core, and ``JUDGE_JOBS`` by the judge (two OpenSTA runs at once by default). ``make eco-config`` writes a ``[run]`` table only for ``ECO_STOP_AT_BARS=1``, as the last table of the file, hence the line added above. With ``ECO_STOP_AT_BARS=1`` we append ``threads = 4`` alone (``printf 'threads = 4\n' >> build/eco/ldpc-ci/eco.toml``), because a second ``[run]`` header stops every command with ``cannot be read as TOML (Cannot declare ('run',) twice ...)``. The reduced decoder took about 6 minutes for the start on 4 cores, 2 minutes each for the baseline and the result (one round of 83 edits) and 40 to 50 s for each judgement.
+``PYTHONPATH`` makes the targets run the tool of this checkout rather than a copy installed from elsewhere (``make release`` sets it by itself). On a shared machine the cores are set in three places. ``NUM_CORES`` is read by the flow (``PLACE_CORES`` for the stages up to placement), ``run.threads`` by the tool, which otherwise takes every core, and ``JUDGE_JOBS`` by the judge (two OpenSTA runs at once by default). ``make eco-config`` writes a ``[run]`` table only for ``ECO_STOP_AT_BARS=1``, as the last table of the file, hence the line added above. With ``ECO_STOP_AT_BARS=1`` we append ``threads = 4`` alone (``printf 'threads = 4\n' >> build/eco/ldpc-ci/eco.toml``), because a second ``[run]`` header stops every command with ``cannot be read as TOML (Cannot declare ('run',) twice ...)``. The reduced decoder took about 6 minutes for the start on 4 cores, 2 minutes each for the baseline and the result and 40 to 50 s for each judgement. With the machine loaded to about three times its 15 cores, the start took 21 minutes, the baseline 11, the result 16 and each judgement about 3. At package 3.0.0 the result is one round of 105 hold cells and 2 antenna diodes, and ``make bars`` meets 39 of 39 bars (DRC is not run at this size).
 
 .. list-table::
    :header-rows: 1
