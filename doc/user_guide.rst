@@ -386,13 +386,12 @@ Reading the report
    * - ``failed``
      - a round failed. The best round so far is written and the run exits with status 1.
 
-Four tables follow:
+Four sections follow:
 
 * Scenarios: start and final WNS and TNS (ns), hold WNS, and the counts of hold, slew, capacitance and fanout violations per mode and corner.
 * Bars: the figures against the specification's bars. WNS is counted clamped at zero, so a scenario with positive slack shows 0.0. The hold bar leaves out violations reported ``unfixable_hold``, and so does the ranking of rounds, which therefore stops a run whose only hold violations left are unfixable.
 * Rounds: edits, worst WNS, TNS sum over the scenarios, hold and electrical counts, area, router and antenna violations, time, and the decision with its ground.
-* Violations left: a count per reason, then one row per violation with its figures and reason.
-* Setup endpoints left: one row per group of endpoints (the capture instance's name without its bus indices) and slow scenario, with the count, the worst slack, the worst bound and how many are out of reach.
+* Violations left: a count per reason, then the setup endpoints left at the slow corners by group, then one row per violation with its figures and reason. The group table has one row per group of endpoints and slow scenario, with the count, the worst slack, the worst bound and how many are out of reach, and it is left out when no setup endpoint fails. A group is the capture instance's name without its bus indices, so a register named by synthesis keeps its suffix (``u_app.read_data$_DFF_PN0_``). A setup row's figures give its slack and its bound, with the term that limits the capture clock's delay in parentheses (``skew_cell``, for example). When nothing is left, the section holds ``None.``
 
 ``report.json`` holds the same data (``scenarios``, ``start``, ``bars``, ``rounds``, ``counts``, ``reasons``, ``violations``, ``area``, ``notes``, and ``planning`` with ``hold_guard_ps`` and ``macro_pin_hold_margin_ps``). ``analyze`` and ``apply`` write the same report without reasons, apart from antenna violations on dont-touch nets, and ``analyze`` without bars.
 
