@@ -438,7 +438,13 @@ Four sections follow:
      - a setup endpoint whose bound is negative: even with every cell of its worst path at its fastest size, every wire at its shortest and the most clock delay that its register can take, the path misses
      - move the period, or change the RTL or the floorplan around the path
 
-The reasons that the planner gives come from the last round that was planned. Its ``rounds/N/trials.jsonl`` shows how each one was reached, with one line per what-if trial: ``target`` (the violation served, ``KIND:MODE:CORNER:PIN``), ``why`` (the move, as in the change list's ``reason``), ``cells`` (the masters placed, or the op), ``kept``, ``reason`` (the ground of a refusal) and ``change``, the change of WNS, TNS, hold WNS and hold TNS in ns for each scenario. A hold path or chain that got no trial has a line without ``change``, with its proof figures where it is ``unfixable_hold``. To see why a violation was left we search the file for its pin, whose backslashes JSON writes doubled, and read the refused trials. For a move refused as ``setup_trade``, ``change`` shows which scenario lost. A hold chain on the endpoint's own net that is refused as ``no_candidate`` lowered the hold total, and the endpoint is planned again later in the same round with the missing delay added, so a longer chain for the same target follows it (at an SRAM pin, a delay cell ahead of the same buffer). A useful-skew cell refused as ``port_skew`` can show a TNS gain, since the rule stopped it and not the timing. A move refused as ``clock_slew`` carries ``clock_slew``, with the worst pin, its scenario, its slew after the move and before it, and the limit, in ns. Endpoints on one path share their candidates, and each candidate is tried once, under the endpoint that it was built for, so an endpoint without lines of its own shares a path with one that has them.
+The reasons that the planner gives come from the last round that was planned. Its ``rounds/N/trials.jsonl`` shows how each one was reached, with one line per what-if trial: ``target`` (the violation served, ``KIND:MODE:CORNER:PIN``), ``why`` (the move, as in the change list's ``reason``), ``cells`` (the masters placed, or the op), ``kept``, ``reason`` (the ground of a refusal), ``gain_ps`` (the planned gain, one entry per edit) and ``change``, the change of WNS, TNS, hold WNS and hold TNS in ns for each scenario. A hold path or chain that got no trial has a line without ``change``, with its proof figures where it is ``unfixable_hold``. To see why a violation was left we search the file for its pin, whose backslashes JSON writes doubled, and read the refused trials:
+
+.. code-block:: sh
+
+   grep -F 'u_message.read_data\\[4\\]$_DFF_PN0_/D' result/rounds/1/trials.jsonl
+
+A candidate that is blocked before any trial, by a dont-touch, macro, clock-tree or SDC-named object for example, leaves no line. A reason such as ``dont_touch`` can therefore stand with no refused trial for its pin, and even beside a kept one. For a move refused as ``setup_trade``, ``change`` shows which scenario lost. A hold chain on the endpoint's own net that is refused as ``no_candidate`` lowered the hold total, and the endpoint is planned again later in the same round with the missing delay added, so a longer chain for the same target follows it (at an SRAM pin, a delay cell ahead of the same buffer). A useful-skew cell refused as ``port_skew`` can show a TNS gain, since the rule stopped it and not the timing. A move refused as ``clock_slew`` carries ``clock_slew``, with the worst pin, its scenario, its slew after the move and before it, and the limit, in ns. Endpoints on one path share their candidates, and each candidate is tried once, under the endpoint that it was built for, so an endpoint without lines of its own shares a path with one that has them.
 
 Setup closure
 ~~~~~~~~~~~~~
