@@ -444,7 +444,7 @@ The reasons that the planner gives come from the last round that was planned. It
 
    grep -F 'u_message.read_data\\[4\\]$_DFF_PN0_/D' result/rounds/1/trials.jsonl
 
-A candidate that is blocked before any trial, by a dont-touch, macro, clock-tree or SDC-named object for example, leaves no line. A reason such as ``dont_touch`` can therefore stand with no refused trial for its pin, and even beside a kept one. For a move refused as ``setup_trade``, ``change`` shows which scenario lost. A hold chain on the endpoint's own net that is refused as ``no_candidate`` lowered the hold total, and the endpoint is planned again later in the same round with the missing delay added, so a longer chain for the same target follows it (at an SRAM pin, a delay cell ahead of the same buffer). A useful-skew cell refused as ``port_skew`` can show a TNS gain, since the rule stopped it and not the timing. A move refused as ``clock_slew`` carries ``clock_slew``, with the worst pin, its scenario, its slew after the move and before it, and the limit, in ns. Endpoints on one path share their candidates, and each candidate is tried once, under the endpoint that it was built for, so an endpoint without lines of its own shares a path with one that has them.
+Among the setup moves ahead of closure, a candidate that is blocked before any trial, by a dont-touch, macro, clock-tree or SDC-named object for example, leaves no line. A reason such as ``dont_touch`` can therefore stand with no refused trial for its pin, and even beside a kept one. Closure's moves and skew across stages write a line for such a refusal as well, under the move's name. For a move refused as ``setup_trade``, ``change`` shows which scenario lost. A hold chain on the endpoint's own net that is refused as ``no_candidate`` lowered the hold total, and the endpoint is planned again later in the same round with the missing delay added, so a longer chain for the same target follows it (at an SRAM pin, a delay cell ahead of the same buffer). A useful-skew cell refused as ``port_skew`` can show a TNS gain, since the rule stopped it and not the timing. A move refused as ``clock_slew`` carries ``clock_slew``, with the worst pin, its scenario, its slew after the move and before it, and the limit, in ns. Endpoints on one path share their candidates, and each candidate is tried once, under the endpoint that it was built for, so an endpoint without lines of its own shares a path with one that has them.
 
 Setup closure
 ~~~~~~~~~~~~~
