@@ -489,22 +489,22 @@ Every other line is one edit in the order applied, with ``op``, ``round``, ``tar
      - ``reason`` values that the tool writes
    * - ``insert_buffer``
      - ``net``, ``loads``, ``master``, ``instance``, ``new_net``, ``site``
-     - ``hold_delay``, ``useful skew``, ``port_balance`` (target ``port_skew:MODE:CORNER:PIN``), ``split_loads``, ``isolate_loads``, ``macro_pin_buffer``
+     - ``hold_delay``, ``useful skew``, ``port_balance`` (target ``port_skew:MODE:CORNER:PIN``), ``split_loads``, ``isolate_loads``, ``macro_pin_buffer``, and in closure rounds ``repeater`` and ``skew across stages``
    * - ``remove_buffer``
      - ``instance``
      - ``remove_buffer``
    * - ``resize``
      - ``instance``, ``master``
-     - ``upsize``, ``resize_driver``
+     - ``upsize``, ``resize_driver``, and in closure rounds ``path_sizing``
    * - ``clone``
      - ``instance``, ``new_instance``, ``new_net``, ``loads``, ``site``
-     - ``split_tie``
+     - ``split_tie``, and in closure rounds ``driver_clone``
    * - ``move``
      - ``instance``, ``site``
-     - none (the planner makes no move, but a hand-edited list can)
+     - ``move``, in closure rounds only
    * - ``swap_pins``
      - ``instance``, ``pins``
-     - none (as for ``move``)
+     - none (the planner makes no pin swap, but a hand-edited list can)
    * - ``diode``
      - ``instance``, ``master``, ``net``, ``pin``, ``site``
      - ``antenna`` (target ``antenna:::NET``)
