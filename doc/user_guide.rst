@@ -449,7 +449,7 @@ Among the setup moves ahead of closure, a candidate that is blocked before any t
 Setup closure
 ~~~~~~~~~~~~~
 
-Once every bar is met, the run goes on with closure rounds while a setup endpoint fails at a slow corner, the area limit holds and the round limit is not reached. Closure rounds try moves that the earlier rounds do not: a cell of a failing path placed again nearer its neighbours, several cells of one path upsized together, a clone of a driver with many loads or a repeater on a long net, and skew across two stages with the hold chains that it needs. A closure round is kept only when it lowers the slow TNS summed over the modes (or, within the noise floor, the count of failing slow endpoints), so it can never trade a bar for setup. After a rejected round, the edits near the paths that it made worse are left out of later rounds (``rounds/N/excluded.json``). We set ``run.stop_at_bars = true`` (``make eco-config ECO_STOP_AT_BARS=1`` for the project's blocks) when the block is handed over at the bars and the hour matters more than the last endpoints.
+Once every bar is met, the run goes on with closure rounds while a setup endpoint fails at a slow corner, the area limit holds and the round limit is not reached. Closure rounds try moves that the earlier rounds do not: a cell of a failing path placed again nearer its neighbours, several cells of one path upsized together, a clone of a driver with many loads or a repeater on a long net, and skew across two stages with the hold chains that it needs. A closure round is kept only when it lowers the slow TNS summed over the modes (or, within the noise floor, the count of failing slow endpoints), so it can never trade a bar for setup. After a rejected round, the edits near the paths that it made worse are left out of later rounds (``rounds/N/excluded.json``). The list can be empty, and ``run.log`` says after the decision how many of the round's edits were left out (``0 of the round's edits left out of later plans`` after a round whose single move ranked no better). We set ``run.stop_at_bars = true`` (``make eco-config ECO_STOP_AT_BARS=1`` for the project's blocks) when the block is handed over at the bars and the hour matters more than the last endpoints.
 
 Every setup endpoint left at a slow corner has a bound in ``report.json`` (``bound``, in ns): the least arrival of its worst path (``launch_clock``, ``launch``, ``cells``, ``wires``), its present ``required`` time, the most clock delay that its capture register could still take (``capture_delay``, with the term that limits it in ``limit``) and the ``slack`` that these leave. A negative bound slack means that no move of the tool can close the endpoint, and the reason is ``out_of_reach``. A bound that is not negative keeps the reason that stopped the moves, and there a longer run, more area or fewer dont-touch objects can help. The bound is an estimate from the Liberty tables and the planner's wire model, not a timing run, so an endpoint a few picoseconds either side of zero deserves a look at its path.
 
