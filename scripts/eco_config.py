@@ -17,6 +17,49 @@ def quoted(items):
     return "[" + ", ".join(json.dumps(str(item)) for item in items) + "]"
 
 
+# PLATFORM DONT-USE CELLS
+# Every assignment adds its names, whatever its operator or conditional, so a
+# later plain assignment never drops a name given before it. Make references
+# and shell assignments stop the script because their value is not known here.
+ASSIGNMENT = re.compile(r"\s*(?:(?:export|override)\s+)*DONT_USE_CELLS\s*(\+=|\?=|::?=|!=|=)(.*)")
+
+
+def dont_use_cells(config):
+    if not config.is_file():
+        raise SystemExit(f"eco_config: {config} does not exist")
+    lines = config.read_text().splitlines()
+    logical = []
+    number = 0
+    while number < len(lines):
+        first = number + 1
+        line = lines[number]
+        while line.endswith("\\") and number + 1 < len(lines):
+            number += 1
+            line = line[:-1].rstrip() + " " + lines[number].lstrip()
+        logical.append((first, line.split("#", 1)[0]))
+        number += 1
+
+    cells = []
+    assigned = False
+    for first, line in logical:
+        match = ASSIGNMENT.fullmatch(line)
+        if not match:
+            continue
+        assigned = True
+        if match.group(1) == "!=":
+            raise SystemExit(f"eco_config: {config}:{first}: DONT_USE_CELLS is set from a shell command")
+        for name in match.group(2).split():
+            if "$" in name:
+                raise SystemExit(f"eco_config: {config}:{first}: DONT_USE_CELLS holds the make reference {name}")
+            if name not in cells:
+                cells.append(name)
+    if not assigned:
+        raise SystemExit(f"eco_config: {config} has no DONT_USE_CELLS assignment")
+    if not cells:
+        raise SystemExit(f"eco_config: {config} gives DONT_USE_CELLS no cell")
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="fft")
@@ -39,6 +82,12 @@ def main():
     odb = Path(args.odb) if args.odb else results / "6_final.odb"
     if not odb.is_file():
         raise SystemExit(f"eco_config: {odb} does not exist")
+    for variable in ("PDK_ROOT", "FLOW_HOME"):
+        if not os.environ.get(variable):
+            raise SystemExit(f"eco_config: {variable} is not set")
+    pdk = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2"
+    dont_use = dont_use_cells(platform / "config.mk")
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
 
@@ -52,8 +101,6 @@ def main():
     macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", netlist.read_text(), re.M)))
 
     # RUN CONFIGURATION
-    pdk = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
-    platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2"
     lines = ["[design]", f'odb = "{odb.resolve()}"', f'netlist = "{netlist.resolve()}"', f'top = "{block.top}"',
              f'metal_fill_rules = "{platform / "fill.json"}"', ""]
     for name, role, rc, cell_corner, sram_corner in CORNERS:
@@ -68,6 +115,7 @@ def main():
         lines.append("")
     lines += ["[extraction]", f'rules = "{platform / "IHP_rcx_patterns.rules"}"', ""]
     lines += ["[dont_touch]", f"cells = {quoted(block.dont_touch_cells)}", f"nets = {quoted(block.dont_touch_nets)}", ""]
+    lines += ["[cells]", f"dont_use = {quoted(dont_use)}", ""]
     if block.port_skew_exclude:
         lines += ["[port_skew]", f"exclude = {quoted(block.port_skew_exclude)}", ""]
     limits = []

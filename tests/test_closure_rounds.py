@@ -21,7 +21,7 @@ from sambalpuri_eco.library import Library
 from sambalpuri_eco.plan import AreaBudget, plan_round, protected_objects
 from sambalpuri_eco.rounds import Figures, RoundController
 from sambalpuri_eco.sites import SiteMap
-from test_eco_config import FFT_MACROS, ROOT, STUB, eco_config
+from test_eco_config import FFT_MACROS, FLOW_HOME, ROOT, STUB, eco_config
 from test_inputs import Stand, assert_bad_input
 from test_planner import planner_config
 from test_rounds import resize_edit
@@ -905,7 +905,7 @@ def make_eco_config(work, *settings):
     python.write_text(f'#!/bin/sh\nexec "{sys.executable}" "$@" --odb "{work / "6_final.odb"}"\n')
     python.chmod(0o755)
     environment = os.environ | {"PATH": f"{stub}:{os.environ['PATH']}", "STUB_MACROS": " ".join(FFT_MACROS["ci"]),
-                                "PDK_ROOT": "/kit/pdk", "FLOW_HOME": "/kit/flow"}
+                                "PDK_ROOT": "/kit/pdk", "FLOW_HOME": str(FLOW_HOME)}
     return subprocess.run(["make", "--no-print-directory", "-C", str(ROOT), "eco-config", "DESIGN=fft", "SIZE=ci",
                            f"ECO_DIR={work / 'eco'}", f"PYTHON={python}", *settings],
                           env=environment, capture_output=True, text=True, timeout=120)

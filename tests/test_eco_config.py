@@ -9,6 +9,7 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "eco_config.py"
 CASES = ROOT / "tests" / "cases"
+FLOW_HOME = CASES / "eco_config" / "flow"  # stand-in platform config.mk only
 FFT_MACROS = {
     "full": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_64x32_c2",
              "RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x16_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
@@ -32,7 +33,7 @@ def eco_config(work, macros, *arguments):
     (stub / "openroad").chmod(0o755)
     (work / "6_final.odb").touch()
     environment = os.environ | {"PATH": f"{stub}:{os.environ['PATH']}", "STUB_MACROS": " ".join(macros),
-                                "PDK_ROOT": "/kit/pdk", "FLOW_HOME": "/kit/flow"}
+                                "PDK_ROOT": "/kit/pdk", "FLOW_HOME": str(FLOW_HOME)}
     return subprocess.run([sys.executable, str(SCRIPT), "--odb", str(work / "6_final.odb"),
                            "--out", str(work / "eco" / "eco.toml"), *arguments],
                           env=environment, capture_output=True, text=True, timeout=60)
@@ -40,7 +41,8 @@ def eco_config(work, macros, *arguments):
 
 # FFT
 # The expected files were written by the script before it read block
-# descriptions, with the same stub and kit paths.
+# descriptions, with the same stub and kit paths. Their platform paths and
+# dont-use cells are the stand-in's.
 @pytest.mark.parametrize("size, limits, expected", [
     ("full", [], "fft-full.toml"),
     ("full", ["--max-rounds", "4", "--time-limit", "105"], "fft-full-limits.toml"),
