@@ -706,7 +706,7 @@ Every target takes the design as ``DESIGN`` (default ``fft``) and the size as ``
      - the stock flow, synthesis to the routed and filled layout
      - ``build/flow/DESIGN-SIZE/``
    * - ``eco-config``
-     - the run configuration, from the description and the start database, with ``ECO_TIME`` and ``ECO_ROUNDS`` as ``limits.time_limit_min`` and ``limits.max_rounds`` when given, and with ``run.stop_at_bars = true`` for ``ECO_STOP_AT_BARS=1``
+     - the run configuration, from the description and the start database, with ``ECO_TIME`` and ``ECO_ROUNDS`` as ``limits.time_limit_min`` and ``limits.max_rounds`` when given, and with ``run.stop_at_bars = true`` for ``ECO_STOP_AT_BARS=1``. It repeats the platform's ``DONT_USE_CELLS`` (every assignment in ``$FLOW_HOME/platforms/ihp-sg13g2/config.mk``) as ``cells.dont_use``, and stops when that file is missing or names no cell.
      - ``build/eco/DESIGN-SIZE/eco.toml``, ``start.v``
    * - ``baseline``, ``result``
      - ``apply`` with an empty change list, and ``fix``
