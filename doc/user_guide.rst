@@ -763,7 +763,7 @@ Where signoff's run of every rule cannot finish, the kit's own script runs them 
 Run records
 ~~~~~~~~~~~
 
-A run of a project block is recorded in ``runs/``, as a few paragraphs on what was run, with the commit, the commands, the reports' figures and what was not run. The record also lists every key of the run configuration that differs from the tool's defaults. ``make eco-config`` writes only the description's facts, the start's files and the ``[limits]`` that ``ECO_TIME`` and ``ECO_ROUNDS`` give, so the list holds those limits and any key added by hand. Both tables are printed with:
+A run of a project block is recorded in ``runs/``, as a few paragraphs on what was run, with the commit, the commands, the reports' figures and what was not run. The record also lists every key of the run configuration that differs from the tool's defaults. ``make eco-config`` writes only the description's facts, the start's files, the platform's ``cells.dont_use`` and the ``[limits]`` that ``ECO_TIME`` and ``ECO_ROUNDS`` give, so the list holds those limits, ``cells.dont_use`` and any key added by hand. Release 3.0's configuration writer wrote no ``cells.dont_use``. Both tables are printed with:
 
 .. code-block:: sh
 
