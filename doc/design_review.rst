@@ -222,7 +222,7 @@ One reviewer read the requirements and the plan's part on setup closure, with no
      - After the bars are met, a closure round that moves a multiplier register reroutes every net with a pin near it. A hold endpoint at +3 ps that no edit touched falls to -1 ps, the round is rejected, and planning again gives the same edits and the same loss, so the second rejection ends the run with no gain.
      - high
      - A closure round is a whole round, in which hold plans with every margin learned so far, those of rejected rounds included, and the edits whose reroute region held a net of a regressed path go to an exclusion list that later plans leave out (specification, Rounds and acceptance).
-     - ``test_closure_rounds.py::test_round_after_a_rejected_one_leaves_out_its_edit_by_the_regressed_net_and_plans_the_loss`` (a whole fix run on fake tools: round 1 is rejected for a 24 ps reroute loss, its upsize near the regressed net is excluded and the next round plans the learned margin), ``test_edit_whose_reroute_region_holds_a_regressed_net_is_excluded`` and its neighbours; the decoder's first closure run (``runs/ldpc-full-closure-1.md``), where round 6 refused two candidates as regressed after round 5's rejection and still lost the same 25 ps at read-data registers that no edit touched, so a loss that the round's own edits do not name is still open
+     - ``test_closure_rounds.py::test_round_after_a_rejected_one_leaves_out_its_edit_by_the_regressed_net_and_plans_the_loss`` (a whole fix run on fake tools: round 1 is rejected for a 24 ps reroute loss, its upsize near the regressed net is excluded and the next round plans the learned margin), ``test_edit_whose_reroute_region_holds_a_regressed_net_is_excluded`` and its neighbours; the decoder's first closure run (``runs/ldpc-full-closure-1.md``), where round 6 refused two candidates as regressed after round 5's rejection and still lost the same 25 ps at read-data registers that no edit touched, a loss that the round's own edits do not name. Its cause is traced in ``runs/ldpc-closure-round-loss.md`` (the replay reroutes the kept clock port net ``clk``, and the exclusion list skips clock nets), and the rule that would remove it, keeping every kept clock net's wire fixed through each detailed route, is not built
    * - T2
      - Delaying the next stage behind a capture register costs hold at those registers from launchers that are not delayed (a stage's control counter, host registers through the test clock mux), so the trial refuses the candidate, and relaxing the trial leaves chains untimed and unpriced.
      - high
@@ -232,7 +232,7 @@ One reviewer read the requirements and the plan's part on setup closure, with no
      - The per-round estimate left no room for closure rounds in the hour, the closure area counted the quarter held back for the last round, and a run ended by elapsed time gives different netlists on a busy machine.
      - medium
      - The budget uses release 2.0's measured rounds, closure area is stated net of the quarter, and a release run stops on its round limit, with the record saying which limit stopped it.
-     - open: each release record's round times, stop reason and area
+     - the release 3.0 records (``runs/release-3.0-ldpc.md``, ``runs/release-3.0-fft2.md``, ``runs/release-3.0-fft.md``), each with its round times, stop reason and area. With a round limit of 7 and a time limit of 240 minutes, the runs stopped on ``rejected_twice`` (decoder, after 6 rounds), ``nothing_left`` (second drop, after 2) and ``rejected_twice`` (first FFT start, in its seventh round), never on the time limit. Each repeated the rounds of the same code's earlier run on its start with the same figures on a machine loaded differently, so the result does not depend on the load
    * - T4
      - A bound made of clock-to-output, setup time and one wire is far below the period on the FFT's multiplier paths, so every endpoint would be reported reachable.
      - medium
