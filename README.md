@@ -73,6 +73,8 @@ Release 2.0 (commit 849ca1b, tagged `v2.0`) stopped at the bars: 95%, 100% and 9
 
 ### Main since release 3.0
 
+Main is package 3.1.0.dev0.
+
 - `make eco-config` writes the flow platform's `DONT_USE_CELLS` as `cells.dont_use`, so closure's sizing never picks a master that the stock flow was told not to use. Release 3.0's configurations had no such list, and none of its edits uses one of those masters (its resizes are to `_2`, `_4` and `_8` sizes of buffers, gates and `sg13g2_dfrbpq`).
 - The user guide gained an install section and was corrected where a first run on the reduced decoder went wrong (a second `[run]` table, the report's tables, `excluded.json`, the closure reasons in the change list).
 - The loss of the decoder's closure rounds 5 and 6 is traced (`runs/ldpc-closure-round-loss.md`).
