@@ -54,7 +54,7 @@ Release 3.0 is commit 219855e (package 3.0.0), tagged `v3.0`. It adds setup clos
 | DRC, the kit's extra and density rules | partly run, on release 2.0's results (see known issues) |
 | signoff's slack check passes, or every endpoint left has its bound | met: the second drop passes; the decoder's 27 and the first FFT start's 2 endpoints per slow scenario are each reported with a bound and a reason (below) |
 | full-size fix under an hour (aim) | open: 66, 114 and 163 minutes with three fixes sharing the machine. Each run repeated, round for round, an earlier run of the same code on a machine loaded by other runs, which took 20 to 33% less time for the same rounds. Release 2.0, which stopped at the bars, took 17 to 18 minutes |
-| CI near twenty minutes (aim) | see `runs/ci.md` |
+| CI near twenty minutes (aim) | 1,300 s (21.7 minutes) at 67dcf2d with a closure round, on a machine shared with signoff runs (`runs/ci.md`) |
 
 signoff's `power`, `ir`, `gatesim` and `lvs` pass on every release 3.0 result. Power is 78.48, 98.28 and 92.32 mW against release 2.0's 77.75, 98.27 and 92.27 mW (the decoder's 0.7 mW more is clock power, where its extra useful-skew cells sit).
 
