@@ -234,4 +234,4 @@ Round 3 kept three moves, a driver clone, two buffer removals and one hold cell.
 
 ## `.ci/run` at 67dcf2d, after release 3.0
 
-`.ci/run` in a clean clone of 67dcf2d (release 3.0's tool with `cells.dont_use` written by `make eco-config`) with an empty build folder and a new empty `HOME` passed 17 of 17 steps, `CI time: 1300 s` (21.7 minutes), exit status 0. The machine was shared with signoff's LVS and gate simulation of the release results and a KLayout DRC run (load average 8 to 26 on 15 cores). The stock flow took 677 s, the unit tests 723 s beside it (903 passed) and the fix 565 s. The rounds are those of d8c70a2 above, edit for edit (139, 15 and 7), and `make bars` met all 39 bars with 85% of the slow TNS recovered. The reduced block's flow has no `DONT_USE_CELLS` master among its fix's edits, so the new table changed nothing there. The twelve unit tests of `cells.dont_use` came in the next commit and did not run in this CI.
+`.ci/run` in a clean clone of 67dcf2d (release 3.0's tool with `cells.dont_use` written by `make eco-config`) with an empty build folder and a new empty `HOME` passed 17 of 17 steps, `CI time: 1300 s` (21.7 minutes), exit status 0. The machine was shared with signoff's LVS and gate simulation of the release results and a KLayout DRC run (load average 8 to 26 on 15 cores). The stock flow took 677 s, the unit tests 723 s beside it (903 passed) and the fix 565 s. The rounds are those of d8c70a2 above, edit for edit (139, 15 and 7), and `make bars` met all 39 bars with 85% of the slow TNS recovered. The run configuration held the four masters of `cells.dont_use`, and no edit uses one of them, so the table changed nothing there. The twelve unit tests of `cells.dont_use` came in the next commit and did not run in this CI.
