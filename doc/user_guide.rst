@@ -758,7 +758,7 @@ Where signoff's run of every rule cannot finish, the kit's own script runs them 
    python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=GDS --topcell=TOP \
        --run_mode=deep --mp=3 --run_dir=DIR
 
-That script's extra deck (``sg13g2_maximal.drc``, with the latch-up rules LU.c and LU.c1) does not end at full size in either mode, because the tie Activ of each placed row merges into one long polygon. It finishes in 33 to 43 minutes when a copy of the deck, kept in the build folder, adds ``tiles``, ``tile_borders`` (25 um, more than the 20 um reach of LU.a) and ``threads`` after its run mode switch and runs flat. A tiled run flags a few pSD.d, pSD.d1 and pSD.e markers on the tile seams, alike on baseline and result, and a rule with more markers on the result must be checked off the seams ("The kit's whole DRC on the full-size baselines and results" in ``runs/``). On a full-size FFT layout it reached 27 GB and had not ended after 94 minutes.
+That script's extra deck (``sg13g2_maximal.drc``, with the latch-up rules LU.c and LU.c1) does not end at full size in either mode, because the tie Activ of each placed row merges into one long polygon. It finishes in 33 to 43 minutes when a copy of the deck, kept in the build folder, adds ``tiles``, ``tile_borders`` (25 um, more than the 20 um reach of LU.a) and ``threads`` after its run mode switch and runs flat. A tiled run flags a few pSD.d, pSD.d1 and pSD.e markers on the tile seams, alike on baseline and result, and a rule with more markers on the result must be checked off the seams ("The kit's whole DRC on the full-size baselines and results" in ``runs/``). On a full-size FFT layout it took 136 minutes and 28.6 GB, so it must run alone on a 48 GB machine.
 
 ``crossings`` fails on a design that lists no crossing, such as the decoder, since it would time nothing, and CI then leaves it out with a line that says so. ``drc`` fails on a size without a deck configuration (the decoder's reduced size has none).
 

@@ -86,7 +86,7 @@ Main is package 3.1.0.dev0.
 - **The bound's wire term assumes a movable driver.** The shortest wire of a net is taken from the load pin to the nearest free site, so for a net driven by a macro pin it can be zero where the true shortest wire is the halo. A negative bound stands, but an endpoint behind a macro can be reported unresolved when it is out of reach. `analyze` passes no change list, so on an edited block its bound counts no skew already on the clock.
 - **The macro-pin margin covers the largest loss seen, with none to spare.** Macro input pins are planned with 56 ps of margin on top of the 10 ps guard band, which covers the largest loss that release 2.0's rounds saw at an SRAM pin's tightest scenario (65.1 ps). Most of that loss is the timers' estimate of long nets that a round routes again, which is not mended (`runs/macro-pin-losses.md`). A learned margin is the largest loss over every scenario and is planned at every scenario. The release 3.0 runs saw 2 (decoder), 3 (second drop, largest 72.3 ps) and no (first FFT start) SRAM pins lose more than 66 ps in round 1, which the next round planned with the learned loss.
 - **The hold rule for refused chains is narrow.** It acts only on a chain on the endpoint's own branch, its extra need lasts one round, and it assumes that more delay mends the loss. On the first FFT start no chain was refused that way.
-- **DRC extra rules do not finish in signoff at this size.** signoff runs the extra rules flat with one thread per part, and its front-end extras and latch-up rules timed out after 180 minutes on a shared machine, because the tie Activ of each row merges into one polygon 2.4 mm long. The kit's extra deck finished on the decoder's and the second drop's release 2.0 baselines and results when run flat in tiles, with no rule worse on the result and only tile-seam markers. On the first FFT start it ran out of memory or time, so LU.c, LU.c1 and the front-end extras are not judged there, and no release 3.0 result has been through the extra deck (`runs/drc-whole-kit.md`). Release runs check the main rules alone. No block has metal fill, so the density rules fail on every baseline and result alike.
+- **DRC extra rules do not finish in signoff at this size.** signoff runs the extra rules flat with one thread per part, and its front-end extras and latch-up rules timed out after 180 minutes on a shared machine, because the tie Activ of each row merges into one polygon 2.4 mm long. The kit's extra deck finished on the decoder's and the second drop's release 2.0 baselines and results when run flat in tiles, with no rule worse on the result and only tile-seam markers. On the first FFT start only the baseline finished (28.6 GB), and the result's run ran out of memory, so LU.c, LU.c1 and the front-end extras are not judged there, and no release 3.0 result has been through the extra deck (`runs/drc-whole-kit.md`). Release runs check the main rules alone. No block has metal fill, so the density rules fail on every baseline and result alike.
 - **Port balance moves a whole clock subtree.** The chain in front of the early port registers moves every register of that subtree, which the trial times but the rule does not judge on its own. A block whose early port registers share a subtree with other port registers gets no balance, and its useful skew is refused (`port_skew`).
 - **Port registers are found from the netlist.** A port that the SDC cuts belongs under `port_skew.exclude`, or the tool holds registers that signoff does not.
 - **Electrical counts during planning are local.** After a what-if edit the timers count violations again only on the changed nets and one cell downstream, so a slew change that passes two cells is seen at the next round's whole count (`tests/test_timer_quiet.py`).

@@ -77,7 +77,7 @@ with two runs at a time. The decoder ran at a load average of 40 to 60 on 15 cor
 | second drop | baseline | 33 min | 272 | 2,135 (pSD.d) | 2,135 | |
 | second drop | result | 33 min | 272 | 2,133 (pSD.d) | 2,133 | none |
 
-The first FFT start's two runs did not finish. The result's run was killed by the kernel's out-of-memory killer after 34 minutes at 22 GB of resident memory, with a second run and signoff's LVS beside it, and left no report. The baseline's run was still building derived layers after 94 minutes at 27 GB when the session had to end. These layouts are streamed by `make drc` rather than signoff's checked GDS, and they need more memory than the machine could give two runs at once.
+The first FFT start's two runs did not finish. The result's run was killed by the kernel's out-of-memory killer after 34 minutes at 22 GB of resident memory, with a second run and signoff's LVS beside it, and left no report. The baseline's run finished alone afterwards in 136 minutes at 28.6 GB, with 2,620 markers, all of pSD.d, so there is no result to compare it with. These layouts are streamed by `make drc` rather than signoff's checked GDS, and they need more memory than the machine could give two runs at once.
 
 `scripts/drc_counts.py` compared each baseline and result, and every rule has as many or fewer markers on the result. LU.a, LU.c, LU.c1, LU.d and LU.d1 have no marker on any variant.
 
@@ -89,6 +89,6 @@ Tiling cuts polygons at the tile edges, and a few rules then flag the cut pieces
 
 - No finished rule has a new marker on the result of any of the three blocks.
 - The kit's extra deck, LU.c and LU.c1 included, finished on the decoder and the second drop when run flat in tiles of 200 µm with a 25 µm border, in 33 to 43 minutes per variant. Its only markers lie on tile seams, and there are no more on either result than on its baseline.
-- On the first FFT start the extra deck did not finish (one run killed for lack of memory, one still running at the session's end), so its LU.c, LU.c1 and front-end extras are not judged there.
+- On the first FFT start the extra deck finished on the baseline only (2,620 pSD.d markers, 136 minutes, 28.6 GB), and the result's run was killed for lack of memory, so no comparison is made there.
 - The first FFT start's main rules were judged by the kit's script alone, on the streamed GDS, whose 1,024 off-grid Metal1 pin markers the runs on signoff's checked GDS of the other two blocks do not show. They are the same on the baseline and the result.
 - The layouts judged are those of release 2.0 and of main before closure, not release 3.0's results.
