@@ -14,6 +14,7 @@ module fft_cmul #(
   input  wire [WIDTH-1:0]    in_re,
   input  wire [WIDTH-1:0]    in_im,
   input  wire                table_write,
+  input  wire                table_select,
   input  wire [LOG2NS-1:0]   table_addr,
   input  wire [2*TWIDTH-1:0] table_data,
   output reg  [WIDTH-1:0]    out_re,
@@ -29,7 +30,7 @@ module fft_cmul #(
 
   fft_mem_1p #(.DEPTH(1 << LOG2NS), .WIDTH(2*TWIDTH), .ABITS(LOG2NS), .USE_SRAM(USE_SRAM)) u_table (
     .clk(clk), .enable(advance | table_write), .write_en(table_write),
-    .addr(table_write ? table_addr : read_index), .write_data(table_data),
+    .addr(table_select ? table_addr : read_index), .write_data(table_data),
     .read_data(table_out));
 
   always @(posedge clk or negedge rst_n) begin

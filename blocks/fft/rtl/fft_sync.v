@@ -1,7 +1,8 @@
 // Two-flop synchronizers and reset synchronizer for the FFT engine.
 
 module fft_sync #(
-  parameter WIDTH = 1
+  parameter WIDTH = 1,
+  parameter RESET = 1
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -12,15 +13,24 @@ module fft_sync #(
   reg [WIDTH-1:0] stage1;
   reg [WIDTH-1:0] stage2;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= {WIDTH{1'b0}};
-      stage2 <= {WIDTH{1'b0}};
-    end else begin
-      stage1 <= d;
-      stage2 <= stage1;
+  generate
+    if (RESET) begin : g_reset
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stage1 <= {WIDTH{1'b0}};
+          stage2 <= {WIDTH{1'b0}};
+        end else begin
+          stage1 <= d;
+          stage2 <= stage1;
+        end
+      end
+    end else begin : g_free
+      always @(posedge clk) begin
+        stage1 <= d;
+        stage2 <= stage1;
+      end
     end
-  end
+  endgenerate
 
   assign q = stage2;
 

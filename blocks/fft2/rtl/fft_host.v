@@ -84,8 +84,8 @@ module fft_host #(
   end
 
   // TRANSFER HOLDING REGISTER
-  // No reset: after a host reset alone the clk side may repeat the last
-  // transfer, which rewrites the same word with the same data.
+  // No reset, so the word stays put while a host reset ends a table write
+  // that is taking it.
   always @(posedge hclk) begin
     if (write_tw_data && !busy) begin
       transfer_table <= table_select;

@@ -73,14 +73,16 @@ module fft_top #(
   wire rst_core_n;
   wire rst_host_n;
   wire rst_div_n;
-  wire rst_scale_n;
+  wire rst_transfer_n;
 
   fft_reset_sync u_rst_core (.clk(clk_core),  .rst_n(rst_n),  .rst_n_sync(rst_core_n));
   fft_reset_sync u_rst_host (.clk(hclk),      .rst_n(hrst_n), .rst_n_sync(rst_host_n));
   fft_reset_sync u_rst_div  (.clk(hclk_div2), .rst_n(hrst_n), .rst_n_sync(rst_div_n));
 
-  // The datapath copy of the schedule follows the host reset, not rst_n.
-  fft_reset_sync u_rst_scale (.clk(clk_core), .rst_n(hrst_n), .rst_n_sync(rst_scale_n));
+  // The datapath ends of the host's transfers and the frame count follow the
+  // host reset, not rst_n, so that a reset of either domain alone resets both
+  // ends of each handshake or neither.
+  fft_reset_sync u_rst_transfer (.clk(clk_core), .rst_n(hrst_n), .rst_n_sync(rst_transfer_n));
 
   always @(posedge hclk or negedge rst_host_n) begin
     if (!rst_host_n)
@@ -88,6 +90,24 @@ module fft_top #(
     else
       divider_q <= ~divider_q;
   end
+
+  // HOST READY
+  // The port opens once every domain behind it has left the host reset: the
+  // datapath end of the transfers through a synchronizer, and the divided
+  // domain, whose clock is a phase of hclk, directly.
+  wire transfer_ready;
+  reg  host_ready_q;
+
+  fft_sync #(.WIDTH(1)) u_sync_ready (.clk(hclk), .rst_n(rst_host_n), .d(rst_transfer_n), .q(transfer_ready));
+
+  always @(posedge hclk or negedge rst_host_n) begin
+    if (!rst_host_n)
+      host_ready_q <= 1'b0;
+    else
+      host_ready_q <= transfer_ready & rst_div_n;
+  end
+
+  assign h_ready = host_ready_q;
 
   // HOST PORT
   wire                run;
@@ -101,11 +121,9 @@ module fft_top #(
   wire                scale_ack_host;
   reg  [7:0]          frames_div_q;
 
-  assign h_ready = rst_host_n;
-
   fft_host #(.LOG2N(LOG2N), .TWIDTH(TWIDTH)) u_host (
     .hclk(hclk), .hrst_n(rst_host_n),
-    .h_sel(h_sel), .h_write(h_write), .h_addr(h_addr), .h_wdata(h_wdata), .h_rdata(h_rdata),
+    .h_sel(h_sel & host_ready_q), .h_write(h_write), .h_addr(h_addr), .h_wdata(h_wdata), .h_rdata(h_rdata),
     .ack(ack_host), .scale_ack(scale_ack_host), .frames(frames_div_q), .run(run),
     .request(request), .transfer_table(transfer_table), .transfer_index(transfer_index),
     .transfer_data(transfer_data), .scale_request(scale_request), .scale(scale));
@@ -115,20 +133,37 @@ module fft_top #(
   wire request_core;
   reg  request_seen;
 
-  fft_sync #(.WIDTH(1)) u_sync_run     (.clk(clk_core), .rst_n(rst_core_n), .d(run),     .q(run_core));
-  fft_sync #(.WIDTH(1)) u_sync_request (.clk(clk_core), .rst_n(rst_core_n), .d(request), .q(request_core));
-  fft_sync #(.WIDTH(1)) u_sync_ack     (.clk(hclk),     .rst_n(rst_host_n), .d(request_seen), .q(ack_host));
+  // run_core has no reset, so no reset changes it between clock edges. The
+  // table write below depends on it. hrst_n clears run, which then crosses
+  // like any other change.
+  fft_sync #(.WIDTH(1), .RESET(0)) u_sync_run (.clk(clk_core), .rst_n(1'b1), .d(run), .q(run_core));
 
+  fft_sync #(.WIDTH(1)) u_sync_request (.clk(clk_core), .rst_n(rst_transfer_n), .d(request),      .q(request_core));
+  fft_sync #(.WIDTH(1)) u_sync_ack     (.clk(hclk),     .rst_n(rst_host_n),     .d(request_seen), .q(ack_host));
+
+  // TABLE WRITE
   // Table writes wait until the stream is stopped, since the tables are
-  // single-port and are read at every step while running.
-  wire table_write = (request_core ^ request_seen) & ~run_core;
+  // single-port and are read at every step while running. The strobe is a
+  // register, so that a reset can end a write but never start one, and the
+  // address select is a copy of it without reset, so that a reset never
+  // moves the address under a write. The acknowledge follows the write.
+  reg  table_write_q;
+  reg  table_select_q;
+  wire table_write_next = (request_core ^ request_seen) & ~run_core & ~table_write_q;
 
-  always @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n)
-      request_seen <= 1'b0;
-    else if (table_write)
-      request_seen <= request_core;
+  always @(posedge clk_core or negedge rst_transfer_n) begin
+    if (!rst_transfer_n) begin
+      request_seen  <= 1'b0;
+      table_write_q <= 1'b0;
+    end else begin
+      table_write_q <= table_write_next;
+      if (table_write_q)
+        request_seen <= request_core;
+    end
   end
+
+  always @(posedge clk_core)
+    table_select_q <= table_write_next;
 
   // SCHEDULE TRANSFER
   // Taken while the stream runs too. SCALE is held in the host until the
@@ -137,11 +172,11 @@ module fft_top #(
   reg              scale_seen;
   reg  [LOG2N-1:0] schedule_core;
 
-  fft_sync #(.WIDTH(1)) u_sync_scale_request (.clk(clk_core), .rst_n(rst_scale_n), .d(scale_request), .q(scale_request_core));
+  fft_sync #(.WIDTH(1)) u_sync_scale_request (.clk(clk_core), .rst_n(rst_transfer_n), .d(scale_request), .q(scale_request_core));
   fft_sync #(.WIDTH(1)) u_sync_scale_ack     (.clk(hclk),     .rst_n(rst_host_n),  .d(scale_seen),    .q(scale_ack_host));
 
-  always @(posedge clk_core or negedge rst_scale_n) begin
-    if (!rst_scale_n) begin
+  always @(posedge clk_core or negedge rst_transfer_n) begin
+    if (!rst_transfer_n) begin
       scale_seen    <= 1'b0;
       schedule_core <= {LOG2N{1'b1}};
     end else if (scale_request_core ^ scale_seen) begin
@@ -210,17 +245,24 @@ module fft_top #(
   end
 
   // FRAME COUNT
-  // Counted in the datapath and passed to the divided host clock in Gray code.
-  reg [7:0] frames_core;
-  reg [7:0] frames_gray_q;
+  // Counted on the datapath clock under the host reset and passed to the
+  // divided host clock in Gray code, so that the code moves one step at a
+  // time whatever rst_n does. The frame end comes from the stream, which
+  // rst_n clears at any time, so it is sampled twice before it is counted.
+  // A reset can only lower it.
+  wire       frame_done;
+  reg  [7:0] frames_core;
+  reg  [7:0] frames_gray_q;
   wire [7:0] frames_gray_div;
 
-  always @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  fft_sync #(.WIDTH(1)) u_sync_frame_done (.clk(clk_core), .rst_n(rst_transfer_n), .d(advance & (&step)), .q(frame_done));
+
+  always @(posedge clk_core or negedge rst_transfer_n) begin
+    if (!rst_transfer_n) begin
       frames_core   <= 8'd0;
       frames_gray_q <= 8'd0;
     end else begin
-      if (advance && &step)
+      if (frame_done)
         frames_core <= frames_core + 1'b1;
       frames_gray_q <= frames_core ^ (frames_core >> 1);
     end
@@ -293,7 +335,7 @@ module fft_top #(
                    .USE_SRAM((1 << LOG2NS) >= TW_SRAM_MIN)) u_mul (
           .clk(clk_core), .rst_n(rst_core_n), .advance(advance), .position(mul_position),
           .in_re(bf_re), .in_im(bf_im),
-          .table_write(table_write && transfer_table == PAIR),
+          .table_write(table_write_q && transfer_table == PAIR), .table_select(table_select_q),
           .table_addr(transfer_index[LOG2NS-1:0]), .table_data(transfer_data),
           .out_re(chain_re[(stage+1)*WIDTH +: WIDTH]), .out_im(chain_im[(stage+1)*WIDTH +: WIDTH]));
       end else begin : g_pass
