@@ -264,6 +264,7 @@ module fft_tb;
   int  sample_index = 0;
   int  dut_step = 0;
   int  frames_total = 0;
+  bit  count_held = 1'b0;
   int  frames_checked = 0;
   int  frame_errors = 0;
   int  output_index = 0;
@@ -353,7 +354,7 @@ module fft_tb;
       feed_alternate = pending_schedule;
       feed_either    = schedule_open;
     end
-    if (dut_step == N - 1)
+    if (dut_step == N - 1 && !count_held)
       frames_total++;
     dut_step = (dut_step + 1) % N;
     sample_index++;
@@ -462,7 +463,7 @@ module fft_tb;
     end
   endfunction
 
-  function automatic void start_epoch(int kind);
+  function automatic void start_epoch();
     expected_re.delete();
     expected_im.delete();
     alternate_re.delete();
@@ -476,8 +477,6 @@ module fft_tb;
     frame_errors = 0;
     sample_index = 0;
     dut_step     = 0;
-    if (kind == EPOCH_RESET)
-      frames_total = 0;
     make_frame(feed_re, feed_im);
     hold_offer = 1'b1;
   endfunction
@@ -513,7 +512,7 @@ module fft_tb;
     end
 
     if (epoch_request != EPOCH_NONE) begin
-      start_epoch(epoch_request);
+      start_epoch();
       epoch_request = EPOCH_NONE;
       refill        = 1'b1;
     end
@@ -562,10 +561,19 @@ module fft_tb;
     check_reset_ports();
   end
 
-  // A host reset returns the datapath's schedule to all ones as well
-  always @(negedge hrst_n)
+  // HOST RESET
+  // The frame count restarts from 0 and holds until the port opens again, so
+  // a frame that ends while run is still crossing is not counted. The
+  // datapath's schedule returns to all ones.
+  always @(negedge hrst_n) begin
+    frames_total = 0;
+    count_held   = 1'b1;
     if (DROP == 2)
       model_schedule = ALL_STAGES;
+  end
+
+  always @(posedge h_ready)
+    count_held = 1'b0;
 
   // HOST PORT
   // Accesses are driven on the falling edge and complete on the first rising
