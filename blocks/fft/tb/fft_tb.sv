@@ -71,32 +71,86 @@ module fft_tb;
   bit    verbose         = 1'b0;
   bit    corrupt_twiddle = 1'b0;
   bit    corrupt_scale   = 1'b0;
+  bit    corrupt_latency = 1'b0;
 
   // CLOCKS
   // clk runs at +period_ns and hclk at +hclk_ratio times that (1.4 unless
   // told), starting a third of a period later. In test mode clk is held
   // still so that any use of it shows up as a stuck stream.
-  real period_ns  = 10.0;
-  real hclk_ratio = 1.4;
-  bit  clk_enable = 1'b1;
+  real period_ns      = 10.0;
+  real hclk_ratio     = 1.4;
+  real start_ratio    = 1.4;
+  bit  clk_enable     = 1'b1;
+  bit  clocks_parked  = 1'b0;
+  bit  clk_stopped    = 1'b0;
+  bit  hclk_stopped   = 1'b0;
+  real clk_restart_ns = 0.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("hclk_ratio=%f", hclk_ratio));
+    start_ratio = hclk_ratio;
     fork
       forever begin
         #(period_ns / 2.0);
         if (clk_enable)
           clk = ~clk;
+        if (clocks_parked && !clk) begin
+          clk_stopped = 1'b1;
+          wait (!clocks_parked);
+          #(clk_restart_ns);
+          clk_stopped = 1'b0;
+        end
       end
       begin
         #(0.33 * period_ns);
-        forever #(hclk_ratio * period_ns / 2.0) hclk = ~hclk;
+        forever begin
+          #(hclk_ratio * period_ns / 2.0);
+          hclk = ~hclk;
+          if (clocks_parked && !hclk) begin
+            hclk_stopped = 1'b1;
+            wait (!clocks_parked);
+            hclk_stopped = 1'b0;
+          end
+        end
       end
     join
   end
 
+  // Both clocks stop low and start again with clk rising clk_phase_ns after
+  // hclk, so that a sequence counted in hclk cycles from here meets clk at a
+  // known phase. Only for a stopped stream.
+  task automatic set_clocks(real ratio, real clk_phase_ns);
+    real hclk_half = ratio * period_ns / 2.0;
+    clocks_parked = 1'b1;
+    wait (clk_stopped && hclk_stopped);
+    hclk_ratio     = ratio;
+    clk_restart_ns = hclk_half + clk_phase_ns - period_ns / 2.0;
+    while (clk_restart_ns < 0.0)
+      clk_restart_ns += period_ns;
+    clocks_parked = 1'b0;
+    wait (!clk_stopped && !hclk_stopped);
+    @(posedge hclk);
+  endtask
+
   wire stream_clock = test_mode ? hclk : clk;
+
+  // Edge records for the latency and first-cycle checks
+  longint clk_edges      = 0;
+  longint hclk_clk_edges = 0;
+  real    hclk_rise_ns   = 0.0;
+  real    stream_rise_ns = 0.0;
+
+  always @(posedge clk)
+    clk_edges++;
+
+  always @(posedge hclk) begin
+    hclk_rise_ns   = $realtime;
+    hclk_clk_edges = clk_edges;
+  end
+
+  always @(posedge stream_clock)
+    stream_rise_ns = $realtime;
 
   // RANDOM NUMBERS
   // A local generator keeps runs repeatable from +seed on any simulator.
@@ -265,6 +319,10 @@ module fft_tb;
   int  dut_step = 0;
   int  frames_total = 0;
   bit  count_held = 1'b0;
+  bit  count_settled = 1'b0;
+  bit  timing_frames = 1'b0;
+  int  frame_end_count [$];
+  real frame_end_ns [$];
   int  frames_checked = 0;
   int  frame_errors = 0;
   int  output_index = 0;
@@ -354,8 +412,13 @@ module fft_tb;
       feed_alternate = pending_schedule;
       feed_either    = schedule_open;
     end
-    if (dut_step == N - 1 && !count_held)
+    if (dut_step == N - 1 && !count_held) begin
       frames_total++;
+      if (timing_frames) begin
+        frame_end_count.push_back(frames_total % 256);
+        frame_end_ns.push_back(stream_rise_ns);
+      end
+    end
     dut_step = (dut_step + 1) % N;
     sample_index++;
     if (sample_index == N) begin
@@ -543,13 +606,19 @@ module fft_tb;
       report_failure("h_ready is high while hrst_n is low");
   endfunction
 
+  // A picosecond after the edge, so that a reset falling in the same time
+  // step has reached the flops
   always @(negedge clk)
-    if ($realtime > 0.0)
+    if ($realtime > 0.0) begin
+      #0.001;
       check_reset_ports();
+    end
 
   always @(negedge hclk)
-    if ($realtime > 0.0)
+    if ($realtime > 0.0) begin
+      #0.001;
       check_reset_ports();
+    end
 
   always @(negedge rst_n) begin
     #0.1;
@@ -561,29 +630,41 @@ module fft_tb;
     check_reset_ports();
   end
 
-  // HOST RESET
-  // The frame count restarts from 0 and holds until the port opens again, so
-  // a frame that ends while run is still crossing is not counted. The
-  // datapath's schedule returns to all ones.
-  always @(negedge hrst_n) begin
-    frames_total = 0;
-    count_held   = 1'b1;
-    if (DROP == 2)
-      model_schedule = ALL_STAGES;
-  end
-
-  always @(posedge h_ready)
-    count_held = 1'b0;
+  // TWIDDLE TRANSFER STATE
+  // A word is pending from the write that took it until a STATUS read shows
+  // busy at 0, and is then in its table.
+  bit          word_pending    = 1'b0;
+  bit          request_toggle  = 1'b0;
+  int          pending_pair    = 0;
+  int          pending_index   = 0;
+  logic [31:0] pending_word    = '0;
+  bit          touched [4][N]  = '{default: '{default: 1'b0}};
+  bit          probe_present   = 1'b0;
+  real         core_release_ns = 0.0;
+  real         port_open_ns    = 0.0;
 
   // HOST PORT
   // Accesses are driven on the falling edge and complete on the first rising
   // edge that finds h_ready high; read data is taken one falling edge later.
-  bit host_waited = 1'b0;
+  // The bench keeps its own copy of run and TW_ADDR as written.
+  bit     host_waited      = 1'b0;
+  bit     host_run         = 1'b0;
+  int     host_pair        = 0;
+  int     host_index       = 0;
+  real    access_ns        = 0.0;
+  longint access_clk_edges = 0;
 
   task automatic host_access(input bit write, input logic [3:0] addr, input logic [31:0] data,
                              output logic [31:0] read_data);
-    bit ready;
     @(negedge hclk);
+    host_present(write, addr, data, read_data);
+  endtask
+
+  // Drives the access at once, so hclk must be low. Called again as soon as
+  // it returns, it takes the next host cycle.
+  task automatic host_present(input bit write, input logic [3:0] addr, input logic [31:0] data,
+                              output logic [31:0] read_data);
+    bit ready;
     h_sel       = 1'b1;
     h_write     = write;
     h_addr      = addr;
@@ -596,10 +677,32 @@ module fft_tb;
       ready = h_ready;
     end
     @(negedge hclk);
-    h_sel     = 1'b0;
-    h_write   = 1'b0;
-    read_data = h_rdata;
+    h_sel            = 1'b0;
+    h_write          = 1'b0;
+    read_data        = h_rdata;
+    access_ns        = hclk_rise_ns;
+    access_clk_edges = hclk_clk_edges;
+    if (write && addr == ADDR_CTRL)
+      host_run = data[0];
+    if (write && addr == ADDR_TW_ADDR) begin
+      host_pair  = int'(data[17:16]);
+      host_index = int'(data[LOG2N-1:0]);
+    end
   endtask
+
+  // The first host cycle after now
+  task automatic await_host_slot();
+    if (hclk)
+      @(negedge hclk);
+  endtask
+
+  // The last access must have been taken on the first rising hclk edge
+  // after since_ns
+  function automatic void check_first_cycle(real since_ns, string what);
+    if (access_ns <= since_ns || access_ns - since_ns > hclk_ratio * period_ns + 0.001)
+      report_failure($sformatf("%0s was taken at %0.3f ns, not in the first host cycle after %0.3f ns",
+                               what, access_ns, since_ns));
+  endfunction
 
   task automatic host_write(input logic [3:0] addr, input logic [31:0] data);
     logic [31:0] unused;
@@ -637,6 +740,31 @@ module fft_tb;
   task automatic wait_scale_idle();
     wait_status_clear(3, "scale_busy");
   endtask
+
+  // HOST RESET
+  // The frame count restarts from 0 and holds until the port opens again, so
+  // a frame that ends while run is still crossing is not counted. The
+  // datapath's schedule returns to all ones, and a pending twiddle word is
+  // dropped.
+  always @(negedge hrst_n) begin
+    frames_total   = 0;
+    count_held     = 1'b1;
+    host_run       = 1'b0;
+    host_pair      = 0;
+    host_index     = 0;
+    word_pending   = 1'b0;
+    request_toggle = 1'b0;
+    if (DROP == 2)
+      model_schedule = ALL_STAGES;
+  end
+
+  always @(posedge h_ready) begin
+    count_held   = 1'b0;
+    port_open_ns = $realtime;
+  end
+
+  always @(posedge rst_n)
+    core_release_ns = $realtime;
 
   // TWIDDLE LOADING
   // With +corrupt_twiddle one word reaches the design flipped while the model
@@ -693,6 +821,184 @@ module fft_tb;
 
   task automatic wait_mid_frame();
     wait_stream(1 + random_below(N));
+  endtask
+
+  // TRANSFER RULES
+  // Every STATUS read of the reset tests goes through check_status: busy
+  // only while a word is pending, never overrun, run as written, and once
+  // the stream has settled the frame count of the model.
+  function automatic void land_word();
+    twiddle_re[pending_pair][pending_index] = int'($signed(pending_word[2*TWIDTH-1:TWIDTH]));
+    twiddle_im[pending_pair][pending_index] = int'($signed(pending_word[TWIDTH-1:0]));
+    word_pending = 1'b0;
+  endfunction
+
+  function automatic void check_status(logic [31:0] status, string when);
+    if (status[0] && !word_pending)
+      report_failure($sformatf("%0s: STATUS busy with no transfer pending", when));
+    if (!status[0] && word_pending)
+      land_word();
+    if (status[1] != host_run)
+      report_failure($sformatf("%0s: STATUS run %0d, written %0d", when, status[1], host_run));
+    if (status[2])
+      report_failure($sformatf("%0s: STATUS overrun", when));
+    if (count_settled && int'(status[15:8]) != frames_total % 256)
+      report_failure($sformatf("%0s: STATUS frames %0d, expected %0d", when, status[15:8],
+                               frames_total % 256));
+  endfunction
+
+  task automatic present_status(string when);
+    logic [31:0] status;
+    host_present(1'b0, ADDR_STATUS, 32'd0, status);
+    check_status(status, when);
+  endtask
+
+  task automatic read_status(string when);
+    @(negedge hclk);
+    present_status(when);
+  endtask
+
+  task automatic poll_done(string when);
+    int polls = 0;
+    while (word_pending && polls < 200) begin
+      read_status(when);
+      polls++;
+    end
+    if (word_pending)
+      report_failure($sformatf("%0s: busy did not clear in %0d polls", when, polls));
+  endtask
+
+  // STATUS in every host cycle for a full round trip of the transfer after
+  // a word is shown done, so that busy coming back is seen
+  task automatic watch_idle(string when);
+    real until_ns = $realtime + 10.0 * period_ns + 4.0 * hclk_ratio * period_ns;
+    @(negedge hclk);
+    while ($realtime < until_ns)
+      present_status(when);
+  endtask
+
+  task automatic present_address(int pair, int index);
+    logic [31:0] unused;
+    host_present(1'b1, ADDR_TW_ADDR, (32'(pair) << 16) | 32'(index), unused);
+  endtask
+
+  task automatic write_address(int pair, int index);
+    @(negedge hclk);
+    present_address(pair, index);
+  endtask
+
+  // Nothing is pending, so the write must be taken and the index advance
+  task automatic present_word(logic [31:0] word);
+    logic [31:0] unused;
+    int size = N >> (2 * host_pair);
+    host_present(1'b1, ADDR_TW_DATA, word, unused);
+    word_pending  = 1'b1;
+    pending_pair  = host_pair;
+    pending_index = host_index % size;
+    pending_word  = word;
+    touched[pending_pair][pending_index] = 1'b1;
+    host_index     = (host_index + 1) % N;
+    request_toggle = ~request_toggle;
+  endtask
+
+  task automatic write_word(logic [31:0] word);
+    @(negedge hclk);
+    present_word(word);
+  endtask
+
+  task automatic check_address(string when);
+    expect_read(ADDR_TW_ADDR, 32'h0003_ffff, (32'(host_pair) << 16) | 32'(host_index),
+                $sformatf("%0s: TW_ADDR", when));
+  endtask
+
+  // At least one word, done, and the request toggle left at the value given
+  task automatic words_to_toggle(bit toggle, string when);
+    int pair;
+    int index;
+    do begin
+      pick_entry(pair, index);
+      write_address(pair, index);
+      write_word(fresh_word(pair, index));
+      poll_done(when);
+      watch_idle(when);
+    end while (request_toggle != toggle);
+  endtask
+
+  function automatic void pick_entry(output int pair, output int index);
+    pair  = random_below(MULTIPLIERS);
+    index = random_below(N >> (2 * pair));
+  endfunction
+
+  // Flips the second bit from the top of both halves at least, so that a
+  // frame shows whether the table holds the old word or the new one.
+  function automatic logic [31:0] fresh_word(int pair, int index);
+    logic [TWIDTH-1:0] flip_re = TWIDTH'(random_word()) | TWIDTH'(1 << (TWIDTH - 2));
+    logic [TWIDTH-1:0] flip_im = TWIDTH'(random_word()) | TWIDTH'(1 << (TWIDTH - 2));
+    return twiddle_word(pair, index) ^ 32'({flip_re, flip_im});
+  endfunction
+
+  task automatic settle_count();
+    repeat (24) @(negedge hclk);
+    count_settled = 1'b1;
+  endtask
+
+  // Frames computed from here on follow the model's tables bit for bit
+  task automatic check_by_frames(int count);
+    count_settled = 1'b0;
+    restart_epoch(EPOCH_RESTART);
+    host_write(ADDR_CTRL, 32'd1);
+    stream_frames(count);
+    host_write(ADDR_CTRL, 32'd0);
+    stop_stream();
+    settle_count();
+  endtask
+
+  // A host reset first, so that the bench knows the request toggle
+  task automatic begin_reset_test(real ratio);
+    stop_stream();
+    host_write(ADDR_CTRL, 32'd0);
+    wait_not_busy();
+    loose_enable = 1'b0;
+    set_stalls(20, 20);
+    set_clocks(ratio, 0.5 * period_ns);
+    @(posedge hclk);
+    #1;
+    hrst_n = 1'b0;
+    repeat (4) @(posedge hclk);
+    #1;
+    hrst_n = 1'b1;
+    wait (h_ready);
+    settle_count();
+  endtask
+
+  // The tables go back to the loaded words and the frames are held to the
+  // float DFT again
+  task automatic end_reset_test();
+    build_twiddles();
+    for (int pair = 0; pair < MULTIPLIERS; pair++) begin
+      for (int index = 0; index < (N >> (2 * pair)); index++) begin
+        if (touched[pair][index]) begin
+          write_address(pair, index);
+          write_word(twiddle_word(pair, index));
+          poll_done("restoring the tables");
+          touched[pair][index] = 1'b0;
+        end
+      end
+    end
+    loose_enable = 1'b1;
+    set_clocks(start_ratio, 0.5 * period_ns);
+    check_by_frames(2);
+    count_settled = 1'b0;
+    restart_epoch(EPOCH_RESTART);
+    host_write(ADDR_CTRL, 32'd1);
+  endtask
+
+  // A datapath reset of width_ns, falling fall_ns after now
+  task automatic pulse_core_reset_at(real fall_ns, real width_ns);
+    #(fall_ns);
+    rst_n = 1'b0;
+    #(width_ns);
+    rst_n = 1'b1;
   endtask
 
   // TESTS
@@ -787,6 +1093,7 @@ module fft_tb;
   endtask
 
   task automatic test_reset_core();
+    logic [31:0] status;
     set_stalls(20, 20);
     for (int round = 0; round < 2; round++) begin
       stream_frames(1);
@@ -800,14 +1107,28 @@ module fft_tb;
       expect_read(ADDR_CTRL, 32'h1, 32'h1, "CTRL run during a datapath reset");
       wait_stream(6);
 
-      // Release with a sample held
+      // Release with a sample held, and a host access in the first hclk
+      // cycle after it
       @(posedge stream_clock);
       #1;
       rst_n = 1'b1;
+      await_host_slot();
+      if (round == 0) begin
+        host_present(1'b0, ADDR_STATUS, 32'd0, status);
+        check_first_cycle(core_release_ns, "STATUS after a datapath reset");
+        if (status[2:0] != 3'b010)
+          report_failure($sformatf("STATUS after a datapath reset: overrun, run, busy %b, expected 010",
+                                   status[2:0]));
+      end else begin
+        host_present(1'b1, ADDR_TW_ADDR, 32'h0000_0003, status);
+        check_first_cycle(core_release_ns, "TW_ADDR after a datapath reset");
+        expect_read(ADDR_TW_ADDR, 32'h0003_ffff, 32'h0000_0003,
+                    "TW_ADDR written in the first host cycle after a datapath reset");
+      end
       stream_frames(2);
     end
     stop_stream();
-    check_frame_counter("frame count since the datapath reset");
+    check_frame_counter("frame count across datapath resets");
   endtask
 
   // The first host access after each host reset is presented while still in
@@ -1158,6 +1479,423 @@ module fft_tb;
     check_frame_counter("frame count since the datapath reset");
   endtask
 
+  // RESETS UNDER THE TWIDDLE TRANSFER
+  // A TW_DATA write with rst_n falling offset_ns after the edge that takes
+  // it and held for two clk cycles, then STATUS from the first host cycle
+  // after the release until busy reads 0. The write is driven at a falling
+  // hclk edge, so the edge that takes it is half an hclk period away.
+  task automatic core_reset_word(logic [31:0] word, int offset_ns, string when);
+    real half = hclk_ratio * period_ns / 2.0;
+    @(negedge hclk);
+    fork
+      present_word(word);
+      pulse_core_reset_at(half + real'(offset_ns), 2.0 * period_ns);
+    join
+    await_host_slot();
+    present_status(when);
+    check_first_cycle(core_release_ns, $sformatf("%0s: STATUS", when));
+    poll_done(when);
+  endtask
+
+  // TW_ADDR, then TW_DATA in the next host cycle with rst_n falling from
+  // 10 ns before to 30 ns after it. Each offset gets two words, so the
+  // request toggle is at 1 before one of them.
+  task automatic test_twiddle_core_reset();
+    begin_reset_test(2.39);
+    for (int offset = -10; offset <= 30; offset += 2) begin
+      for (int turn = 0; turn < 2; turn++) begin
+        int pair;
+        int index;
+        pick_entry(pair, index);
+        write_address(pair, index);
+        core_reset_word(fresh_word(pair, index), offset,
+                        $sformatf("rst_n %0d ns after TW_DATA, word %0d", offset, turn));
+        watch_idle($sformatf("rst_n %0d ns after TW_DATA, word %0d", offset, turn));
+        check_address($sformatf("rst_n %0d ns after TW_DATA, word %0d", offset, turn));
+        check_by_frames(1);
+      end
+    end
+    end_reset_test();
+  endtask
+
+  // A sequential load, each word followed by rst_n 0 to 126 ns after it and
+  // the next word written as soon as busy reads 0
+  task automatic test_twiddle_core_sweep();
+    int pair;
+    int start;
+    int words = 0;
+    begin_reset_test(2.39);
+    pick_entry(pair, start);
+    write_address(pair, start);
+    for (int offset = 0; offset <= 126; offset += 2) begin
+      for (int turn = 0; turn < 2; turn++) begin
+        core_reset_word(fresh_word(pair, host_index % (N >> (2 * pair))), offset,
+                        $sformatf("rst_n %0d ns after TW_DATA, word %0d", offset, turn));
+        words++;
+        if (words % (N >> (2 * pair)) == 0) begin
+          check_address($sformatf("after %0d words", words));
+          check_by_frames(1);
+        end
+      end
+    end
+    check_address($sformatf("after %0d words", words));
+    check_by_frames(1);
+    end_reset_test();
+  endtask
+
+  // rst_n of 1 to 3 clk cycles while streaming, with a word done before it
+  // and the request toggle at either value. STATUS is read in the first host
+  // cycle after the release and TW_DATA written in the next. That word must
+  // wait for run to clear and then land.
+  task automatic test_twiddle_core_running();
+    begin_reset_test(1.03);
+    for (int round = 0; round < 24; round++) begin
+      int    width  = 1 + round % 3;
+      bit    toggle = (round / 3) % 2 == 0;
+      real   phase  = real'(round / 6) * period_ns / 4.0 + 0.4;
+      string when   = $sformatf("rst_n for %0d clk cycles while running, toggle at %0d, round %0d",
+                                width, toggle, round);
+      int    pair;
+      int    index;
+
+      // Words done
+      set_clocks(1.03, phase);
+      words_to_toggle(toggle, when);
+      pick_entry(pair, index);
+      write_address(pair, index);
+
+      // Reset mid-frame
+      count_settled = 1'b0;
+      restart_epoch(EPOCH_RESTART);
+      host_write(ADDR_CTRL, 32'd1);
+      stream_frames(1);
+      wait_mid_frame();
+      @(posedge stream_clock);
+      #((0.1 + 0.3 * random_fraction()) * period_ns);
+      rst_n         = 1'b0;
+      epoch_request = EPOCH_RESET;
+      #(real'(width) * period_ns);
+      rst_n = 1'b1;
+
+      // Accesses right after the release
+      await_host_slot();
+      present_status(when);
+      check_first_cycle(core_release_ns, $sformatf("%0s: STATUS", when));
+      present_word(fresh_word(pair, index));
+      present_status(when);
+      check_address(when);
+      stream_frames(1);
+
+      // Landed once run is 0
+      host_write(ADDR_CTRL, 32'd0);
+      stop_stream();
+      poll_done(when);
+      watch_idle(when);
+      check_by_frames(1);
+    end
+    end_reset_test();
+  endtask
+
+  // Words done up to the given request toggle, then hrst_n low for width
+  // hclk cycles at the given clk phase, with TW_ADDR and TW_DATA taken in
+  // the first two host cycles after h_ready and STATUS in the third
+  task automatic host_reset_word(int width, bit toggle, real phase, string when);
+    int pair;
+    int index;
+    bit waited;
+    words_to_toggle(toggle, when);
+
+    set_clocks(0.51, phase);
+    @(posedge hclk);
+    #(0.1 * hclk_ratio * period_ns);
+    hrst_n = 1'b0;
+    pick_entry(pair, index);
+    fork
+      begin
+        @(negedge hclk);
+        present_address(pair, index);
+        waited = host_waited;
+        check_first_cycle(port_open_ns, $sformatf("%0s: TW_ADDR", when));
+        present_word(fresh_word(pair, index));
+        present_status(when);
+      end
+      begin
+        #(real'(width) * hclk_ratio * period_ns);
+        hrst_n = 1'b1;
+      end
+    join
+    if (!waited)
+      report_failure($sformatf("%0s: TW_ADDR did not wait for h_ready", when));
+    check_address(when);
+    poll_done(when);
+    watch_idle(when);
+  endtask
+
+  // A word written and hrst_n falling delay hclk cycles later, before, while
+  // or after the datapath takes it. The word may or may not have landed, so
+  // it is written again in the first host cycles after h_ready. No other
+  // entry may change.
+  task automatic host_reset_pending(int delay, real phase, string when);
+    int          pair;
+    int          index;
+    logic [31:0] word;
+    pick_entry(pair, index);
+    word = fresh_word(pair, index);
+    set_clocks(0.51, phase);
+    write_address(pair, index);
+    write_word(word);
+    repeat (delay) @(posedge hclk);
+    #(0.1 * hclk_ratio * period_ns);
+    hrst_n = 1'b0;
+    fork
+      begin
+        @(negedge hclk);
+        present_address(pair, index);
+        present_word(word);
+        present_status(when);
+      end
+      begin
+        #(2.0 * hclk_ratio * period_ns);
+        hrst_n = 1'b1;
+      end
+    join
+    check_address(when);
+    poll_done(when);
+    watch_idle(when);
+  endtask
+
+  task automatic test_twiddle_host_reset();
+    begin_reset_test(0.51);
+    for (int round = 0; round < 48; round++) begin
+      int  width  = (round >= 40 && round < 44) ? 30 : 1 + round % 2;
+      bit  toggle = (round < 40) || round % 2 == 1;
+      real phase  = real'(round % 40 / 2) * 0.5;
+      host_reset_word(width, toggle, phase,
+                      $sformatf("hrst_n for %0d hclk cycles at clk phase %0.2f ns, toggle at %0d",
+                                width, phase, toggle));
+      check_by_frames(1);
+    end
+    for (int delay = 0; delay < 16; delay++) begin
+      host_reset_pending(delay, real'(delay) * 0.6,
+                         $sformatf("hrst_n %0d hclk cycles after TW_DATA", delay));
+      check_by_frames(1);
+    end
+    end_reset_test();
+  endtask
+
+  // The probe, when built in, fails any table write in a clk cycle where the
+  // holding register has just changed, and any write with no word pending.
+  task automatic test_twiddle_holding();
+    begin_reset_test(0.51);
+    if (!probe_present)
+      $display("%0s: built without fft_probe.sv, so the holding register is not watched",
+               test_name);
+    for (int round = 0; round < 40; round++) begin
+      real phase = real'(round) * 0.25;
+      host_reset_word(1, 1'b1, phase,
+                      $sformatf("hrst_n for 1 hclk cycle at clk phase %0.2f ns", phase));
+      check_by_frames(1);
+    end
+    end_reset_test();
+  endtask
+
+  // Frames streamed and run cleared, then hrst_n low for 1 to 4 hclk cycles
+  // and sixteen STATUS reads from the first host cycle after h_ready, each
+  // showing a count of 0
+  task automatic test_frames_host_reset();
+    begin_reset_test(0.77);
+    for (int round = 0; round < 16; round++) begin
+      int    width = 1 + round % 4;
+      real   phase = real'(round / 4) * period_ns / 4.0 + 0.3;
+      string when  = $sformatf("read after hrst_n for %0d hclk cycles", width);
+      check_by_frames(5);
+      read_status("before the host reset");
+      set_clocks(0.77, phase);
+      @(posedge hclk);
+      #(0.1 * hclk_ratio * period_ns);
+      hrst_n = 1'b0;
+      fork
+        begin
+          @(negedge hclk);
+          present_status(when);
+          check_first_cycle(port_open_ns, $sformatf("%0s: the first STATUS", when));
+          repeat (15)
+            present_status(when);
+        end
+        begin
+          #(real'(width) * hclk_ratio * period_ns);
+          hrst_n = 1'b1;
+        end
+      join
+    end
+    end_reset_test();
+  endtask
+
+  // LATENCY
+  // Each figure is the worst over sixteen clk phases per clock ratio, or two
+  // at full size, where a frame takes a thousand cycles. Run changes are
+  // counted in clk edges after the hclk edge of the CTRL write, the rest in
+  // ns.
+  localparam int LATENCY_IN_READY_FALL  = 0;
+  localparam int LATENCY_OUT_VALID_FALL = 1;
+  localparam int LATENCY_IN_READY_RISE  = 2;
+  localparam int LATENCY_BUSY           = 3;
+  localparam int LATENCY_SCALE_BUSY     = 4;
+  localparam int LATENCY_FRAME          = 5;
+  localparam int LATENCY_H_READY        = 6;
+  localparam int LATENCY_KINDS          = 7;
+
+  localparam string LATENCY_NAMES [LATENCY_KINDS] = '{
+    "in_ready fall after run cleared", "out_valid fall after run cleared",
+    "in_ready rise after run set", "busy clear after TW_DATA", "scale_busy clear after SCALE",
+    "frame count at STATUS after the last sample", "h_ready rise after hrst_n"};
+
+  real    latency_worst [LATENCY_KINDS] = '{default: 0.0};
+  real    latency_bound [LATENCY_KINDS] = '{default: 0.0};
+  longint in_ready_rose_edge  = -1;
+  longint in_ready_fell_edge  = -1;
+  longint out_valid_fell_edge = -1;
+
+  always @(posedge in_ready)
+    in_ready_rose_edge = clk_edges;
+
+  always @(negedge in_ready)
+    in_ready_fell_edge = clk_edges;
+
+  always @(negedge out_valid)
+    out_valid_fell_edge = clk_edges;
+
+  // With +corrupt_latency every bound is halved, and the run must fail
+  function automatic void note_latency(int kind, real value, real bound, string when);
+    if (corrupt_latency)
+      bound = bound / 2.0;
+    if (value > latency_worst[kind])
+      latency_worst[kind] = value;
+    latency_bound[kind] = bound;
+    if (value > bound)
+      report_failure($sformatf("%0s: %0s took %0.2f, above its bound of %0.2f", when,
+                               LATENCY_NAMES[kind], value, bound));
+  endfunction
+
+  function automatic real edges_since(longint edge_count, longint start);
+    return (edge_count < 0) ? 1.0e9 : real'(edge_count - start);
+  endfunction
+
+  task automatic measure_latency(int step_index);
+    real   clk_ns  = period_ns;
+    real   hclk_ns = hclk_ratio * period_ns;
+    real   ready_bound = (6.0 * hclk_ns > 2.0 * clk_ns + 3.0 * hclk_ns) ? 6.0 * hclk_ns
+                                                                    : 2.0 * clk_ns + 3.0 * hclk_ns;
+    real   write_ns;
+    real   rise_ns;
+    string when = $sformatf("hclk_ratio %0.2f, phase %0d", hclk_ratio, step_index);
+    logic [31:0] status;
+    int    pair;
+    int    index;
+    int    polls;
+    int    target;
+
+    // run set, then cleared while streaming
+    set_stalls(0, 0);
+    restart_epoch(EPOCH_RESTART);
+    in_ready_rose_edge = -1;
+    host_write(ADDR_CTRL, 32'd1);
+    repeat (8) @(negedge clk);
+    note_latency(LATENCY_IN_READY_RISE, edges_since(in_ready_rose_edge, access_clk_edges), 4.0, when);
+    stream_frames(2);
+    if (!out_valid || !in_ready)
+      report_failure($sformatf("%0s: the stream was not flowing when run was cleared", when));
+    in_ready_fell_edge  = -1;
+    out_valid_fell_edge = -1;
+    host_write(ADDR_CTRL, 32'd0);
+    repeat (8) @(negedge clk);
+    note_latency(LATENCY_IN_READY_FALL, edges_since(in_ready_fell_edge, access_clk_edges), 3.0, when);
+    note_latency(LATENCY_OUT_VALID_FALL, edges_since(out_valid_fell_edge, access_clk_edges), 4.0, when);
+    stop_stream();
+
+    // busy, rewriting the word the entry holds
+    pick_entry(pair, index);
+    write_address(pair, index);
+    write_word(twiddle_word(pair, index));
+    write_ns = access_ns;
+    polls    = 0;
+    while (word_pending && polls < 200) begin
+      present_status(when);
+      polls++;
+    end
+    note_latency(LATENCY_BUSY, access_ns - write_ns, 5.0 * clk_ns + 3.0 * hclk_ns, when);
+
+    // scale_busy, rewriting the schedule in use
+    if (DROP == 2) begin
+      host_write(ADDR_SCALE, 32'(model_schedule));
+      write_ns = access_ns;
+      polls    = 0;
+      do begin
+        host_present(1'b0, ADDR_STATUS, 32'd0, status);
+        polls++;
+      end while (status[3] && polls < 200);
+      note_latency(LATENCY_SCALE_BUSY, access_ns - write_ns, 4.0 * clk_ns + 3.0 * hclk_ns, when);
+    end
+
+    // Frame count, with STATUS read in every host cycle
+    restart_epoch(EPOCH_RESTART);
+    host_write(ADDR_CTRL, 32'd1);
+    frame_end_count.delete();
+    frame_end_ns.delete();
+    timing_frames = 1'b1;
+    feeding       = 1'b1;
+    target        = frames_checked + 3;
+    polls         = 0;
+    @(negedge hclk);
+    while ((timing_frames || frame_end_ns.size() > 0) && polls < 5000) begin
+      host_present(1'b0, ADDR_STATUS, 32'd0, status);
+      polls++;
+      if (frames_checked >= target)
+        timing_frames = 1'b0;
+      while (frame_end_ns.size() > 0
+             && (int'(status[15:8]) - frame_end_count[0] + 256) % 256 < 128) begin
+        note_latency(LATENCY_FRAME, access_ns - frame_end_ns[0], 3.0 * clk_ns + 8.0 * hclk_ns, when);
+        void'(frame_end_count.pop_front());
+        void'(frame_end_ns.pop_front());
+      end
+    end
+    if (frame_end_ns.size() > 0)
+      report_failure($sformatf("%0s: %0d frames never reached STATUS", when, frame_end_ns.size()));
+    timing_frames = 1'b0;
+    host_write(ADDR_CTRL, 32'd0);
+    stop_stream();
+
+    // h_ready, from a host reset that ends at a varying hclk phase
+    @(posedge hclk);
+    #((real'((step_index * 3) % 8) + 0.5) / 8.0 * hclk_ns);
+    hrst_n = 1'b0;
+    #(3.0 * hclk_ns);
+    hrst_n  = 1'b1;
+    rise_ns = $realtime;
+    wait (h_ready);
+    note_latency(LATENCY_H_READY, $realtime - rise_ns, ready_bound, when);
+  endtask
+
+  task automatic test_latency();
+    real ratios [5] = '{0.4, 0.7, 1.0, 1.4, 2.4};
+    int  phases = (N <= 64) ? 16 : 2;
+    begin_reset_test(1.0);
+    foreach (ratios[ratio_index]) begin
+      for (int kind = 0; kind < LATENCY_KINDS; kind++)
+        latency_worst[kind] = 0.0;
+      for (int step_index = 0; step_index < phases; step_index++) begin
+        set_clocks(ratios[ratio_index], (real'(step_index) + 0.5) * period_ns / real'(phases));
+        measure_latency(step_index);
+      end
+      for (int kind = 0; kind < LATENCY_KINDS; kind++)
+        if (DROP == 2 || kind != LATENCY_SCALE_BUSY)
+          $display("LATENCY hclk_ratio %0.2f: %0s worst %0.2f, bound %0.2f %0s", ratios[ratio_index],
+                   LATENCY_NAMES[kind], latency_worst[kind], latency_bound[kind],
+                   (kind <= LATENCY_IN_READY_RISE) ? "clk cycles" : "ns");
+    end
+    end_reset_test();
+  endtask
+
   // FINISH
   task automatic finish_bench();
     $display("%0s: %0d frames checked exactly, %0d also against float, worst at %0.2f of its bound",
@@ -1214,6 +1952,13 @@ module fft_tb;
       "restart":    test_restart();
       "test_mode":  test_test_mode();
       "frames":     test_frames();
+      "twiddle_core_reset":   test_twiddle_core_reset();
+      "twiddle_core_sweep":   test_twiddle_core_sweep();
+      "twiddle_core_running": test_twiddle_core_running();
+      "twiddle_host_reset":   test_twiddle_host_reset();
+      "twiddle_holding":      test_twiddle_holding();
+      "frames_host_reset":    test_frames_host_reset();
+      "latency":              test_latency();
       "schedules":        if (second_drop()) test_schedules();
       "scale_change":     if (second_drop()) test_scale_change();
       "saturation":       if (second_drop()) test_saturation();
@@ -1236,6 +1981,7 @@ module fft_tb;
     verbose         = $test$plusargs("verbose");
     corrupt_twiddle = $test$plusargs("corrupt_twiddle");
     corrupt_scale   = $test$plusargs("corrupt_scale");
+    corrupt_latency = $test$plusargs("corrupt_latency");
     random_state    = random_state ^ (32'(seed) * 32'd2654435761);
     if (random_state == 0)
       random_state = 32'h1;

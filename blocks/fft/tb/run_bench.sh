@@ -69,13 +69,15 @@ done
 
 # BUILD
 # -O1 compiles the full configuration in well under the time of the default
-# -Os, and the runs are no slower.
+# -Os, and the runs are no slower. fft_probe.sv watches the twiddle table
+# writes from inside the design, which signoff does not allow in its bench,
+# so it is bound in here only.
 mkdir -p "$build_dir"
 build_start=$SECONDS
 if ! verilator --binary --timing --timescale 1ns/1ps -j 0 -MAKEFLAGS "OPT_FAST=-O1" \
     --Mdir "$build_dir/obj" --top-module fft_tb -o fft_tb \
     +define+FUNCTIONAL +define+FFT_DROP=$drop "${define_flags[@]}" "-I$tb_dir" \
-    "$tb_dir/fft_tb.vlt" "$tb_dir/fft_tb.sv" "${rtl_files[@]}" \
+    "$tb_dir/fft_tb.vlt" "$tb_dir/fft_tb.sv" "$tb_dir/fft_probe.sv" "${rtl_files[@]}" \
     -y "$sram_dir" +libext+.v \
     "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
@@ -93,7 +95,9 @@ echo "built $config, drop $drop (${define_flags[*]:-no defines}) in $(( SECONDS 
 if (( $# > 0 )); then
   tests=("$@")
 else
-  tests=(smoke workload random tone twiddle reset_core reset_host restart test_mode frames corrupt_twiddle)
+  tests=(smoke workload random tone twiddle reset_core reset_host restart test_mode frames corrupt_twiddle
+         twiddle_core_reset twiddle_core_sweep twiddle_core_running twiddle_host_reset twiddle_holding
+         frames_host_reset latency corrupt_latency)
   if (( drop == 2 )); then
     tests+=(schedules scale_change saturation scale_readback scale_reset_host scale_reset_core
             corrupt_scale)
@@ -108,12 +112,16 @@ for test in "${tests[@]}"; do
   log=$build_dir/$test.log
   args=("+seed=$seed")
   expect_fail=0
+  expect_line=
 
   # The corrupted runs check the checker: they must report a failure. On the
   # first drop the schedule test refuses to run, which must not count as one.
+  # corrupt_latency halves every latency bound, and must fail on a bound.
   case $test in
     corrupt_twiddle) args+=("+test=smoke" "+corrupt_twiddle"); expect_fail=1 ;;
     corrupt_scale)   args+=("+test=schedules" "+corrupt_scale"); expect_fail=$(( drop == 2 )) ;;
+    corrupt_latency) args+=("+test=latency" "+corrupt_latency"); expect_fail=1
+                     expect_line="above its bound" ;;
     *)               args+=("+test=$test") ;;
   esac
 
@@ -130,16 +138,19 @@ for test in "${tests[@]}"; do
 
   if (( expect_fail )); then
     ok=$(( status != 0 && bench_fail && !bench_pass ))
+    if [[ -n $expect_line ]] && ! grep -q "^BENCH FAIL.*$expect_line" "$log"; then
+      ok=0
+    fi
   else
     ok=$(( status == 0 && bench_pass && !bench_fail ))
   fi
 
   if (( ok )); then
     passed=$(( passed + 1 ))
-    printf 'PASS %-16s %7s s\n' "$test" "$elapsed"
+    printf 'PASS %-20s %7s s\n' "$test" "$elapsed"
   else
     failed=$(( failed + 1 ))
-    printf 'FAIL %-16s %7s s  (exit %d, log %s)\n' "$test" "$elapsed" "$status" "$log"
+    printf 'FAIL %-20s %7s s  (exit %d, log %s)\n' "$test" "$elapsed" "$status" "$log"
     grep "^BENCH FAIL" "$log" | head -n 5 | sed 's/^/     /'
   fi
 done
