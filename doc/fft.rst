@@ -242,7 +242,11 @@ Output frames appear once the pipeline has filled, so the stream must keep runni
 Testbench
 ---------
 
-The testbench compares every output sample with a bit-exact frame model and every unsaturated frame loosely with the float DFT divided by the gain of the stages that scale. It is run as ``blocks/fft/tb/run_bench.sh [--drop 1|2] [ci|full] [test ...]``. The first drop is the default. ``--drop 2`` builds the modules found in ``blocks/fft2/rtl`` in place of the first drop's modules of the same name, and fails at once if there are none. The existing tests (``smoke``, ``random``, ``tone``, ``twiddle``, ``reset_core``, ``reset_host``, ``restart``, ``test_mode``, ``frames`` and ``corrupt_twiddle``) run on both drops, on the second under the reset schedule. The second drop adds these:
+The testbench compares every output sample with a bit-exact frame model and every unsaturated frame loosely with the float DFT divided by the gain of the stages that scale. It is run as ``blocks/fft/tb/run_bench.sh [--drop 1|2] [ci|full] [test ...]``. The first drop is the default. ``--drop 2`` builds the modules found in ``blocks/fft2/rtl`` in place of the first drop's modules of the same name, and fails at once if there are none. The existing tests (``smoke``, ``random``, ``tone``, ``twiddle``, ``reset_core``, ``reset_host``, ``restart``, ``test_mode``, ``frames`` and ``corrupt_twiddle``) run on both drops, on the second under the reset schedule, and so do the reset tests below.
+
+The model counts the frames whose last sample was taken since the last host reset, so ``rst_n`` and a restart leave the count alone. ``reset_core`` makes a host access in the first ``hclk`` cycle after ``rst_n`` rises (a ``STATUS`` read, then a ``TW_ADDR`` write), and ``reset_host`` presents its first access while ``hrst_n`` is still low, so that it is taken in the first cycle after ``h_ready`` rises.
+
+The second drop adds these:
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +268,68 @@ The testbench compares every output sample with a bit-exact frame model and ever
    * - ``corrupt_scale``
      - ``schedules`` with the model's stage 0 bit flipped, which must fail
 
-Both drops' design files name the same bench for signoff, with the drop chosen by the define ``FFT_DROP`` and the reduced sizes by ``FFT_REDUCED``, so no parameter is overridden. ``clk`` runs at ``+period_ns`` (10 ns unless told) and ``hclk`` at ``+hclk_ratio`` times that (1.4 unless told), a third of a period later; ``+test=`` takes a comma-separated list of tests for one run. The ``workload`` test streams frames back to back while the host polls, and prints ``FIGURE workload_from_ns`` and ``FIGURE workload_to_ns`` around the frames after the first; signoff's power runs it with ``hclk_ratio=1`` at the signed-off period and measures activity in that window. The first drop's design files list nine runs and the second drop's twelve, signoff's largest number.
+Both drops' design files name the same bench for signoff, with the drop chosen by the define ``FFT_DROP`` and the reduced sizes by ``FFT_REDUCED``, so no parameter is overridden. ``clk`` runs at ``+period_ns`` (10 ns unless told) and ``hclk`` at ``+hclk_ratio`` times that (1.4 unless told), a third of a period later; ``+test=`` takes a comma-separated list of tests for one run. The ``workload`` test streams frames back to back while the host polls, and prints ``FIGURE workload_from_ns`` and ``FIGURE workload_to_ns`` around the frames after the first; signoff's power runs it with ``hclk_ratio=1`` at the signed-off period and measures activity in that window. The first drop's design files list twelve runs, signoff's largest number, the last three being the reset tests (in two runs) and ``latency``. The second drop's list was already full, so its reset tests run in ``run_bench.sh`` only.
+
+Reset tests
+~~~~~~~~~~~
+
+The reset tests hold every ``STATUS`` read to the transfer rules. A word is pending from the ``TW_DATA`` write that took it until ``busy`` reads 0, and from then on the model's table holds it. ``busy`` must not read 1 while nothing is pending, ``overrun`` must never be set, ``run`` must read as written, and once the stream has stopped and settled the frame count must equal the model's. Every ``TW_DATA`` write of these tests is made with nothing pending, so it must be taken, and the index read back from ``TW_ADDR`` must have advanced. Frames streamed after the words have landed check the tables bit for bit, and each test writes the loaded words back at its end.
+
+Each test starts with a host reset, so that the bench knows the request toggle, and sets its own ``hclk`` period and clk phase by stopping both clocks low and starting them again. ``+hclk_ratio`` therefore applies only to the other tests of a run. The periods below are for ``clk`` at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - checks
+   * - ``twiddle_core_reset``
+     - ``hclk`` at 23.9 ns and ``run`` at 0. ``TW_ADDR`` and ``TW_DATA`` in consecutive host cycles, with ``rst_n`` falling from 10 ns before to 30 ns after the write in 2 ns steps and held for two clk cycles. Each step takes two words, so the request toggle is at 1 before one of them. ``STATUS`` is read from the first host cycle after ``rst_n`` rises until ``busy`` reads 0 and then for a full transfer round trip, and a frame after each word must match the new table
+   * - ``twiddle_core_sweep``
+     - the same clocks and a sequential load of 128 words, each followed by ``rst_n`` 0 to 126 ns after the write in 2 ns steps and held for two clk cycles. ``STATUS`` is polled from the first host cycle after the release and the next word is written as soon as ``busy`` reads 0. The index and the table are checked after every table's worth of words
+   * - ``twiddle_core_running``
+     - ``hclk`` at 10.3 ns, 24 rounds at four clk phases. A word is done with the request toggle at 1 or 0, then ``rst_n`` is low for 1, 2 or 3 clk cycles in mid-frame. ``STATUS`` in the first host cycle after the release must show ``busy`` at 0 and ``run`` at 1, and a ``TW_DATA`` written in the next cycle must be taken, stay pending while ``run`` is set and land once it is cleared
+   * - ``twiddle_host_reset``
+     - ``hclk`` at 5.1 ns. A word is done with the request toggle at 1, then ``hrst_n`` is low for 1 or 2 ``hclk`` cycles at 20 clk phases 0.5 ns apart, with ``TW_ADDR`` and ``TW_DATA`` taken in the first two host cycles after ``h_ready`` rises and ``STATUS`` in the third (40 words). Eight more rounds have the toggle at 0 or ``hrst_n`` low for 30 cycles. Sixteen rounds then reset the host 0 to 15 cycles after a ``TW_DATA`` write, while the word is pending, and write it again after ``h_ready``. No other entry may change
+   * - ``twiddle_holding``
+     - the same host reset of one ``hclk`` cycle at 40 clk phases 0.25 ns apart, watched by the probe below
+   * - ``frames_host_reset``
+     - ``hclk`` at 7.7 ns. Frames are streamed and ``run`` cleared, then ``hrst_n`` is low for 1 to 4 ``hclk`` cycles at four clk phases. Sixteen ``STATUS`` reads from the first host cycle after ``h_ready`` must all show a frame count of 0
+   * - ``latency``
+     - the latencies in the table below at ``hclk_ratio`` 0.4, 0.7, 1.0, 1.4 and 2.4, over sixteen clk phases each (two at full size). The run fails on any bound exceeded and prints a ``LATENCY`` line with the worst case of each ratio
+   * - ``corrupt_latency``
+     - ``latency`` with every bound halved, which must fail on a bound
+
+``run_bench.sh`` also binds ``fft_probe.sv`` into the bench for every test it runs. The probe watches the write enable of each twiddle table and the transfer holding register (``u_host.transfer_table``, ``transfer_index`` and ``transfer_data``). It fails a table write in a clk cycle in which the holding register differs from the cycle before, and a table write with no word pending. A word taken on the host port allows one write, and a host reset drops it by the time ``h_ready`` rises. The probe reaches inside the design, which signoff does not allow in a bench, so the design files name ``fft_tb.sv`` alone and signoff's runs of ``twiddle_holding`` check the transfer rules only.
+
+The ``latency`` test measures run changes in clk edges after the ``hclk`` edge that takes the ``CTRL`` write, and the rest in ns, from the write, the clk edge that takes a frame's last sample or the rise of ``hrst_n`` to the first ``STATUS`` read or ``h_ready`` edge that shows the change. The worst cases below are from the reduced configuration of both drops, each the worse of the two, with ``clk`` at 10 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - bound
+     - worst at ``hclk_ratio`` 0.4, 0.7, 1.0, 1.4, 2.4
+   * - ``in_ready`` falls after a ``CTRL`` write that clears ``run``
+     - 3 clk cycles
+     - 2 clk cycles at every ratio
+   * - ``out_valid`` falls after the same write
+     - 4 clk cycles
+     - 3 clk cycles at every ratio
+   * - ``in_ready`` rises after a ``CTRL`` write that sets ``run``
+     - 4 clk cycles
+     - 3 clk cycles at every ratio
+   * - ``busy`` reads 0 after a ``TW_DATA`` write with ``run`` at 0
+     - 5 clk + 3 hclk cycles
+     - 44, 56, 60, 70, 96 ns, within 4 clk + 3 hclk cycles
+   * - ``scale_busy`` reads 0 after a ``SCALE`` write (second drop)
+     - 4 clk + 3 hclk cycles
+     - 32, 49, 50, 70, 96 ns, within 3 clk + 3 hclk cycles
+   * - a frame's count reaches ``STATUS`` after its last sample
+     - 3 clk + 8 hclk cycles
+     - 57.7, 78.9, 99.7, 127.9, 197.8 ns, within 3 clk + 7 hclk cycles
+   * - ``h_ready`` rises after ``hrst_n`` rises
+     - 6 hclk cycles, or 2 clk + 3 hclk cycles if later
+     - 31.3, 41.6, 59.4, 83.1, 142.5 ns, 0.4 to 1.5 ns under the bound
 
 First drop
 ----------
