@@ -39,7 +39,7 @@ The twiddle width was chosen at 8 bits so that the full block lands in the cell 
 Datapath
 --------
 
-Stage ``k`` (``k`` = 0 to ``LOG2N``-1) is a butterfly with a delay line of ``L = N >> (k+1)`` steps. For the first ``L`` samples of each block of ``2L`` it stores the input and outputs the line. For the second ``L`` it outputs the sum ``line + x`` and stores the difference ``line - x``, both scaled or saturated as the stage's bit of the scaling schedule selects (see Scaling). Odd stages first multiply the input by ``-j`` in the last quarter of each block of ``4L`` (the negation saturates). After each odd stage but the last, a twiddle multiplier takes the factor for its position from its table and forms the product with three real multiplications, then drops the fraction bits and saturates. The output is the DFT divided by ``2^s``, where ``s`` is the number of stages that scale. At reset every stage scales, so the output is the DFT divided by ``N``.
+Stage ``k`` (``k`` = 0 to ``LOG2N``-1) is a butterfly with a delay line of ``L = N >> (k+1)`` steps. For the first ``L`` samples of each block of ``2L`` it stores the input and outputs the line. For the second ``L`` it outputs the sum ``line + x`` and stores the difference ``line - x``, both scaled or saturated as the stage's bit of the scaling schedule selects (see Scaling). Odd stages first multiply the input by ``-j`` in the last quarter of each block of ``4L`` (the negation saturates). After each odd stage but the last, a twiddle multiplier takes the factor for its position from its table and forms the product with three real multiplications, then drops the fraction bits (an arithmetic shift right by ``TWIDTH``-1, so toward minus infinity) and saturates. Entry ``i`` of the table after stage ``2p+1`` (``M = N >> 2p`` entries) multiplies the sample at position ``i mod M`` of the frame as it leaves that stage. For the DFT it holds ``W_M^((i mod M/4)·e)``, with ``W_M = exp(-2πj/M)`` and ``e`` = 0, 2, 1 and 3 in the table's four quarters, in Q1.7 rounded to nearest, with +1 limited to 127. The output is the DFT divided by ``2^s``, where ``s`` is the number of stages that scale. At reset every stage scales, so the output is the DFT divided by ``N``.
 
 An SRAM delay line is read two steps ahead of its use, because its read data is registered at once and then once more. A twiddle table is read two steps ahead and registered once. The reorder memory is read and rewritten in place, alternating between natural and bit-reversed addresses from frame to frame; the write trails the read of the same address by one step.
 
@@ -133,7 +133,9 @@ Ports
      - ``hclk``
      - low while the host domain is in reset
 
-``in_ready`` comes from a register and never from ``out_ready`` in the same cycle, because the output side has a two-entry queue.
+``in_ready`` comes from a register and never from ``out_ready`` in the same cycle, because the output side has a two-entry queue. Once ``out_valid`` is high it stays high, with ``out_re`` and ``out_im`` stable, until the sample is taken or the stream is stopped or reset.
+
+A host write takes effect at its own edge, so a read in the next cycle returns the new value.
 
 Registers
 ---------
@@ -152,19 +154,21 @@ Registers
    * - 1
      - STATUS
      - ro
-     - bit 0 ``busy`` (a twiddle transfer is pending), bit 1 ``run``, bit 2 ``overrun``, bit 3 ``scale_busy`` (a schedule transfer is pending), bits 15:8 frames accepted (mod 256)
+     - bit 0 ``busy`` (a twiddle transfer is pending), bit 1 ``run``, bit 2 ``overrun``, bit 3 ``scale_busy`` (a schedule transfer is pending), bits 15:8 frames whose last sample has been taken since the host reset (mod 256), cleared by ``hrst_n`` and not by ``rst_n`` or a run restart
    * - 2
      - TW_ADDR
      - rw
-     - bits ``LOG2N``-1:0 index, bits 17:16 table (stage pair)
+     - bits ``LOG2N``-1:0 index, bits 17:16 table (stage pair); a table takes the index modulo its size
    * - 3
      - TW_DATA
      - wo
-     - ``{re, im}`` twiddle word; starts a transfer and increments the index; ignored with ``overrun`` set while ``busy``
+     - twiddle word, ``re`` in bits 15:8 and ``im`` in bits 7:0 (``TWIDTH`` bits each, Q1.7), bits 31:16 ignored; starts a transfer and increments the index; ignored with ``overrun`` set while ``busy``
    * - 4
      - SCALE
      - rw
      - bits ``LOG2N``-1:0 schedule, bit ``k`` set: stage ``k`` scales; reset value all ones (0x00f reduced, 0x3ff full); starts a schedule transfer; ignored with ``overrun`` set while ``scale_busy``
+
+Bits not listed read 0. ``TW_DATA`` and addresses 5 to 15 (4 too in the first drop) read 0 and ignore writes. Reads have no side effect. Every register resets to 0 except ``SCALE``.
 
 A twiddle transfer is performed in the datapath domain only while ``run`` is 0, since the tables are single-port SRAMs that are read at every step while running. The host loads the tables with ``run`` at 0, polls ``busy`` after each word, and then sets ``run``.
 
@@ -199,18 +203,18 @@ Crossings (functional mode):
      - scheme
    * - ``run`` (hclk)
      - datapath
-     - two-flop synchronizer
+     - two-flop synchronizer without reset
    * - transfer request toggle (hclk)
-     - datapath
+     - datapath transfer end
      - two-flop synchronizer
    * - transfer table, index and data (hclk)
      - twiddle tables
-     - held data, qualified by the synchronized request; stable for at least two datapath cycles before use
+     - held data, written by a registered strobe one datapath cycle after the synchronized request, so stable for at least three datapath cycles before use
    * - transfer acknowledge toggle (datapath)
      - hclk
      - two-flop synchronizer
    * - schedule request toggle (hclk)
-     - datapath
+     - datapath transfer end
      - two-flop synchronizer
    * - ``SCALE`` (hclk)
      - datapath copy of the schedule
@@ -218,26 +222,78 @@ Crossings (functional mode):
    * - schedule acknowledge toggle (datapath)
      - hclk
      - two-flop synchronizer
-   * - frame count, Gray coded (datapath)
+   * - frame end (datapath stream)
+     - frame count (datapath transfer end)
+     - two-flop synchronizer on the same clock, because the two sides have different resets
+   * - frame count, Gray coded (datapath transfer end)
      - hclk_div2
      - two-flop synchronizer per bit
+   * - release of the datapath transfer end's reset
+     - hclk
+     - two-flop synchronizer into ``h_ready``
    * - ``rst_n``, ``hrst_n``
      - every domain
      - asserted asynchronously, released through a two-flop reset synchronizer per domain
-   * - ``hrst_n``
-     - datapath copy of the schedule
-     - asserted asynchronously, released through its own reset synchronizer on the datapath clock
+
+The twiddle table write is a register (``table_write_q``), so a reset can end a write but never start one. Its address select is a copy of that register without reset (``table_select_q``), so a reset that ends a write does not move the address under it. ``run``'s synchronizer has no reset, so no reset changes the write's inputs between clock edges.
+
+The crossings take these times, in cycles after the edge that starts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - follows within
+   * - ``CTRL`` write clearing ``run``
+     - ``in_ready`` low after 3 clk cycles, ``out_valid`` low after 4
+   * - ``CTRL`` write setting ``run``
+     - ``in_ready`` high after 4 clk cycles
+   * - ``TW_DATA`` write with ``run`` at 0
+     - ``busy`` reads 0 after 5 clk plus 3 hclk cycles
+   * - ``SCALE`` write
+     - ``scale_busy`` reads 0 after 4 clk plus 3 hclk cycles
+   * - last sample of a frame taken
+     - the frame counted in ``STATUS`` after 3 clk plus 8 hclk cycles
+   * - ``hrst_n`` rising
+     - ``h_ready`` high after 6 hclk cycles, or 2 clk plus 3 hclk cycles if that is later
 
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released two edges after the raw reset rises.
+Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer. A reset of any width is taken. It acts at once, and each domain leaves it two of its own clock edges after the raw reset rises.
 
-* ``rst_n`` alone resets the datapath domain: the stream position, fill count, output queue, ``in_ready`` and the transfer acknowledge. Frames in flight are dropped. The SRAM contents, twiddle tables included, are kept, so the host need not reload them. ``in_ready`` is low while the domain is in reset. A transfer that was pending is performed again once the domain leaves reset; it rewrites the same word. The datapath's copy of the schedule, with its request synchronizer and acknowledge, is not reset by ``rst_n``, so the frames after the reset use the schedule in ``SCALE``.
-* ``hrst_n`` alone resets the host and divided domains: ``run`` falls, so the datapath stops taking samples once ``run`` has crossed, and the stream restarts from a new frame when ``run`` is set again. ``h_ready`` is low while the domain is in reset, so no host access is taken. The transfer holding register has no reset; if a transfer was pending, the datapath may repeat the last transfer, which rewrites the same word with the same data. ``SCALE`` returns to all ones, and so does the datapath's copy, which ``hrst_n`` also resets together with its request synchronizer and acknowledge. Frames in flight at the host reset are dropped once ``run`` has crossed, so it does not matter which schedule they finish with.
-* Clearing ``run`` restarts the stream in the same way as ``rst_n``, without touching the host registers or the schedule.
+.. list-table::
+   :header-rows: 1
 
-Output frames appear once the pipeline has filled, so the stream must keep running for a frame to leave; the last frame before a stop or reset is lost.
+   * - domain
+     - clock
+     - reset
+     - contents
+   * - datapath stream
+     - ``clk``
+     - ``rst_n``
+     - stream position, fill count, pipeline and output queue registers, ``in_ready``
+   * - datapath transfer end
+     - ``clk``
+     - ``hrst_n``
+     - request synchronizers, acknowledge toggles and write strobe of both transfers, the schedule copy, the frame count
+   * - host
+     - ``hclk``
+     - ``hrst_n``
+     - host registers, acknowledge synchronizers, ``h_ready``
+   * - divided
+     - ``hclk_div2``
+     - ``hrst_n``
+     - frame count synchronizer and its binary copy
+
+Both ends of each transfer, and the frame count that the host reads, follow ``hrst_n``. A reset of either domain alone therefore leaves the request and acknowledge toggles in step, and the Gray-coded count never jumps while ``hclk_div2`` samples it.
+
+* ``rst_n`` alone resets the datapath stream. Frames in flight are dropped. The SRAM contents, twiddle tables included, are kept, so the host need not reload them. ``in_ready`` is low while the domain is in reset. The host registers, both transfers and the frame count are not touched. A twiddle transfer that is pending, or is written during the reset, is performed whenever ``run`` is 0, during the reset or after it, and ``busy`` and ``scale_busy`` read as if there had been no reset. The frames after the reset use the schedule in ``SCALE``. If ``run`` is set, the stream restarts from a new frame once the domain leaves reset.
+* ``hrst_n`` alone resets the host, the divided domain and the datapath transfer end. ``run`` falls, so the datapath stops taking samples once ``run`` has crossed, and the stream restarts from a new frame when ``run`` is set again. A twiddle transfer that is pending at the reset is dropped, and its word may or may not have reached the table, so the host writes it again. No other table entry changes, and no transfer is repeated. ``SCALE`` and the datapath's copy return to all ones, and the frame count returns to 0. Frames in flight at the host reset are dropped once ``run`` has crossed, so it does not matter which schedule they finish with.
+* ``h_ready`` falls with ``hrst_n`` and rises only once the host domain, the datapath transfer end and the divided domain have all left reset (see the crossing times above). No host access is taken while it is low.
+* Clearing ``run`` restarts the stream in the same way as ``rst_n``, without touching the host registers, the schedule or the frame count. ``run`` must stay 0 for at least two clk cycles, since a shorter clear may be missed.
+
+Output sample ``j`` is queued when input sample ``j + 2N + 16`` is taken at full size (``j + 2N + 7`` in the reduced configuration). The stream must therefore keep running for a frame to leave, and a stop or reset loses the last two frames and the last 16 bins (7 when reduced) of the frame before them.
 
 Testbench
 ---------
@@ -301,34 +357,26 @@ Each test starts with a host reset, so that the bench knows the request toggle, 
 
 ``run_bench.sh`` also binds ``fft_probe.sv`` into the bench for every test it runs. The probe watches the write enable of each twiddle table and the transfer holding register (``u_host.transfer_table``, ``transfer_index`` and ``transfer_data``). It fails a table write in a clk cycle in which the holding register differs from the cycle before, and a table write with no word pending. A word taken on the host port allows one write, and a host reset drops it by the time ``h_ready`` rises. The probe reaches inside the design, which signoff does not allow in a bench, so the design files name ``fft_tb.sv`` alone and signoff's runs of ``twiddle_holding`` check the transfer rules only.
 
-The ``latency`` test measures run changes in clk edges after the ``hclk`` edge that takes the ``CTRL`` write, and the rest in ns, from the write, the clk edge that takes a frame's last sample or the rise of ``hrst_n`` to the first ``STATUS`` read or ``h_ready`` edge that shows the change. The worst cases below are from the reduced configuration of both drops, each the worse of the two, with ``clk`` at 10 ns:
+The ``latency`` test measures run changes in clk edges after the ``hclk`` edge that takes the ``CTRL`` write, and the rest in ns, from the write, the clk edge that takes a frame's last sample or the rise of ``hrst_n`` to the first ``STATUS`` read or ``h_ready`` edge that shows the change. It holds each to its bound under Clocks. The worst cases below are from the reduced configuration of both drops, each the worse of the two, with ``clk`` at 10 ns:
 
 .. list-table::
    :header-rows: 1
 
    * - latency
-     - bound
      - worst at ``hclk_ratio`` 0.4, 0.7, 1.0, 1.4, 2.4
    * - ``in_ready`` falls after a ``CTRL`` write that clears ``run``
-     - 3 clk cycles
      - 2 clk cycles at every ratio
    * - ``out_valid`` falls after the same write
-     - 4 clk cycles
      - 3 clk cycles at every ratio
    * - ``in_ready`` rises after a ``CTRL`` write that sets ``run``
-     - 4 clk cycles
      - 3 clk cycles at every ratio
    * - ``busy`` reads 0 after a ``TW_DATA`` write with ``run`` at 0
-     - 5 clk + 3 hclk cycles
      - 44, 56, 60, 70, 96 ns, within 4 clk + 3 hclk cycles
    * - ``scale_busy`` reads 0 after a ``SCALE`` write (second drop)
-     - 4 clk + 3 hclk cycles
      - 32, 49, 50, 70, 96 ns, within 3 clk + 3 hclk cycles
    * - a frame's count reaches ``STATUS`` after its last sample
-     - 3 clk + 8 hclk cycles
      - 57.7, 78.9, 99.7, 127.9, 197.8 ns, within 3 clk + 7 hclk cycles
    * - ``h_ready`` rises after ``hrst_n`` rises
-     - 6 hclk cycles, or 2 clk + 3 hclk cycles if later
      - 31.3, 41.6, 59.4, 83.1, 142.5 ns, 0.4 to 1.5 ns under the bound
 
 First drop

@@ -289,7 +289,7 @@ With both ports running without gaps, the first LLRs of two frames in a row are 
 Reset
 -----
 
-``rst_n`` resets every register at once, whatever the phase: the decoder returns to the load phase at the first LLR of a new frame. A frame that was being loaded, decoded or unloaded is dropped, and no further output is given for it. The memories keep their contents; this is harmless, because a load rewrites all 24 APP words and the first iteration does not use the old messages.
+``rst_n`` resets every register at once, at any width and whatever the phase: the decoder returns to the load phase at the first LLR of a new frame. A frame that was being loaded, decoded or unloaded is dropped, and no further output is given for it. The memories keep their contents; this is harmless, because a load rewrites all 24 APP words and the first iteration does not use the old messages.
 
 The synchronizer releases the internal reset at the second rising edge after ``rst_n`` rises, and ``in_ready`` rises after the third. ``in_ready`` is low while ``rst_n`` is low and until then, so no stream port takes a transfer while the logic behind it is in reset. ``out_valid``, ``out_last``, ``out_iterations``, ``out_parity_ok``, ``bist_done`` and ``bist_fail`` are 0 over the same time.
 

@@ -40,8 +40,8 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["frames_gray_q", "request_seen", "u_host.request", "u_host.run", "scale_seen", "u_host.scale_request"]
-reason = "run and the transfer and schedule toggles cross to the datapath, their acknowledges back to hclk, the Gray frame count to hclk_div2"
+from = ["frames_gray_q", "request_seen", "u_host.request", "u_host.run", "u_rst_transfer.stage2", "scale_seen", "u_host.scale_request"]
+reason = "run and the transfer and schedule toggles cross to the datapath, their acknowledges back to hclk, the Gray frame count to hclk_div2, and the release of the datapath transfer reset to hclk for h_ready"
 
 [[crossing]]
 scheme = "reset"
@@ -51,8 +51,8 @@ reason = "outside pins, each released through a reset synchronizer per domain"
 [[crossing]]
 scheme = "qualified"
 from = ["u_host.transfer_data", "u_host.transfer_table", "u_host.transfer_index"]
-gated_by = ["request_seen"]
-reason = "held in hclk until the synchronized transfer request writes them into a twiddle table"
+gated_by = ["table_write_q", "table_select_q"]
+reason = "held in hclk until the registered strobe, set from the synchronized transfer request, writes them into a twiddle table"
 
 [[crossing]]
 scheme = "qualified"
