@@ -40,9 +40,12 @@ GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con
     exit 1
   }
 # The SRAMs' empty bit-cell views are expected; any other warning (a lost via) is not.
-if grep -i "warn" "$def_dir/merge.log" | grep -v -q "Matches GDS_ALLOW_EMPTY"; then
-  grep -i "warn" "$def_dir/merge.log" | grep -v "Matches GDS_ALLOW_EMPTY" | head -n 5 >&2
-  echo "stream_gds: the merge warned; see $def_dir/merge.log" >&2
+# No grep -q here: it closes the pipe early, and under pipefail the first
+# grep's broken pipe then hides the match in a long log.
+warnings=$(grep -i "warn" "$def_dir/merge.log" | grep -v "Matches GDS_ALLOW_EMPTY" || true)
+if [[ -n $warnings ]]; then
+  head -n 5 <<< "$warnings" >&2
+  echo "stream_gds: the merge warned $(wc -l <<< "$warnings") times; see $def_dir/merge.log" >&2
   exit 1
 fi
 echo "stream_gds: $out"
