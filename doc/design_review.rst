@@ -243,3 +243,33 @@ One reviewer read the requirements and the plan's part on setup closure, with no
      - medium
      - Every net with a moved or removed pin is estimated again from its new pins before the trial, and a register move is a clock-net edit under the clock-slew and skew rules (specification, Planning, Closure).
      - ``test_closure_moves.py::test_moved_cell_nets_take_the_calibrated_wire_of_their_new_pins``, ``test_moved_register_path_delay_falls_with_its_new_wire`` and ``test_move_that_takes_the_clock_leaf_over_the_slew_limit_is_refused`` (real timers on a capture register 112 um from its driver)
+
+FFT resets
+----------
+
+A reading of the FFT engine's reset rules against its RTL found these faults in both drops. The mended design itself has not had a separate review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``rst_n`` reset the datapath end of the twiddle handshake and ``hrst_n`` the host end. With ``hclk`` at 23.9 ns and the request toggle at 1, a ``TW_DATA`` write followed within two ``clk`` cycles by ``rst_n`` lost the word while ``busy`` read 0; other timings brought ``busy`` back with nothing pending, so the next word was ignored, and a short ``hrst_n`` made the datapath repeat a finished transfer while the host reloaded the holding register.
+     - high
+     - Both ends of the twiddle transfer follow ``hrst_n`` through a reset synchronizer of their own on the datapath clock, as the schedule transfer did, and ``h_ready`` waits for that domain.
+     - bench tests ``twiddle_core_reset``, ``twiddle_core_sweep``, ``twiddle_core_running``, ``twiddle_host_reset`` and ``twiddle_holding`` with the table-write probe, both drops; each fails on the RTL before the mend (``runs/fft-reset-mend.md``)
+   * - F2
+     - The table write strobe was the XOR of two toggles gated by ``run_core``, all cleared asynchronously by ``rst_n``. A reset that met a ``clk`` edge could start a write or move its address.
+     - high
+     - The strobe is a register, its address select a copy without reset, and ``run``'s synchronizer has no reset.
+     - ``make reset-skew`` (gate-level simulation with every flop's reset late by its own delay): writes at a moving address or with a late enable on the RTL before the mend, none after it (``runs/fft-reset-skew.md``)
+   * - F3
+     - ``rst_n`` cleared the Gray-coded frame count in one step while ``hclk_div2`` sampled it (128 could read as 255), and after ``hrst_n`` the host port took ``STATUS`` reads while the divided domain was still in reset (eight reads of 0, then the count).
+     - medium
+     - The count is kept under the host reset with the frame end synchronized into it, and ``h_ready`` rises only after the divided domain has left reset.
+     - ``make reset-skew`` (frame count cases) and the bench test ``frames_host_reset``, both drops

@@ -92,3 +92,4 @@ Tiling cuts polygons at the tile edges, and a few rules then flag the cut pieces
 - On the first FFT start the extra deck finished on the baseline only (2,620 pSD.d markers, 136 minutes, 28.6 GB), and the result's run was killed for lack of memory, so no comparison is made there.
 - The first FFT start's main rules were judged by the kit's script alone, on the streamed GDS, whose 1,024 off-grid Metal1 pin markers the runs on signoff's checked GDS of the other two blocks do not show. They are the same on the baseline and the result.
 - The layouts judged are those of release 2.0 and of main before closure, not release 3.0's results.
+- Both FFT drops have since been laid out again after a reset mend in their RTL (`runs/fft-reset-mend.md`), so the FFT layouts judged here are replaced ones. The extra deck has not been run on the new starts, baselines or results. On the first drop it needs the machine to itself for about five hours (two runs of over two hours near 29 GB each).
