@@ -14,7 +14,7 @@ PERIOD = $(call block,period)
 START  = $(call block,results)/6_final.odb
 
 .PHONY: release drc start baseline result flow-eco judge bars test bench unit faults manifest check-manifest eco-config \
-        crossings row-fill dont-touch gatesim power signoff-lvs
+        crossings row-fill dont-touch gatesim power signoff-lvs reset-skew reset-skew-ci
 
 # STOCK FLOW
 # The start database of a block: synthesis to the routed, filled layout.
@@ -131,6 +131,20 @@ faults:
 
 crossings:
 	scripts/check_crossings.sh $(DESIGN) $(SIZE) $(PERIOD)
+
+# RESET SKEW
+# The reduced FFT of both drops, synthesized to kit cells and simulated with
+# the reset pin of every flop late by its own 0 to 1.5 ns: twiddle table
+# writes and the frame count across rst_n and hrst_n alone. reset-skew is
+# the full sweep, reset-skew-ci the reduced one that CI runs. RTL=DIR checks
+# the RTL of another checkout, JOBS=N sets the simulations run at a time.
+reset_skew_options = $(if $(JOBS),--jobs $(JOBS)) $(if $(RTL),--rtl $(RTL))
+
+reset-skew:
+	$(PYTHON) scripts/reset_skew.py --sweep full $(reset_skew_options)
+
+reset-skew-ci:
+	$(PYTHON) scripts/reset_skew.py --sweep ci $(reset_skew_options)
 
 # The command that CI runs: unit tests and the reduced benches of every
 # block beside the stock flow of the FFT's second drop at its reduced size,
