@@ -297,7 +297,7 @@ module fft_skew_tb;
     if (^value === 1'bx)
       fail("count", $sformatf("%0s is %b at %0.3f ns", name, value, $realtime));
     else if (value != frames_held[7:0] && value != 8'd0)
-      fail("count", $sformatf("%0s shows %0d at %0.3f ns, a value the count never held (held %0d)",
+      fail("count", $sformatf("%0s shows %0d at %0.3f ns while the count holds %0d, a skipped code or a step back",
                               name, value, $realtime, frames_held));
     else if (value == 8'd0 && !frames_host)
       fail("cleared", $sformatf("%0s shows 0 at %0.3f ns after rst_n alone (held %0d)",
