@@ -259,11 +259,11 @@ def run_plan(work, drop, index, points, first_id, seed, timeout):
         output += f"\nkilled after {timeout} s\n"
         status = -1
     (work / f"run_{index:03d}.log").write_text(output)
-    return drop, index, points, output, status
+    return drop, index, points, first_id, output, status
 
 
 def parse_run(run, problems):
-    drop, index, points, output, status = run
+    drop, index, points, first_id, output, status = run
     results = []
     done = None
     for line in output.splitlines():
@@ -271,18 +271,21 @@ def parse_run(run, problems):
         if match:
             verdict, number, case, reset, hclk, phase, offset, classes, writes, message = match.groups()
             results.append({"drop": drop, "run": index, "id": int(number), "case": case, "reset": reset,
-                            "hclk": float(hclk),
-                            "phase": float(phase), "offset": float(offset), "pass": verdict == "PASS",
-                            "classes": classes.split(",") if classes else [], "writes": int(writes),
-                            "message": message or ""})
+                            "hclk": float(hclk), "phase": float(phase), "offset": float(offset),
+                            "pass": verdict == "PASS", "classes": classes.split(",") if classes else [],
+                            "writes": int(writes), "message": message or ""})
         elif line.startswith("SKEW DONE "):
             done = int(line.split()[2])
         elif line.strip() and not NOISE.match(line):
             problems.append(f"drop {drop}, run {index}: {line.strip()}")
     if status != 0:
         problems.append(f"drop {drop}, run {index}: vvp exited {status}")
-    if done != len(points) or len(results) != len(points):
-        problems.append(f"drop {drop}, run {index}: {len(results)} of {len(points)} points reported, DONE {done}")
+    planned = [(first_id + offset, point[0], point[1]) for offset, point in enumerate(points)]
+    reported = [(result["id"], result["case"], result["reset"]) for result in results]
+    if done != len(points) or reported != planned:
+        matched = sum(1 for seen, wanted in zip(reported, planned) if seen == wanted)
+        problems.append(f"drop {drop}, run {index}: {matched} of {len(points)} points reported as planned, "
+                        f"DONE {done}")
     return results
 
 
