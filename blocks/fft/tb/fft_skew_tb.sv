@@ -217,16 +217,20 @@ module fft_skew_tb;
   // A write must have its enable, address and data steady for the model's
   // setup time and must carry a word the host wrote, at its index. A write
   // whose enable falls inside that time is a write cut short: it is judged
-  // like a whole one, and the table check decides what it left. Hold is not
-  // checked, since no input here moves less than one cell delay after the
-  // clock edge that moves it.
-  bit  sram_armed       = 1'b0;
-  int  sram_writes      = 0;
-  real request_rise     = -1.0e9;
-  real request_fall     = -1.0e9;
-  real address_change   = -1.0e9;
-  real data_change      = -1.0e9;
-  wire sram_request     = sram_men & sram_wen;
+  // like a whole one, and the table check decides what it left. The edge is
+  // judged 10 ps after it, so that a change in the same time step as the
+  // edge counts, whichever order the simulator runs them in. Hold beyond
+  // that is not checked, since no input here moves less than one cell delay
+  // after the clock edge that moves it.
+  localparam real EDGE_NS = 0.01;
+
+  bit  sram_armed     = 1'b0;
+  int  sram_writes    = 0;
+  real request_rise   = -1.0e9;
+  real request_fall   = -1.0e9;
+  real address_change = -1.0e9;
+  real data_change    = -1.0e9;
+  wire sram_request   = sram_men & sram_wen;
 
   always @(sram_request)
     if (sram_request === 1'b0)
@@ -241,35 +245,48 @@ module fft_skew_tb;
     data_change = $realtime;
 
   always @(posedge sram_clk)
-    if (sram_armed)
-      check_sram_edge();
+    if (sram_armed) begin : edge_check
+      real  edge_time;
+      logic sampled;
+      edge_time = $realtime;
+      sampled   = sram_request;
+      #(EDGE_NS);
+      check_sram_edge(edge_time, sampled);
+    end
 
-  task automatic check_sram_edge();
-    real window  = $realtime - SETUP_NS;
-    bit  writing = sram_request === 1'b1;
-    bit  cut     = sram_request === 1'b0 && request_fall >= window;
-    if (sram_request !== 1'b0 && sram_request !== 1'b1) begin
-      fail("write", $sformatf("A_MEN & A_WEN is %b at the clock edge at %0.3f ns", sram_request, $realtime));
+  task automatic check_sram_edge(input real edge_time, input logic sampled);
+    real window  = edge_time - SETUP_NS;
+    bit  writing = sampled === 1'b1;
+    bit  touched = writing || request_rise >= window || request_fall >= window;
+    if (sampled !== 1'b0 && sampled !== 1'b1) begin
+      fail("write", $sformatf("A_MEN & A_WEN is %b at the clock edge at %0.3f ns", sampled, edge_time));
       return;
     end
-    if (!writing && !cut)
+    if (!touched)
       return;
     if (writing)
       sram_writes++;
     if (request_rise >= window)
-      fail("write", $sformatf("write enable rose %0.3f ns before the clock edge at %0.3f ns (address 0x%02x, data 0x%04x)",
-                              $realtime - request_rise, $realtime, sram_addr, sram_din));
+      fail("write", $sformatf("write enable rose %0.3f ns %0s the clock edge at %0.3f ns (address 0x%02x, data 0x%04x)",
+                              abs_ns(edge_time - request_rise), request_rise > edge_time ? "after" : "before",
+                              edge_time, sram_addr, sram_din));
     else if (address_change >= window)
-      fail("write", $sformatf("address moved %0.3f ns before the clock edge at %0.3f ns under a write (now 0x%02x)",
-                              $realtime - address_change, $realtime, sram_addr));
+      fail("write", $sformatf("address moved %0.3f ns %0s the clock edge at %0.3f ns under a write (now 0x%02x)",
+                              abs_ns(edge_time - address_change), address_change > edge_time ? "after" : "before",
+                              edge_time, sram_addr));
     else if (data_change >= window)
-      fail("write", $sformatf("data moved %0.3f ns before the clock edge at %0.3f ns under a write",
-                              $realtime - data_change, $realtime));
+      fail("write", $sformatf("data moved %0.3f ns %0s the clock edge at %0.3f ns under a write",
+                              abs_ns(edge_time - data_change), data_change > edge_time ? "after" : "before",
+                              edge_time));
     else if (^{sram_addr, sram_din} === 1'bx || sram_addr[7:4] != 4'd0 || !known[sram_addr[3:0]] ||
              sram_din !== latest[sram_addr[3:0]])
       fail("write", $sformatf("%0s write of 0x%04x at address 0x%02x at %0.3f ns, which no host write asked for",
-                              writing ? "a" : "a cut", sram_din, sram_addr, $realtime));
+                              writing ? "a" : "a cut", sram_din, sram_addr, edge_time));
   endtask
+
+  function automatic real abs_ns(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
 
   // FRAME COUNT
   // After the count has settled at frames_held, the synchronizer output and
