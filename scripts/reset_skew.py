@@ -79,13 +79,16 @@ def split_runs(points, count):
     return [run[1] for run in runs if run[1]]
 
 
-def cost(group):
-    case, reset = group[0][0], group[0][1]
-    if case.startswith("table"):
-        return 0.09 * len(group)
-    if reset == "rst_n":
-        return 1.3 + 0.15 * (len(group) - 1)
-    return 1.3 * len(group)
+def cost(points):
+    seconds = 0.0
+    for index, (case, reset, hclk, phase, _) in enumerate(points):
+        if case.startswith("table"):
+            seconds += 0.04
+        elif reset == "rst_n" and index > 0 and points[index - 1][:4] == (case, reset, hclk, phase):
+            seconds += 0.15
+        else:
+            seconds += 1.3
+    return seconds
 
 
 # SOURCES
@@ -367,8 +370,10 @@ def main(arguments=None):
     print(f"built in {time.monotonic() - begin:.0f} s", flush=True)
 
     # SWEEP
+    # Runs of about 200 s each, and at least three for every job, so that the
+    # last ones to finish are short.
     points = plan_sweep(options.sweep)
-    runs = split_runs(points, 3 * options.jobs)
+    runs = split_runs(points, max(3 * options.jobs, round(cost(points) / 200)))
     print(f"{options.sweep} sweep: {len(points)} points per drop in {len(runs)} runs, {options.jobs} at a time, "
           f"seed {options.seed}", flush=True)
     stage = time.monotonic()
