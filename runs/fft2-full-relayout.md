@@ -13,6 +13,7 @@
 | dont-touch, judge of the result, DRC of the result | 0.1, 3, 17 min | pass |
 | bars | | 40 of 40 met, after the baseline's DRC was rerun |
 | signoff `power`, `ir`, `gatesim` on the result | 10, 8 min | pass, 98.77 mW |
+| signoff `lvs` on the result (`make signoff-lvs`, after the release) | 13 min | pass, SRAMs as black boxes |
 
 `make release` exited 1, on the failed baseline DRC step alone. The cause and the mend are the first drop's: the hard-linked start's layer technology named the period run's folder (`p9.0`), so the baseline's GDS lost its vias, and `stream_gds.sh` did not stop on the merge's 193,298 warnings.
 
@@ -61,4 +62,4 @@ All four are within the tool's reach by their bounds, and the run ended on its r
 
 ## Not run
 
-The kit's extra DRC deck was not run on any of the three layouts. LVS of the result (`make signoff-lvs`) was started after the release ended; its result is under "LVS" below.
+The kit's extra DRC deck was not run on any of the three layouts.
