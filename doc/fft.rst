@@ -379,6 +379,11 @@ The ``latency`` test measures run changes in clk edges after the ``hclk`` edge t
    * - ``h_ready`` rises after ``hrst_n`` rises
      - 31.3, 41.6, 59.4, 83.1, 142.5 ns, 0.4 to 1.5 ns under the bound
 
+Reset skew
+~~~~~~~~~~
+
+Two rules cannot fail in a zero-delay simulation: that a reset assertion never starts a twiddle table write or moves its address, and that the frame count never shows a value it did not hold. ``make reset-skew`` (``scripts/reset_skew.py``, bench ``blocks/fft/tb/fft_skew_tb.sv``) synthesizes the reduced block of each drop to kit cells and simulates it in Icarus Verilog with 50 ps cells and every flop's reset pin late by its own 0 to 1.5 ns. It sweeps ``rst_n`` alone and ``hrst_n`` alone across the clock period at four ``hclk`` periods, checks every write at the SRAM's pins against its setup time and the host's words, reads the table back, and classes every frame count value seen at the ``hclk_div2`` synchronizer, ``frames_div_q`` and ``STATUS``. ``make reset-skew-ci`` runs the reduced sweep, which CI runs.
+
 First drop
 ----------
 
