@@ -50,8 +50,8 @@ fi
 # simulation of the result runs beside its judgement. The baseline
 # and its judgement, the start's judgement, the crossing hold check and the
 # planted faults run beside it. The fix runs as the stock flow's eco stage.
-# The reduced start meets every bar after two rounds and still fails setup,
-# so the third round is a closure round.
+# A third round leaves room for closure. The reduced start since the FFT
+# relayout closes setup in its second round, so none runs there.
 step eco-config make eco-config DESIGN="$design" SIZE="$size" ECO_ROUNDS=3
 step result make flow-eco DESIGN="$design" SIZE="$size" &
 result=$!

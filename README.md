@@ -58,7 +58,7 @@ After the release, both FFT drops' RTL was mended for resets of one clock domain
 | DRC, the kit's extra and density rules | partly run, on release 2.0's results: no new marker on the decoder and the replaced second-drop layout; not run on any FFT layout since the relayout (see known issues) |
 | signoff's slack check passes, or every endpoint left has its bound | met: the first FFT start passes; the decoder's 27 and the second drop's 4 endpoints per slow scenario are each reported with a bound and a reason (below) |
 | full-size fix under an hour (aim) | open: the decoder took 114 minutes at release 3.0, the new FFT starts 103 and 54 minutes with two fixes sharing the machine. Release 2.0, which stopped at the bars, took 17 to 18 minutes |
-| CI near twenty minutes (aim) | 1,300 s (21.7 minutes) at 67dcf2d with a closure round, on a machine shared with signoff runs (`runs/ci.md`) |
+| CI near twenty minutes (aim) | met: 914 s (15.2 minutes) at b2ce2ac, with the reset-skew sweep, on a machine shared with a helper's simulations; no closure round ran (`runs/ci.md`) |
 
 signoff's `power`, `ir`, `gatesim` and `lvs` pass on the decoder's release 3.0 result and on both FFT drops' new results (the SRAMs as black boxes in LVS). Power is 78.48 mW on the decoder (release 2.0: 77.75), 98.77 mW on the second drop and 92.47 mW on the first FFT start (release 3.0's results of the replaced layouts: 98.28 and 92.32).
 
@@ -113,7 +113,7 @@ Main is package 3.1.0.dev0.
 - **Flow settings are not in the fault draw,** and row F02 was judged equivalent by reasoning, not proved (`runs/faults.md`).
 - **A setup endpoint's reason can name no object.** On a reduced decoder run with `stop_at_bars`, a read-data endpoint was reported `dont_touch` while its only trial was kept and its bound was +0.18 ns. The planner's list of unresolved violations is not written out, so the object that blocked it cannot be seen.
 - **eco-config's reading of the platform's make file is partial.** It takes every `DONT_USE_CELLS` assignment as adding names, whatever its operator, and it keeps a `\` that ends the file's last line as a name and reads make's escaped `\#` as a comment. The kit's platform file uses none of these forms.
-- **CI's setup recovery is small,** since its reduced block misses by only -0.220 ns over 15 endpoints (-3.3% of its period, below the full-size window of 5 to 10%).
+- **CI no longer runs a closure round.** Since the FFT relayout, its reduced block misses by only -0.220 ns over 15 endpoints (-3.3% of its period, below the full-size window of 5 to 10%), and the fix closes setup in its second round (`nothing_left`), so closure is exercised end to end only by the full-size runs and the unit tests.
 - **A tool edit during a run reaches the run,** because the tool reads its Tcl scripts at each round's start. Full-size runs are made from a checkout of their own.
 
 ## Run records

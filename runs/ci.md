@@ -235,3 +235,9 @@ Round 3 kept three moves, a driver clone, two buffer removals and one hold cell.
 ## `.ci/run` at 67dcf2d, after release 3.0
 
 `.ci/run` in a clean clone of 67dcf2d (release 3.0's tool with `cells.dont_use` written by `make eco-config`) with an empty build folder and a new empty `HOME` passed 17 of 17 steps, `CI time: 1300 s` (21.7 minutes), exit status 0. The machine was shared with signoff's LVS and gate simulation of the release results and a KLayout DRC run (load average 8 to 26 on 15 cores). The stock flow took 677 s, the unit tests 723 s beside it (903 passed) and the fix 565 s. The rounds are those of d8c70a2 above, edit for edit (139, 15 and 7), and `make bars` met all 39 bars with 85% of the slow TNS recovered. The run configuration held the four masters of `cells.dont_use`, and no edit uses one of them, so the table changed nothing there. The twelve unit tests of `cells.dont_use` came in the next commit and did not run in this CI.
+
+## `.ci/run` at b2ce2ac, after the FFT relayout
+
+`.ci/run` in a clean clone of b2ce2ac with an empty build folder and a new empty `HOME` passed all 18 steps in 914 s (15.2 minutes), exit status 0, while full-size reset-skew simulations shared the machine. New since the last record: the RTL of both FFT drops after the reset mend, so the reduced start is new (stock flow 526 s), the benches' reset tests (19 of 19 on the first drop, 26 of 26 on the second, 108 and 110 s with their builds) and the reduced reset-skew sweep of both drops (429 s, beside the flow). The unit tests passed 915 of 915 in 707 s.
+
+The fix stopped after two rounds with `nothing_left`: 96 and 19 edits, slow TNS -2.480 to 0 ns in each mode (100%), WNS -0.220 to +0.002 ns, test-mode hold 45 per slow scenario to 0, area 107,051 to 108,385 um2 (+1.2%). `make bars` met 39 of 39. The new reduced start closes in its second round, so CI no longer runs a closure round, which the README lists as a known issue.
