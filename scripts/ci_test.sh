@@ -27,12 +27,13 @@ export JUDGE_JOBS=6
 step manifest make check-manifest
 
 # BESIDE THE FLOW
-# The unit tests and the reduced benches of every block do not need the
-# start: the FFT's first and second drops and the decoder.
+# The unit tests, the reduced benches of every block and the reduced
+# reset-skew sweep of both FFT drops do not need the start.
 step unit aside python3 -m pytest -q -p no:cacheprovider tests &
 step bench-fft aside blocks/fft/tb/run_bench.sh --drop 1 ci &
 step bench-fft2 aside blocks/fft/tb/run_bench.sh --drop 2 ci &
 step bench-ldpc aside blocks/ldpc/tb/run_bench.sh ci &
+step reset-skew aside make reset-skew-ci &
 
 # START
 # Placement at 4 cores, routing at all of them.

@@ -27,7 +27,7 @@ The run configuration is a TOML file (keys in the specification). `scripts/eco_c
 
 ## Tests
 
-`.ci/run` installs what the project adds and runs `make test` (`scripts/ci_test.sh`). It checks the frozen-source manifests, builds the reduced block of the FFT's second drop through the stock flow while the unit tests (`python3 -m pytest tests`, on handwritten cases in `tests/cases/`) and the reduced benches of every block run beside it, runs the tool on that block, judges the start, the no-edit baseline and the result with signoff and the OpenSTA judge, runs the result's gate-level simulation, the layout dont-touch check, the crossing hold check and the planted faults, and ends with `make bars`. Each step's log and time go to `build/ci/fft2-ci/`.
+`.ci/run` installs what the project adds and runs `make test` (`scripts/ci_test.sh`). It checks the frozen-source manifests, builds the reduced block of the FFT's second drop through the stock flow while the unit tests (`python3 -m pytest tests`, on handwritten cases in `tests/cases/`), the reduced benches of every block and the reduced reset-skew sweep of the FFT run beside it, runs the tool on that block, judges the start, the no-edit baseline and the result with signoff and the OpenSTA judge, runs the result's gate-level simulation, the layout dont-touch check, the crossing hold check and the planted faults, and ends with `make bars`. Each step's log and time go to `build/ci/fft2-ci/`.
 
 `make reset-skew` checks the FFT's resets where a zero-delay simulation cannot: it synthesizes the reduced block of both drops to kit cells with yosys and simulates the netlist in Icarus Verilog with the reset pin of every flop late by its own 0 to 1.5 ns, and fails if a reset alone starts a twiddle table write, moves its address or changes a table entry, or if the frame count shows a value it never held (`scripts/reset_skew.py`). `make reset-skew-ci` runs the reduced sweep, and `RTL=DIR` checks another checkout's RTL.
 
