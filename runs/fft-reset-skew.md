@@ -36,42 +36,44 @@ A point also fails on any setup fault: a load whose writes do not all reach the 
 - Real cell and wire delays, and a clock tree. Every cell is 50 ps and only the reset pins are skewed.
 - Metastability. A flop that samples a changing input takes one value or the other.
 - The release of a reset. Only its assertion is swept, and recovery and removal are not checked.
-- Hold at the SRAM. Every input in this model moves at least one cell delay after its clock edge, so hold cannot be judged here. The slow-corner Liberty asks for up to about 0.9 ns of hold on these pins.
+- Hold at the SRAM. Every input in this model moves at least one cell delay after its clock edge, so hold cannot be judged here. The slow-corner Liberty asks for close to 1 ns of hold on some of these pins.
 - The full-size block, whose delay lines and other tables are in further SRAMs.
 - One seed (1). Each point draws a new set of reset delays from it.
 
-The latencies of the specification's reset rules were not measured by this check. Item 1 (the toggles left out of step by a reset of one domain) and the stale count after a host reset are seen only as the classes `cleared` and `stale`.
+The latencies of the specification's reset rules were not measured by this check. On the RTL before the change, `cleared` and `stale` fail at every frame count point because `rst_n` cleared the count and `hrst_n` did not. Those are changes of the rules that a zero-delay bench sees as well, and they are reported here apart from the skipped codes of `count`.
 
 ## Results
 
 | RTL | drop | sweep | points | failed | `write` | `table` | `count` | `cleared` | `stale` |
 |---|---|---|---|---|---|---|---|---|---|
-| 3b6492c (before) | 1 | ci | 5,912 | 562 | 290 | 7 | 7 | 136 | 136 |
-| 3b6492c (before) | 2 | ci | 5,912 | 568 | 296 | 3 | 6 | 136 | 136 |
+| 3b6492c (before) | 1 | ci | 5,912 | 565 | 293 | 7 | 7 | 136 | 136 |
+| 3b6492c (before) | 2 | ci | 5,912 | 569 | 297 | 3 | 6 | 136 | 136 |
+| 3b6492c (before) | 1 | full | 57,904 | 15,132 | 2,348 | 44 | 367 | 6,392 | 6,392 |
+| 3b6492c (before) | 2 | full | 57,904 | 15,181 | 2,397 | 66 | 336 | 6,392 | 6,392 |
 | 268da90 (after) | 1 | ci | 5,912 | 0 | 0 | 0 | 0 | 0 | 0 |
 | 268da90 (after) | 2 | ci | 5,912 | 0 | 0 | 0 | 0 | 0 | 0 |
 | 268da90 (after) | 1 | full | 57,904 | 0 | 0 | 0 | 0 | 0 | 0 |
 | 268da90 (after) | 2 | full | 57,904 | 0 | 0 | 0 | 0 | 0 | 0 |
 
-On the RTL before the change, `write` and `table` fail only after `rst_n` alone, in all three table cases, and never after `hrst_n` alone, where the host half of the handshake is reset and the datapath half follows it through the synchronizer. `count` fails only after `rst_n` alone. The failing table points lie at reset times of 5 to 9.75 ns after the `clk` edge, most of them between 6.5 and 8.5 ns, where the skewed resets of `request_core`, `request_seen` and `run_core` reach the next edge. Of the 586 table points that fail in the reduced sweep, 245 have a write enable that rose inside the setup time and 341 a write whose address moved under it. First failures from the reduced sweep:
+On the RTL before the change, `write` and `table` fail only after `rst_n` alone, in all three table cases, and never after `hrst_n` alone, where the host half of the handshake is reset and the datapath half follows it through the synchronizer. No point fails `table` without failing `write` too. In the full sweep the 4,745 failing table points lie at reset times of 5.75 to 9.5 ns after the `clk` edge, most of them between 7.0 and 8.5 ns, where the skewed resets of `request_core`, `request_seen` and `run_core` reach the next edge. In 2,192 of them a write enable rose inside the setup time, and in 2,553 the address moved under a write. `count` fails only after `rst_n` alone. From 128 the Gray register's two set bits fall apart, and the synchronizer takes 0x80 (255, 326 points) or 0x40 (127, 351 points). From 127 the count register itself clears bit by bit, and the Gray register can take a partly cleared count on a `clk` edge (26 points, showing values such as 1, 7, 15, 31 and 124). First failures of the full sweep:
 
 ```
-drop 1 table_idle rst_n hclk 7.7 phase 1.0 offset 9.0: write: write enable rose 0.255 ns before the clock edge at 260725.050 ns (address 0x03, data 0x8b59)
-drop 1 table_writing rst_n hclk 7.7 phase 1.25 offset 7.25: write: address moved 0.438 ns before the clock edge at 272925.050 ns under a write (now 0x03)
-drop 1 frames_128 rst_n hclk 23.9 phase 4.0 offset -2.25: count: the hclk_div2 synchronizer output shows 255 at 230978.600 ns, ...
-drop 2 frames_127 rst_n hclk 7.7 phase 2.25 offset -1.75: count: the hclk_div2 synchronizer output shows 31 at 82928.550 ns, ...
-drop 1 frames_128 hrst_n hclk 7.7 phase 0.25 offset -2.75: stale: the hclk_div2 synchronizer output shows 128 again at 124883.850 ns after it read 0 following hrst_n
+drop 2 table_idle rst_n hclk 7.7 phase 1.25 offset 8.5: write: write enable rose 0.538 ns before the clock edge at 4901355.050 ns (address 0x03, data 0x8632)
+drop 1 table_writing rst_n hclk 5.1 phase 1.5 offset 7.0: write: address moved 0.995 ns before the clock edge at 4890035.050 ns under a write (now 0x03)
+drop 1 frames_128 rst_n hclk 10.3 phase 7.75 offset -2.5: count: the hclk_div2 synchronizer output shows 127 at 1126379.550 ns while the count holds 128, a skipped code or a step back
+drop 1 frames_127 rst_n hclk 10.3 phase 4.0 offset -1.75: count: the hclk_div2 synchronizer output shows 31 at 832166.600 ns while the count holds 127, a skipped code or a step back
+drop 1 frames_128 hrst_n hclk 5.1 phase 0.5 offset -1.5: stale: the hclk_div2 synchronizer output shows 128 again at 2658548.800 ns after it read 0 following hrst_n
 ```
 
-From 127 the count register itself clears bit by bit, and the Gray register can take a partly cleared count on a `clk` edge (31 and 2 were seen). From 128 the Gray register's two set bits fall apart and the synchronizer takes 0x80 (255) or 0x40 (127).
+The first version of the bench judged an SRAM edge in its own time step, and in the full sweep of 3b6492c it missed one write whose enable rose in the same 1 ps step as the edge. The table check caught that point (entry 3 held 0x05b6 where 0x75ca was written), and the bench now judges each edge 10 ps after it. The figures above come from the bench after that change.
 
 ## Sweeps and times
 
 | sweep | table points per case and reset | frame count points per case and reset | points per drop | time, both drops |
 |---|---|---|---|---|
-| `ci` (`make reset-skew-ci`) | every phase with every eighth offset, shifted by one at each phase: 940 | 17 offsets, each at one phase spread over the period, for each `hclk`: 68 | 5,912 | 247 s at 8 jobs, 22 CPU minutes |
-| `full` (`make reset-skew`) | every phase with all 40 offsets: 7,520 | every phase with all 17 offsets: 3,196 | 57,904 | 57 min at 12 jobs, 368 CPU minutes |
+| `ci` (`make reset-skew-ci`) | every phase with every eighth offset, shifted by one at each phase: 940 | 17 offsets, each at one phase spread over the period, for each `hclk`: 68 | 5,912 | 171 s at 8 jobs, 19 CPU minutes |
+| `full` (`make reset-skew`) | every phase with all 40 offsets: 7,520 | every phase with all 17 offsets: 3,196 | 57,904 | 56 min at 7 jobs, 337 CPU minutes |
 
-All times were taken on the 15-core machine while other work kept its load average between 25 and 38. The frame count points after `hrst_n` cost most, because each one streams 2,032 or 2,048 samples again. Consecutive points after `rst_n` alone with the same clocks share one streamed count while it survives, which the RTL after the change allows and the RTL before it does not. CI runs the reduced sweep beside the flow. Each run's plan, log, netlist and models stay in `build/reset_skew/`, with one line a point in `SWEEP-points.tsv`. A point can be run again with `vvp -n fft_skew.vvp +plan=FILE +seed=1` in its drop's folder, with its line of `plan_NNN.txt` in FILE.
+Times were taken on the 15-core machine with other work on it (load average 7 to 14). The full sweep of the RTL after the change ran beside that of the RTL before it, which took 83 min and 531 CPU minutes because its frame count points after `rst_n` cannot share a streamed count. The frame count points after `hrst_n` cost most, since each one streams 2,032 or 2,048 samples again. Consecutive points after `rst_n` alone with the same clocks share one streamed count while it survives, which the RTL after the change allows. A sweep is split into runs of about 200 s of expected work. CI runs the reduced sweep beside the flow (149 s in its step wrapper). Each run's plan, log, netlist and models stay in `build/reset_skew/`, with one line a point in `SWEEP-points.tsv`. A point can be run again with `vvp -n fft_skew.vvp +plan=FILE +seed=1` in its drop's folder, with its line of `plan_NNN.txt` in FILE. Its stream data may then differ, but its clocks and reset delays do not.
 
-The RTL before the change was checked from an export of 3b6492c (`git archive 3b6492c blocks/fft/rtl blocks/fft2/rtl | tar -x -C DIR`, then `make reset-skew-ci RTL=DIR`).
+The RTL before the change was checked from an export of 3b6492c (`git archive 3b6492c blocks/fft/rtl blocks/fft2/rtl | tar -x -C DIR`, then `make reset-skew RTL=DIR`).
