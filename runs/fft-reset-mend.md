@@ -24,7 +24,7 @@ The reduced bench of each drop gained a directed test for each reported case, a 
 
 At 268da90 and after, the reduced bench passes 19 of 19 tests on the first drop and 26 of 26 on the second, seeds 1 to 40 of each new test pass, and every new test builds and passes at full size. `corrupt_latency` (every bound halved) fails as it must.
 
-The two properties that a zero-delay simulation cannot show, a table write started or moved by a reset and a Gray code that jumps under its sampler, are checked by `make reset-skew` on the synthesized reduced blocks (`runs/fft-reset-skew.md`): on the old RTL 562 and 568 of 5,912 points per drop fail in the reduced sweep, and on the new RTL none of the reduced sweep nor of the full sweep (57,904 points per drop).
+The two properties that a zero-delay simulation cannot show, a table write started or moved by a reset and a Gray code that jumps under its sampler, are checked by `make reset-skew` on the synthesized reduced blocks (`runs/fft-reset-skew.md`): on the old RTL 1,134 of the reduced sweep's 11,824 points (both drops) fail, and 30,313 of the full sweep's 115,808, among them 4,745 table points with a late write enable or a moving address and 703 frame count points with a skipped code; on the new RTL no point of either sweep fails.
 
 ## New starts
 
